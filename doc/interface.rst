@@ -8,35 +8,35 @@ enough to verify the block from. Arithmetic is given in
 Ports
 -----
 
-=============================  =====  =========  ==========  ========================================
-port                           width  direction  clock       description
-=============================  =====  =========  ==========  ========================================
-``core_clk``                   1      in                     core clock, 1.0 GHz
-``rst_n``                      1      in         async       core reset, active low
-``rxclk0`` .. ``rxclk3``       1      in                     antenna port clocks, 491.52 MHz
-``rx0_rst_n`` .. ``rx3_rst_n`` 1      in         rxclkP      port resets, active low
-``rxP_data``                   12     in         rxclkP      antenna words, signed
-``rxP_frame``                  1      in         rxclkP      high on the I0 word of a frame
-``m_axis_tdata``               64     out        core_clk    output beat
-``m_axis_tlast``               1      out        core_clk    last beat of a block
-``m_axis_tvalid``              1      out        core_clk
-``m_axis_tready``              1      in         core_clk
-``slot_strobe``                1      in         core_clk    one-cycle slot pulse
-``rf_gain_valid``              1      out        core_clk    one-cycle gain word strobe
-``rf_gain_antenna``            2      out        core_clk
-``rf_gain_index``              5      out        core_clk    RF gain index, one decibel a step
-``rf_gain_sample``             16     out        core_clk    landing sample index
-``cfg_req``                    1      in         async       register request
-``cfg_write``                  1      in         async       1 for a write, held with ``cfg_req``
-``cfg_addr``                   8      in         async       word address, held with ``cfg_req``
-``cfg_wdata``                  32     in         async       held with ``cfg_req``
-``cfg_ack``                    1      out        core_clk
-``cfg_rdata``                  32     out        core_clk    held while ``cfg_ack`` is high
-``test_mode``                  1      in         static      0 in operation
-``scan_en``                    1      in         static      0 in operation
-``scan_in``                    16     in         shift       chain inputs
-``scan_out``                   16     out        shift       chain outputs
-=============================  =====  =========  ==========  ========================================
+===============================  =====  =========  ==========  ========================================
+port                             width  direction  clock       description
+===============================  =====  =========  ==========  ========================================
+``core_clk``                     1      in                     core clock, 1.0 GHz
+``rst_n``                        1      in         async       core reset, active low
+``rxclk0`` .. ``rxclk3``         1      in                     antenna port clocks, 491.52 MHz
+``rx0_rst_n`` .. ``rx3_rst_n``   1      in         rxclkP      port resets, active low
+``rxP_data``                     12     in         rxclkP      antenna words, signed
+``rxP_frame``                    1      in         rxclkP      high on the I0 word of a frame
+``m_axis_tdata``                 64     out        core_clk    output beat
+``m_axis_tlast``                 1      out        core_clk    last beat of a block
+``m_axis_tvalid``                1      out        core_clk
+``m_axis_tready``                1      in         core_clk
+``slot_strobe``                  1      in         core_clk    one-cycle slot pulse
+``rf_gain_valid``                1      out        core_clk    one-cycle gain word strobe
+``rf_gain_antenna``              2      out        core_clk
+``rf_gain_index``                5      out        core_clk    RF gain index, one decibel a step
+``rf_gain_sample``               16     out        core_clk    landing sample index
+``cfg_req``                      1      in         async       register request
+``cfg_write``                    1      in         async       1 for a write, held with ``cfg_req``
+``cfg_addr``                     8      in         async       word address, held with ``cfg_req``
+``cfg_wdata``                    32     in         async       held with ``cfg_req``
+``cfg_ack``                      1      out        core_clk
+``cfg_rdata``                    32     out        core_clk    held while ``cfg_ack`` is high
+``test_mode``                    1      in         static      0 in operation
+``scan_en``                      1      in         static      0 in operation
+``scan_in``                      16     in         shift       chain inputs
+``scan_out``                     16     out        shift       chain outputs
+===============================  =====  =========  ==========  ========================================
 
 Port timing
 ~~~~~~~~~~~
@@ -145,34 +145,35 @@ run.
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-==============================================  ===========================================================
-case                                            outcome
-==============================================  ===========================================================
-``ERR_REPORT[s]`` write at the strobe edge      the strobe uses the earlier report, or none; the write sets
-                                                the flag for the next strobe
-two ``ERR_REPORT[s]`` writes in one slot        the later value is used; one flag
-``ERR_REPORT[s]`` write, no strobe yet          held until the next strobe
-strobe with no new report                       ``ep = 0``; ``fi`` holds and ``f = FREQ_OFFSET + fi``
-``FREQ_OFFSET[s]`` write at the strobe edge     the strobe uses the old value
-read of a counter as it increments              either value; the order is free
-read of ``STROBE_INDEX`` as it is updated       either value; the order is free
-gain word against a port reset                  no word for the antenna while in reset; a decision in
-                                                flight is dropped; a restating word follows the reset
-gain word against a core reset                  no word while in reset; restating words for all antennas
-                                                follow
-two antennas' pairs complete in one cycle       lower antenna decided first, the other one cycle later
-``m_axis_tready`` low with the skid buffer full the block stalls; no SRAM read is issued until it drains
-block closes while its other SRAM is unread     the new block is dropped and ``OVERFLOW[s]`` increments
-==============================================  ===========================================================
+================================================  ===========================================================
+case                                              outcome
+================================================  ===========================================================
+``ERR_REPORT[s]`` write at the strobe edge        the strobe uses the earlier report, or none; the write sets
+                                                  the flag for the next strobe
+two ``ERR_REPORT[s]`` writes in one slot          the later value is used; one flag
+``ERR_REPORT[s]`` write, no strobe yet            held until the next strobe
+strobe with no new report                         ``ep = 0``; ``fi`` holds and ``f = FREQ_OFFSET + fi``
+``FREQ_OFFSET[s]`` write at the strobe edge       the strobe uses the old value
+read of a counter as it increments                either value; the order is free
+read of ``STROBE_INDEX`` as it is updated         either value; the order is free
+gain word against a port reset                    no word for the antenna while in reset; a decision in
+                                                  flight is dropped; a restating word follows the reset
+gain word against a core reset                    no word while in reset; restating words for all antennas
+                                                  follow
+two antennas' pairs complete in one cycle         lower antenna decided first, the other one cycle later
+``m_axis_tready`` low with the skid buffer full   the block stalls; no SRAM read is issued until it drains
+block closes while its other SRAM is unread       the new block is dropped and ``OVERFLOW[s]`` increments
+================================================  ===========================================================
 
 Resets
 ------
 
 Every reset asserts asynchronously and is released through a ``reset_sync`` in
-each domain that it clears. Control flops and every recursive per-stream state
-take a synchronous reset from their domain's ``reset_sync``. FIFO pointers,
-their Gray registers and synchronizers clear asynchronously, so that a FIFO
-side is empty even while its clock is stopped.
+each domain that it clears, except on the core side of a port reset (below).
+Control flops and every recursive per-stream state take a synchronous reset
+from their domain's ``reset_sync``. FIFO pointers, their Gray registers and
+synchronizers clear asynchronously on ``rst_n``, on both sides at once, so
+that a FIFO is empty even while its rxclk is stopped.
 
 =============  ===================================================================  ============================================
 reset          what it clears                                                       minimum low time
@@ -186,10 +187,12 @@ reset          what it clears                                                   
                and all registers continue.
 =============  ===================================================================  ============================================
 
-The core side takes ``rxP_rst_n`` through a two-flop synchronizer, so it is
-asserted and released synchronously there, and the FIFO read side is cleared
-from it synchronously. A port reset never clears a core flop asynchronously,
-so the shared arbiter sees clean inputs. The minimum lengths cover the
+The core side takes the port reset, as released in rxclkP, through a two-flop
+synchronizer, so it is asserted and released synchronously there. A port reset
+never clears a core flop asynchronously, so the shared arbiter sees clean
+inputs. It empties the port's FIFO without moving the write pointer: the write
+side stops writing, and the read side takes the synchronized write pointer as
+its read pointer while the port reset holds. The minimum lengths cover the
 synchronizers, the lane pipeline of the port's samples already in flight and
 the release of every ``reset_sync``. Both resets may be asserted in any
 order and overlap.

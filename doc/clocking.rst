@@ -1,0 +1,304 @@
+Clocking
+========
+
+The block has five clocks, asynchronous to each other: ``core_clk`` for the
+lanes and everything behind them, and one ``rxclkP`` for each antenna port's
+capture domain. Data crosses between them only through the four port FIFOs,
+the register port and the resets.
+
+Clocks and budgets
+------------------
+
+=====================  =====  ===========  =================  =======================================
+clock                  mode   period (ns)  uncertainty        sinks
+                                           setup / hold (ps)
+=====================  =====  ===========  =================  =======================================
+``core_clk``           func   1.000        30 / 10            about 10,000 flops, 16 SRAMs, clock gates
+``rxclk0`` to ``3``    func   2.0345       50 / 10            about 300 flops each
+all five               shift  10.0         as in func
+=====================  =====  ===========  =================  =======================================
+
+=========================================  ============  ==================
+port                                       delay (ns)    counted from
+=========================================  ============  ==================
+``rxP_data``, ``rxP_frame``                0.30 to 1.32  the ``rxclkP`` pin
+``rxP_rst_n`` release                      0.30 to 1.32  the ``rxclkP`` pin
+``m_axis_tdata``, ``_tlast``, ``_tvalid``  0.45 output   mean clock arrival
+``m_axis_tready``                          0.45 input    mean clock arrival
+``rf_gain_*``                              0.50 output   mean clock arrival
+``slot_strobe``                            0.40 input    mean clock arrival
+``cfg_*``, ``rst_n``                       bounded       asynchronous
+=========================================  ============  ==================
+
+These budgets apply in func. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and
+every output carries 4 fF. Every timing run applies 5% derates, early and
+late, on cells and nets, and 10% on the SRAMs, which have only a typical view.
+In shift mode ``test_mode`` and ``scan_en`` are 1 by case analysis and the
+resets are held inactive.
+
+The core_clk tree
+-----------------
+
+``core_clk`` enters on the north edge near x = 58 um and has one tree. The
+tree is built with the clock wire resistance and capacitance of M5
+(19.3 ohm/um against the platform's estimate of 51) and large buffers
+(``BUFx12f``). The SRAM clock pins are taken off the clock net before the tree
+is built and put back on the register tree afterwards, because the tree
+builder otherwise gives the SRAMs a tree of their own and clocks them far
+from their flops. Clock gates are placed next to their registers.
+
+=================  =============  ============  ================================
+figure             limit          corner        measured over
+=================  =============  ============  ================================
+insertion          350 ps         SS            latest flop or SRAM clock pin
+skew               80 ps          SS and FF     flop and SRAM clock pins
+=================  =============  ============  ================================
+
+Insertion is measured from the ``core_clk`` pin and is held to 350 ps so
+that the chip can balance the block with the demodulator on the same tree.
+Skew is the latest minus the earliest arrival. Clock-gate clock pins are not
+sinks. A gate's clock pin leads its registers by the gate's own delay
+(98 ps for ``ICGx1_ASAP7_75t_R`` at SS driving 11.5 fF, 75 ps for the LVT
+cell), which is part of their insertion and not skew. The gates are judged by
+the timing of their enables.
+
+The rxclk trees and the capture band
+------------------------------------
+
+Each ``rxclkP`` pin drives one port buffer with two branches. One branch is the
+capture column's own clock buffer, which clocks only the port's 13 capture
+flops. The other is a small tree for the rest of the domain: the deframer,
+the sample index, the FIFO write side and storage and the domain's reset
+synchronizers. The capture flops' insertion therefore does not depend on the
+rest of the domain.
+
+The capture band of an antenna lane (a data bit or the frame bit) is its data
+delay from the pin through the port buffer to the capture flop's D pin, minus
+the capture flop's clock insertion from the ``rxclkP`` pin. The 13 lanes of a
+port must lie within 50 ps of each other (largest minus smallest band) at SS
+and at FF, with extracted parasitics. The project's own script reports all 52
+lanes at both corners, and this table is handed over with the block.
+
+The input window itself leaves wide margins. With the data changing 0.30 to
+1.32 ns after the clock edge at the pin, setup has 2034.5 - 1320 - 50 - 25 =
+640 ps less the band, and hold has 300 - 10 - 6 = 284 ps plus the band
+(``SDFHx1_ASAP7_75t_L``, setup at SS and hold at FF). The 50 ps band is
+therefore a matching rule, met by identical lanes. Hold repair is not allowed
+to add buffers on the capture lanes.
+
+Stage budget
+------------
+
+The budget of a core_clk stage at SS is read from the kit's Liberty. The
+flow maps flops and clock buffers to LVT. ``SDFHx1_ASAP7_75t_L`` at SS
+(0.63 V, 100 C) with a 40 ps clock slew and 2.9 fF of load has 77.5 ps from
+clock to QN, and 25.0 ps of setup on D with 40 ps slews. The RVT cell has
+106 ps and 33 ps.
+
+======================================  ==========  ==========
+item                                    LVT (ps)    RVT (ps)
+======================================  ==========  ==========
+period                                  1000        1000
+setup uncertainty                       -30         -30
+clock to QN, derated by 5%              -81         -111
+setup                                   -25         -33
+left for logic and wire, derated        864         826
+left for logic and wire, Liberty        823         787
+======================================  ==========  ==========
+
+A stage thus has about 800 ps for logic and wire. The RTL is staged for about
+650 ps of logic, which leaves about 150 ps for the scan swap (about 18 ps a
+path in ASAP7), placed wire, repair buffers and local skew. Placed timing at SS
+must be within 50 ps of the period before routing starts.
+
+Where launch and capture split near the root, the clock adds the full skew
+limit and the derate on both non-common branches: 80 + 2 x 0.05 x 350 =
+115 ps. Paths that cross regions (a lane to its SRAM channels, the channels to
+``stream_out``, ``agc`` to the north pins and to the lanes) also carry about
+150 um of wire. A buffered M5 segment of 50 um (965 ohm, 8.6 fF) behind a
+``BUFx4f_ASAP7_75t_L`` takes 37 ps for the buffer and 5 ps for the wire at SS,
+so 150 um takes about 126 ps. Such a path keeps 823 - 115 - 126 = 582 ps, and
+with the usual reserve for scan, repair and local wire about 450 ps of logic.
+These paths are registered at both ends.
+
+The critical stages are the detector accumulators and the NCO phase (one-cycle
+adds with a four-way state select), the multiplier pipelines (two or three
+stages each), the SRAM read into a capture flop in the channel (218 ps from the
+typical-only Liberty, 240 ps with its 10% derate), the rescale shift, and
+``m_axis_tready`` through a buffer tree into the output register's load
+enable, which has 1000 - 450 - 30 - 25 = 495 ps for the buffer tree and the
+select.
+
+Crossings
+---------
+
+Every crossing has ``set_max_delay -ignore_clock_latency`` and
+``set_false_path -hold``. There are no clock groups and no blanket false paths.
+
+==========================================  ==================  ================================  ==========
+crossing                                    from, to            scheme                            max delay
+==========================================  ==================  ================================  ==========
+FIFO write pointer (4-bit Gray) x 4         rxclkP, core_clk    two-flop ``sync_cell``            1.0 ns
+FIFO read pointer (4-bit Gray) x 4          core_clk, rxclkP    two-flop ``sync_cell``            1.0 ns
+FIFO storage (8 x 42 bits) x 4              rxclkP, core_clk    qualified by the synced pointer   1.0 ns
+port reset as released in rxclkP x 4        rxclkP, core_clk    two-flop ``sync_cell``            1.0 ns
+``cfg_req``                                 pin, core_clk       two-flop ``sync_cell``            1.0 ns
+``cfg_write``, ``cfg_addr``, ``cfg_wdata``  pin, core_clk       held while ``cfg_req`` is high    1.0 ns
+``cfg_ack``, ``cfg_rdata``                  core_clk, pin       registered, held under the ack    1.0 ns
+``rst_n``                                   pin, each domain    ``reset_sync``                    1.0 ns
+==========================================  ==================  ================================  ==========
+
+The pointer bound of 1.0 ns is below the 2 ns between read pointer steps (a
+port is read at most every second cycle) and the 4.07 ns between write pointer
+steps, so at most one bit of a pointer is ever in flight. A storage word is
+written at the edge that steps the write pointer and is loaded into the output
+register at least two core edges after the first synchronizer flop has seen
+that step, so 1.0 ns settles it with a full cycle to spare. The register port's
+address and data are used at the edge that raises ``cfg_ack``, two to three
+cycles after ``cfg_req`` rises. ``rxP_rst_n`` is not a crossing at the
+``rxclkP`` reset synchronizer, where its release is timed against the pin like
+the data.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a two-flop
+``reset_sync`` in each domain that it clears. The one exception is the core
+side of a port reset, which passes through a ``sync_cell`` and is asserted and
+released synchronously, so that the arbiter shared by two ports never sees an
+asynchronous clear.
+
+=============  ====================================  ==============================================
+domain         synchronizer input                    clears
+=============  ====================================  ==============================================
+core_clk       ``rst_n``                             every core control flop and recursive state
+                                                     (synchronous), FIFO read pointers and
+                                                     write-pointer synchronizers (asynchronous)
+rxclkP         ``rxP_rst_n``                         deframer, sample index, write-side control
+                                                     (synchronous)
+rxclkP         ``rst_n``                             FIFO write side held (synchronous), write
+                                                     pointers and read-pointer synchronizers
+                                                     (asynchronous)
+core_clk       port reset as released in rxclkP,     FIFO read side of port P and the state of
+               through a ``sync_cell``               port P's streams in every unit (synchronous)
+=============  ====================================  ==============================================
+
+Every valid flag that travels with the data is a control flop and takes the
+synchronous reset. Pipeline data registers have no reset. Every clock-gate
+enable includes its domain's reset, so the synchronous reset reaches gated
+registers. The ``reset_sync`` output follows its reset pin directly when
+``test_mode`` is 1.
+
+Only ``rst_n`` clears FIFO pointers asynchronously, and it clears both sides at
+once, so a FIFO is empty even while its rxclk is stopped. A port reset empties
+its FIFO without moving the write pointer: the write side stops writing and
+keeps its pointers, and the read side takes the synchronized write pointer as
+its read pointer while the port reset holds. An asynchronous clear of the write
+pointer alone would be a jump of several Gray bits at once, which the core
+side's synchronizer could show one edge before the synchronized port reset
+arrives, and the read side would then take a stale entry.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``rst_n`` must stay low for at least 16 core cycles and 4 cycles of each
+running rxclk. In core_clk, the ``reset_sync`` asserts at once and releases at
+the second edge after ``rst_n`` rises. Since every valid flag resets, the
+lane, ``bfp`` and ``agc`` pipelines are empty after the first edge of the
+reset, and the synchronizers of ``cfg_req`` and of the port resets settle
+within three more edges. 16 cycles leaves a wide margin over these four. In
+each rxclk domain, the write side needs one edge for its synchronous reset and
+two for the capture, deframe and write pipeline (a word captured at edge ``e``
+is written at ``e + 2``), 3 of the 4 cycles. At 491.52 MHz the 16 core cycles
+already span 7.9 rxclk cycles, so the rxclk term binds only for a clock that
+starts during the reset. Both figures stand. A pipeline whose valid flags went
+without reset would instead need the reset to last its depth, up to about 24
+cycles from the FIFO pop to the SRAM write, and 16 would then be too short.
+
+``rxP_rst_n`` must stay low for at least 32 core cycles and 4 ``rxclkP``
+cycles. The rxclkP part follows from the capture domain as above. In
+core_clk, the port reset reaches the units 3 to 4 cycles after ``rxP_rst_n``
+falls (two or three synchronizer edges and a register) and leaves them 3 to
+4 cycles after the capture domain's release, which itself comes two rxclkP
+edges after ``rxP_rst_n`` rises. The units therefore see the port reset for
+at least as long as ``rxP_rst_n`` is low. The samples of the port that the
+arbiter granted before the reset arrived are still in flight. Their last
+per-stream update comes at most ``D`` cycles after the grant, where ``D`` is
+about 15 to 20 cycles to the gain stage plus about 4 for the ``bfp`` staging
+and the SRAM write, 24 in all. Those updates must meet the held reset, so the
+length must be at least ``D + 1``. 32 cycles stands and leaves 7 cycles for
+the RTL to grow. It must be raised if ``D`` exceeds 30. A window total or a
+gain decision from such a sample is dropped by ``agc``, which holds the
+antenna in reset meanwhile.
+
+The core side leaves the port reset at most 4 core cycles after the capture
+domain's release, and the first FIFO write after the release comes no earlier
+than the third rxclkP edge after it (6.1 ns). The read side is therefore out
+of reset before the first entry arrives, and none is discarded.
+
+Minimum RF latency
+------------------
+
+A gain word lands at the window's last sample index ``iw`` plus ``RF_LAT``.
+The landing must never lie in the past, at the lane or at the antenna. The
+worst case from the last word of sample ``iw`` at the pins to the gain word in
+the lane's gain queue is:
+
+===================================================  ==========
+step                                                 time (ns)
+===================================================  ==========
+capture, deframe and FIFO write (2 rxclk periods)    4.07
+crossing to the FIFO output register (third edge)    3
+backlog of 8 entries, one read every second cycle    16
+last window sample to gain word (the limit)          20
+queued behind the three other antennas               3
+gain word into the lane's gain queue                 1
+total                                                47.1
+===================================================  ==========
+
+47.1 ns is 23 antenna words or 5.8 frames of 8.14 ns. When the word reaches the
+lane, no word of sample ``iw + 7`` or later has reached the pins. The first
+word of sample ``iw + 16`` reaches them 61 words (124.1 ns) after the last word
+of ``iw``, 77 ns after the word is in the queue. The lane's gain stage lags the
+pins by a further 7 ns of capture and crossing and 15 to 20 cycles of lane
+depth. ``RF_LAT`` is therefore clamped to at least 16, which leaves the RF
+control block 77 ns for its own path and keeps a wide margin at the lane. The
+register's reset value of 64 leaves 468 ns. A restating word after a reset is
+issued within a few cycles of the lane's first-sample report, and the reset
+has emptied the FIFO, so the same bound holds for ``i0 + RF_LAT``.
+
+Two queue entries per antenna are enough. Outside resets, word ``n + 1`` of an
+antenna comes from a window pair whose ``iw`` is at or after the landing
+``L(n)`` of word ``n``, so ``L(n - 1) <= L(n) - 16 <= iw - 16``. Sample
+``L(n - 1)`` was popped at least 31 reads, or 60 cycles, before sample ``iw``
+was loaded into the FIFO output register, and reached the gain stage at most
+20 cycles after its pop. Word ``n + 1`` comes at least 16 cycles after that
+load, by which time word ``n - 1`` has landed and left the queue. At most words
+``n`` and ``n + 1`` are queued. A reset clears the antenna's queue, so a
+restating word is alone in it.
+
+Scan
+----
+
+Sixteen chains are stitched by location after global placement from flops
+that an odb script swaps to ``SDFHx1`` after the floorplan. The flow writes a
+chain table with each chain's flops in order.
+
+=======  ==========  ====================================  ==================
+chain    clock       flops                                 length (estimate)
+=======  ==========  ====================================  ==================
+0 to 3   rxclk0..3   the port's capture domain             about 290
+4 to 15  core_clk    twelve strips of equal count, W to E  about 830
+=======  ==========  ====================================  ==================
+
+A load of the longest chain takes about 830 shift cycles, 8.3 us at 100 MHz.
+No chain crosses a clock domain and every scan flop is clocked on the rising
+edge, so no lockup latch is needed. ``SDFHx1`` has only an inverted output,
+so data inverts at every flop, and the shift simulation takes the parity from
+the chain table. ``scan_en`` drives the SE pin of every scan flop and every
+clock gate, which opens every gate in shift. ``test_mode`` makes every
+``reset_sync`` output follow its reset pin. Flops with an asynchronous clear
+have no scan twin in the kit and stay unscanned: the FIFO pointers, their Gray
+registers and synchronizers, and the ``reset_sync`` flops. Every other
+``sync_cell`` flop also stays out of the chains, so that no chain ends on a
+synchronizer's first stage.

@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it (areas and pin counts against the floorplan, budgets across
+boundaries and corners, clock and power plans, and the design's own hazards)
+and reported only faults that they could show with a failing case. Rows R1 to
+R13 are those findings. Rows S1 to S5 are further failing cases of the same
+kind, which the specification now handles as shown. Each row names the
+testbench run, sign-off check or project script that covers it, as listed in
+:doc:`verification`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 36 18
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The IQ coefficient loop takes 6 to 8 cycles, while a stream's next
+       sample can arrive 4 to 9 cycles later. The first sample after an
+       estimation block then used the old or the new coefficient depending on
+       rxclk phase.
+     - serious
+     - A new coefficient applies from the fourth sample of the stream after the
+       block's last sample (:doc:`specification`, IQ correction and
+       estimation).
+     - ``iq_phase``
+   * - R2
+     - With ``m_axis_tready`` at 0, 1, 1 under a valid beat, a slice that sees
+       it a cycle late sends the beat twice or loses it.
+     - serious
+     - ``m_axis_tready`` drives the output register's load enable directly, and
+       a skid buffer holds every beat in flight (:doc:`interface`, Output
+       stream).
+     - ``backpressure``
+   * - R3
+     - A core reset restarted the lane's sample count, so later landings missed
+       the RF block's count by the frames lost in the reset, and ``agc``
+       returned to its reset index while the RF block kept its own.
+     - serious
+     - The sample index is counted in the capture domain, cleared only by the
+       port reset and carried in each FIFO entry. ``agc`` restates every
+       antenna's index after a core reset.
+     - ``core_reset``, ``restate``
+   * - R4
+     - A port reset dropped at the lane a step that the RF block still applied,
+       and a queued decision could go out while the port was in reset.
+     - serious
+     - A port reset drops the antenna's waiting totals and decision in flight,
+       no word is issued for an antenna in reset, and a restating word follows.
+     - ``port_reset``, ``restate``
+   * - R5
+     - With an rxclk stopped at power-on, synchronously reset FIFO pointers
+       stayed random after the core reset and stale words were delivered.
+     - serious
+     - ``rst_n`` clears the FIFO pointers, Gray registers and synchronizers
+       asynchronously on both sides, and these flops are not scanned
+       (:doc:`clocking`, Resets).
+     - ``stopped_clock``, ``four_state``
+   * - R6
+     - Recursive per-stream state without reset left the NCO phase, DC estimate
+       and IQ coefficient random after a minimum-length reset, and
+       ``rf_gain_valid`` unknown in a four-state run.
+     - serious
+     - Control flops, valid flags and recursive state take a synchronous reset
+       to the values that the specification gives.
+     - ``min_reset``, ``four_state``
+   * - R7
+     - One feed point a rail every 50 um and free-running SRAM clocks gave
+       about 3.6 to 3.8% of static drop against 3%.
+     - serious
+     - SRAM clocks are gated by the access enable, the bumps are 16 um pads
+       with feed points over each, and the budget is split 2.3% above M6 and
+       0.7% below (:doc:`floorplan`, Power grid).
+     - sign-off power and ir
+   * - R8
+     - The landing index depended on the crossing phase.
+     - minor
+     - The landing is the window's last sample index plus ``RF_LAT``, clamped
+       to at least 16 (:doc:`clocking`, Minimum RF latency).
+     - ``agc_latency``
+   * - R9
+     - The stage budget left out up to about 115 ps of skew and clock OCV where
+       launch and capture split near the root.
+     - minor
+     - Paths that cross regions are registered at both ends with about 450 ps
+       of logic (:doc:`clocking`, Stage budget).
+     - sign-off slack on the placed and routed runs
+   * - R10
+     - Skew measured over clock-gate pins counts a gate's own delay (98 ps for
+       ``ICGx1`` at SS) as skew.
+     - minor
+     - Skew is measured over flop and SRAM clock pins only.
+     - ``core_clk_skew``
+   * - R11
+     - A frame slip let two samples of one stream enter a lane less than four
+       cycles apart.
+     - minor
+     - The arbiter grants a port's head of the carrier it gave last only four
+       cycles after that grant.
+     - ``deframe``
+   * - R12
+     - A synchronous reset behind a closed clock gate never reached its
+       registers.
+     - minor
+     - Every clock-gate enable includes its domain's reset (:doc:`clocking`,
+       Resets).
+     - ``core_reset``, ``port_reset`` with the port idle before
+   * - R13
+     - An error report written in the strobe's cycle was used or lost depending
+       on the order of the two.
+     - minor
+     - A new-report flag per carrier is set by the write and cleared by the
+       strobe that uses it. A write in the strobe's cycle counts for the next
+       slot.
+     - ``registers``
+   * - S1
+     - A port reset cleared FIFO read-side state asynchronously while the
+       arbiter shared with the other port read it.
+     - serious
+     - The core side takes the port reset through a two-flop synchronizer and
+       clears the read side synchronously. Only ``rst_n`` clears core flops
+       asynchronously.
+     - ``port_reset``, ``min_reset``
+   * - S2
+     - An output that waits for ``m_axis_tready`` before raising
+       ``m_axis_tvalid`` deadlocks with a receiver that raises
+       ``m_axis_tready`` only after ``m_axis_tvalid``.
+     - serious
+     - ``m_axis_tvalid`` never waits for ``m_axis_tready``. The output register
+       loads when ``m_axis_tready`` is high or ``m_axis_tvalid`` is low.
+     - ``backpressure``
+   * - S3
+     - After a port reset the RF control block and the capture domain could
+       count index 0 from different frames.
+     - serious
+     - ``rxP_rst_n`` is released synchronously to ``rxclkP`` with timed setup
+       and hold, and the first frame is fixed by an edge rule
+       (:doc:`interface`, Antenna port).
+     - ``port_reset``, rx reset timing in the constraints
+   * - S4
+     - A restating gain word after a reset had no defined landing sample.
+     - serious
+     - The word is issued once the antenna's first sample after the reset
+       (``i0``) reaches the lane and lands at ``i0 + RF_LAT``. Samples before
+       the landing are discarded.
+     - ``core_reset``, ``restate``
+   * - S5
+     - A word replaced an earlier one that the RF block had already applied and
+       the lane had not, leaving RF and digital gain apart.
+     - serious
+     - Outside resets no word replaces another. ``agc`` discards a window pair
+       whose last index lies before the previous word's landing, and the lane
+       queues two words per antenna.
+     - ``restate``, ``agc_latency``

@@ -135,7 +135,11 @@ address    name                 type  reset                       fields
 0x45       ``GAIN_COMMANDED``   RO    0x84210                     5 bits per antenna at 5a, last issued by ``agc``
 =========  ===================  ====  ==========================  ================================================
 
-``s`` is the stream number 0 to 7 and ``p`` the port 0 to 3. After a core
+``s`` is the stream number 0 to 7 and ``p`` the port 0 to 3.
+``STROBE_INDEX`` and ``DEFRAME`` clear only on a core reset and keep their
+values through a port reset. ``IQ_COEF`` reads the newest computed
+coefficient, which can be up to three samples ahead of the one in use. Slot
+strobes must be at least four core cycles apart. After a core
 reset ``GAIN_COMMANDED`` holds ``RF_RESET`` in every field (0x84210 for the
 reset value 16) and ``GAIN_APPLIED`` holds 16 in every field. The configuration registers ``CTRL`` to ``LOOP_CFG`` are
 meant to be written while no stream is live. A change takes effect at the next
@@ -199,7 +203,13 @@ order and overlap.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``cfg_ack`` stays low, ``m_axis_tvalid`` is low, words on an antenna port are
-discarded, and no gain word is issued.
+discarded, and no gain word is issued. Because the scan flops have no
+asynchronous reset, ``m_axis_tvalid``, ``cfg_ack`` and ``rf_gain_valid`` fall
+at the first core edge after ``rst_n`` falls. ``m_axis_tdata``,
+``m_axis_tlast``, ``cfg_rdata``, ``rf_gain_antenna``, ``rf_gain_index`` and
+``rf_gain_sample`` are data registers without reset and are unknown until
+first loaded. The ``deframe`` flag of an entry clears when the
+entry is formed, even when the FIFO then drops it.
 
 Test pins
 ---------

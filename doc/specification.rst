@@ -389,7 +389,8 @@ Output stream
 -------------
 
 A block is sent as 256 consecutive beats with no beat of another block
-between them. Among blocks waiting to be sent the order is free. The blocks of
+between them. Among blocks waiting to be sent the order is free (the RTL
+takes the lanes in turn and leaves one idle cycle between blocks). The blocks of
 one stream go out in sequence order.
 
 =========  =================================================
@@ -479,3 +480,11 @@ The register port's fields reach every unit as registered outputs of
 A port reset returns the port's two streams to the state after a core reset
 in every unit: DC, IQ, NCO, loop filter, detector, gain queue, antenna state,
 block, sequence number and overflow count. Its registers keep their values.
+The partial block being written is dropped. Blocks that had already closed,
+whether waiting or being read out, are still sent in full, so a readout is
+never cut off inside a block.
+
+The core units see ``port_reset`` one edge after the FIFO read side does,
+because it is registered once before it fans out. The core side follows the
+port reset as released in the port's own clock, so a port whose rxclk is
+stopped stays in reset on the core side until its clock runs.

@@ -1,0 +1,113 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+BUILD ?= build/rxdfe
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+ORFS_WORK := $(abspath $(BUILD))/orfs
+RESULTS := $(ORFS_WORK)/results/asap7/rxdfe/base
+
+# The platform overwrites DONT_USE_CELLS, so the list is given on the command line.
+# DFFHQx4 has no scan twin. SLVT is kept out of synthesis, which would otherwise map over
+# 40% of the cells to it, and is left to timing repair.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) RXDFE_OUTLINE=$(RESULTS)/outline.mk
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := constraints/func.sdc constraints/shift.sdc
+SYNTH_INPUTS := $(RTL) $(SDC) flow/config.mk flow/outline.py
+FLOORPLAN_INPUTS := flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl $(SDC)
+PLACE_INPUTS := flow/config.mk flow/place_post.tcl flow/connect.tcl $(SDC)
+
+# Each stage keeps a stamp holding the hash of its inputs, settings and the stamp of the
+# stage before it. A stage reruns when that hash changes, whatever the files' dates.
+hash = { sha256sum $(1); echo '$(2)'; cat $(3) 2>/dev/null || true; } | sha256sum | cut -d' ' -f1
+fresh = [ -f $(1) ] && [ "$$(cat $(1))" = "$(2)" ]
+
+.PHONY: all synth floorplan place global_place ci check-floorplan check-floorplan-bad \
+  early cts route final signoff clean
+
+all: place
+
+$(BUILD):
+	mkdir -p $(BUILD)
+
+# synthesis
+synth: | $(BUILD)
+	@key=$$($(call hash,$(SYNTH_INPUTS),$(SYNTH_DONT_USE),)); \
+	if $(call fresh,$(BUILD)/synth.stamp,$$key); then echo "synth: up to date"; exit 0; fi; \
+	rm -f $(BUILD)/synth.stamp; \
+	$(ORFS) clean_synth; \
+	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth; \
+	$(PYTHON) flow/outline.py $(ORFS_WORK)/reports/asap7/rxdfe/base/synth_stat.txt $(RESULTS)/outline.mk; \
+	cp $(RESULTS)/1_2_yosys.v $(BUILD)/synth.v; \
+	cp $(ORFS_WORK)/reports/asap7/rxdfe/base/synth_stat.txt $(BUILD)/synth_stat.txt; \
+	echo $$key > $(BUILD)/synth.stamp
+
+# floorplan, macros, taps, grid and scan swap
+floorplan: synth
+	@key=$$($(call hash,$(FLOORPLAN_INPUTS),$(DONT_USE),$(BUILD)/synth.stamp)); \
+	if $(call fresh,$(BUILD)/floorplan.stamp,$$key); then echo "floorplan: up to date"; exit 0; fi; \
+	rm -f $(BUILD)/floorplan.stamp; \
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-floorplan; \
+	cp $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan.odb; \
+	echo $$key > $(BUILD)/floorplan.stamp
+
+# global placement with scan stitching and capture columns
+global_place: floorplan
+	@key=$$($(call hash,$(PLACE_INPUTS),$(DONT_USE),$(BUILD)/floorplan.stamp)); \
+	if $(call fresh,$(BUILD)/global_place.stamp,$$key); then echo "global_place: up to date"; exit 0; fi; \
+	rm -f $(BUILD)/global_place.stamp $(BUILD)/place.stamp; \
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp; \
+	cp $(RESULTS)/3_3_place_gp.odb $(BUILD)/global_place.odb; \
+	cp $(RESULTS)/scan_chains.txt $(BUILD)/scan_chains.txt; \
+	echo $$key > $(BUILD)/global_place.stamp
+
+# repair, detailed placement and timing repair at both corners
+place: global_place
+	@key=$$($(call hash,$(PLACE_INPUTS),$(DONT_USE),$(BUILD)/global_place.stamp)); \
+	if $(call fresh,$(BUILD)/place.stamp,$$key); then echo "place: up to date"; exit 0; fi; \
+	rm -f $(BUILD)/place.stamp; \
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
+	  do-3_6_place_repair_timing; \
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(BUILD)/place.odb; \
+	for mode in func shift; do \
+	  RXDFE_ODB=$(abspath $(BUILD))/place.odb RXDFE_MODE=$$mode RXDFE_REPORT=$(abspath $(BUILD))/place_$$mode.txt \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl > $(BUILD)/place_$$mode.log; \
+	  cat $(BUILD)/place_$$mode.txt; \
+	done; \
+	ODB=$(BUILD)/place.odb OUTLINE=$(RESULTS)/outline.mk STAGE=detailed \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/place_check.txt || \
+	  { cat $(BUILD)/place_check.txt; exit 1; }; \
+	echo $$key > $(BUILD)/place.stamp
+
+PYTHON ?= python3
+OPENROAD ?= openroad
+SIGNOFF_CONFIG ?= signoff/rxdfe.toml
+
+# checks
+check-floorplan: global_place
+	ODB=$(BUILD)/global_place.odb OUTLINE=$(RESULTS)/outline.mk STAGE=global $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# A database with one SRAM unmirrored and one antenna pin moved north must fail the check.
+check-floorplan-bad: global_place
+	rm -f $(BUILD)/floorplan_bad.odb
+	ODB=$(BUILD)/global_place.odb BAD=$(BUILD)/floorplan_bad.odb $(OPENROAD) -exit -no_init tests/cases/floorplan_bad.tcl
+	! ODB=$(BUILD)/floorplan_bad.odb OUTLINE=$(RESULTS)/outline.mk STAGE=global $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+	@echo "check-floorplan-bad: the check failed on the bad database, as it must"
+
+early: global_place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.odb
+
+ci: check-floorplan check-floorplan-bad early
+
+# later stages
+cts route final signoff:
+	@echo "$@: not written yet"; exit 1
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,70 @@
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# Places a row of pins along one edge, from start in steps of pitch.
+proc place_row {names side start pitch} {
+  upvar die_width die_width die_height die_height
+  set position $start
+  foreach name $names {
+    switch $side {
+      west { place_pin -pin_name $name -layer M4 -location [list 0 $position] -pin_size {0.192 0.024} }
+      east { place_pin -pin_name $name -layer M4 -location [list $die_width $position] -pin_size {0.192 0.024} }
+      north { place_pin -pin_name $name -layer M5 -location [list $position $die_height] -pin_size {0.024 0.192} }
+      south { place_pin -pin_name $name -layer M5 -location [list $position 0] -pin_size {0.024 0.192} }
+    }
+    set position [expr {$position + $pitch}]
+  }
+}
+
+# antenna ports
+# Each port is one group with its clock in the middle, port 0 southmost, at 1/9, 3/9, 6/9
+# and 8/9 of the height, so that each lane lies between its two ports.
+set antenna_pitch 0.576
+foreach port {0 1 2 3} ninths {1 3 6 8} {
+  set names {}
+  foreach bit {0 1 2 3 4 5} { lappend names "rx${port}_data\[$bit\]" }
+  lappend names rx${port}_frame rxclk$port rx${port}_rst_n
+  foreach bit {6 7 8 9 10 11} { lappend names "rx${port}_data\[$bit\]" }
+  set centre [expr {$core_bottom + ($core_top - $core_bottom) * $ninths / 9.0}]
+  place_row $names west [expr {$centre - 7 * $antenna_pitch}] $antenna_pitch
+}
+
+# output stream, in the band between the two SRAM banks
+set names {}
+foreach bit [lsort -integer [lmap pin [get_ports m_axis_tdata*] { regsub {.*\[(\d+)\]} [get_name $pin] {\1} }]] {
+  lappend names "m_axis_tdata\[$bit\]"
+}
+lappend names m_axis_tlast m_axis_tvalid m_axis_tready
+set stream_pitch 0.288
+set middle [expr {($core_bottom + $core_top) / 2.0}]
+place_row $names east [expr {$middle - ([llength $names] - 1) * $stream_pitch / 2.0}] $stream_pitch
+
+# north edge: register port, core clock and reset near x = 60, gain port and slot strobe
+set names {cfg_req cfg_write}
+foreach bit [lsort -integer [lmap pin [get_ports cfg_addr*] { regsub {.*\[(\d+)\]} [get_name $pin] {\1} }]] { lappend names "cfg_addr\[$bit\]" }
+foreach bit [lsort -integer [lmap pin [get_ports cfg_wdata*] { regsub {.*\[(\d+)\]} [get_name $pin] {\1} }]] { lappend names "cfg_wdata\[$bit\]" }
+lappend names cfg_ack
+foreach bit [lsort -integer [lmap pin [get_ports cfg_rdata*] { regsub {.*\[(\d+)\]} [get_name $pin] {\1} }]] { lappend names "cfg_rdata\[$bit\]" }
+set register_pitch 0.672
+place_row $names north [expr {58.5 - [llength $names] * $register_pitch}] $register_pitch
+
+place_row {core_clk rst_n} north 59.52 0.96
+
+set names {rf_gain_valid rf_gain_antenna[0] rf_gain_antenna[1]}
+foreach bit {0 1 2 3 4} { lappend names "rf_gain_index\[$bit\]" }
+foreach bit [lsort -integer [lmap pin [get_ports rf_gain_sample*] { regsub {.*\[(\d+)\]} [get_name $pin] {\1} }]] { lappend names "rf_gain_sample\[$bit\]" }
+lappend names slot_strobe
+place_row $names north 62.4 0.672
+
+# south edge: test pins, chain by chain from the west
+set names {test_mode scan_en}
+foreach chain [lsort -integer [lmap pin [get_ports scan_in*] { regsub {.*\[(\d+)\]} [get_name $pin] {\1} }]] {
+  lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+place_row $names south 10.08 0.96

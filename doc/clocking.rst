@@ -10,11 +10,11 @@ Clocks and budgets
 ------------------
 
 =====================  =====  ===========  =================  =======================================
-clock                  mode   period (ns)  uncertainty        sinks
+clock                  mode   period (ns)  uncertainty        sinks (run r3c)
                                            setup / hold (ps)
 =====================  =====  ===========  =================  =======================================
-``core_clk``           func   1.000        30 / 10            about 10,000 flops, 16 SRAMs, clock gates
-``rxclk0`` to ``3``    func   2.0345       50 / 10            about 300 flops each
+``core_clk``           func   1.000        30 / 10            about 10,650 flops, 16 SRAMs, clock gates
+``rxclk0`` to ``3``    func   2.0345       50 / 10            about 410 flops each
 all five               shift  10.0         as in func
 =====================  =====  ===========  =================  =======================================
 
@@ -39,7 +39,7 @@ resets are held inactive.
 The core_clk tree
 -----------------
 
-``core_clk`` enters on the north edge near x = 58 um and has one tree. The
+``core_clk`` enters on the north edge at x = 59.52 um and has one tree. The
 tree is built with the clock wire resistance and capacitance of M5
 (19.3 ohm/um against the platform's estimate of 51) and large buffers
 (``BUFx12f``). The SRAM clock pins are taken off the clock net before the tree
@@ -56,6 +56,8 @@ skew               80 ps          SS and FF     flop and SRAM clock pins
 
 Insertion is measured from the ``core_clk`` pin and is held to 350 ps so
 that the chip can balance the block with the demodulator on the same tree.
+In the placement of run r3c the farthest sinks, the read capture flops in the
+south bank's east channel, lie 372 um of Manhattan wire from the pin.
 Skew is the latest minus the earliest arrival. Clock-gate clock pins are not
 sinks. A gate's clock pin leads its registers by the gate's own delay
 (98 ps for ``ICGx1_ASAP7_75t_R`` at SS driving 11.5 fF, 75 ps for the LVT
@@ -112,13 +114,17 @@ path in ASAP7), placed wire, repair buffers and local skew. Placed timing at SS
 must be within 50 ps of the period before routing starts.
 
 Where launch and capture split near the root, the clock adds the full skew
-limit and the derate on both non-common branches: 80 + 2 x 0.05 x 350 =
-115 ps. Paths that cross regions (a lane to its SRAM channels, the channels to
-``stream_out``, ``agc`` to the north pins and to the lanes) also carry about
-150 um of wire. A buffered M5 segment of 50 um (965 ohm, 8.6 fF) behind a
+limit and the derate on both non-common branches: 80 + 2 x 0.05 x 350 = 115 ps.
+Paths that cross regions (a lane to its SRAM channels, the channels to
+``stream_out``, ``agc`` to the north pins and to the lanes, and the broadcast
+of the port resets, the slot strobe and the configuration) also carry long
+wire. In the placement of run r3c the port resets reach 216 um from their
+registers near the west edge to the SRAM channels, and the configuration
+registers reach 144 um into the lanes, so the budget counts about 220 um, a die
+width. A buffered M5 segment of 50 um (965 ohm, 8.6 fF) behind a
 ``BUFx4f_ASAP7_75t_L`` takes 37 ps for the buffer and 5 ps for the wire at SS,
-so 150 um takes about 126 ps. Such a path keeps 823 - 115 - 126 = 582 ps, and
-with the usual reserve for scan, repair and local wire about 450 ps of logic.
+so 220 um takes about 185 ps. Such a path keeps 823 - 115 - 185 = 523 ps, and
+with the usual reserve for scan, repair and local wire about 390 ps of logic.
 These paths are registered at both ends.
 
 The critical stages are the detector accumulators and the NCO phase (one-cycle
@@ -285,13 +291,13 @@ that an odb script swaps to ``SDFHx1`` after the floorplan. The flow writes a
 chain table with each chain's flops in order.
 
 =======  ==========  ====================================  ==================
-chain    clock       flops                                 length (estimate)
+chain    clock       flops                                 length (run r3c)
 =======  ==========  ====================================  ==================
-0 to 3   rxclk0..3   the port's capture domain             about 290
-4 to 15  core_clk    twelve strips of equal count, W to E  about 830
+0 to 3   rxclk0..3   the port's capture domain             393
+4 to 15  core_clk    twelve strips of equal count, W to E  880 or 881
 =======  ==========  ====================================  ==================
 
-A load of the longest chain takes about 830 shift cycles, 8.3 us at 100 MHz.
+A load of the longest chain takes 881 shift cycles, 8.81 us at 100 MHz.
 No chain crosses a clock domain and every scan flop is clocked on the rising
 edge, so no lockup latch is needed. ``SDFHx1`` has only an inverted output,
 so data inverts at every flop, and the shift simulation takes the parity from

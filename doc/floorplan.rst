@@ -3,60 +3,96 @@ Floorplan
 
 The floorplan follows the data flow from west to east. The antenna ports enter
 on the west edge, where each port's capture column sits against its pins. The
-two correction lanes fill the west half, lane 0 in the south and lane 1 in the
-north, with the shared control units in a band between them. Each lane's
-eight SRAMs form a bank at the east edge, and the output stream leaves the east
-edge through a band between the two banks.
+two correction lanes fill the west part of the core, lane 0 in the south and
+lane 1 in the north. Each lane's eight SRAMs form a bank at the east edge, and
+the output stream leaves the east edge through the band between the two banks.
 
-Coordinates are in micrometres from the lower left corner of the core. The die
-adds 1.296 um on the west and east sides and 2.16 um on the south and north
-sides. Figures marked as estimates rest on the instance estimate of the
-specification or on the SRAM's typical-only model. The flow derives the outline
-from the first synthesis report by the rule below (``flow/outline.py``), and
-the placed and routed runs replace the remaining estimates.
+Coordinates are in micrometres from the lower left corner of the die, as in
+the flow's scripts and reports. The figures come from run r3c (commit
+e9148b7), the first synthesis and placement through the project Makefile,
+unless a table names another source. ``flow/outline.py`` derives the outline
+from the synthesis report by the rule below, and ``flow/macros.tcl`` and
+``flow/pins.tcl`` place the SRAMs and pins from that outline. Figures marked
+as estimates rest on the SRAM's typical-only model or wait for a later check.
 
 Size
 ----
 
-The standard-cell area is estimated from the instance count with every flop
-already swapped to its scan flop.
+The plan's first estimate was 7,300 um2 of standard cells and 50,000 instances.
+In run r3c the synthesized design has 109,823 logic cells (buffers and ties
+aside) and 16,557 um2 of standard cells, 2.2 times the estimate in cells and
+2.3 times in area. The flop count grew less, to 12,146 from the 11,200
+estimated. Most of the growth is in the lane arithmetic, whose multipliers sum
+their partial products in carry-save adders, in ``freq_loop``, and in the
+per-stream state and its selects that every lane unit keeps for four streams.
 
-=============================================  ===========  ==================
-item                                           area (um2)   basis
-=============================================  ===========  ==================
-11,200 flops as ``SDFHx1`` (0.3645 um2)        4,080        estimate
-38,800 other cells at 0.083 um2                3,220        estimate
-standard cells                                 7,300        estimate
-16 ``fakeram_256x64`` (16.72 x 42.0 um)        11,236       LEF outline
-total                                          18,536
-core at 53% utilization                        34,974
-=============================================  ===========  ==================
+======================================  ===========
+unit (run r3c, synthesis)               area (um2)
+======================================  ===========
+``iq_correct``, both lanes              4,922
+``nco_derotate``, both lanes            3,054
+``digital_gain``, both lanes            1,540
+``power_detect``, both lanes            1,363
+``bfp``, both lanes                     1,278
+``freq_loop``                           1,100
+``cdc_fifo``, four ports                1,092
+``dc_remove``, both lanes               638
+``agc``                                 565
+``cfg_port``                            496
+``lane`` arbiter and staging, both      292
+``rx_capture``, four ports              103
+``stream_out``                          85
+reset synchronizers and top level       30
+standard cells                          16,557
+======================================  ===========
 
-The flop count is about 10,000 in core_clk and 300 in each rxclk domain. The
-average of the other cells lies between an ``INVx1`` (0.044 um2) and a
-``NAND2x1`` (0.087 um2), with the multipliers' XOR and AOI cells above it. The
-first synthesis replaces both counts with the mapped areas.
+The partial products and carry-save adders of the lane multipliers take
+7,236 um2 of this, 44% of the standard-cell area.
 
-The height is set first, because the two macro banks and the output band stack
-on the east edge and need at least 2 x 86.016 + 20 = 192.0 um. The height for
-the planned aspect ratio of 1.125 is sqrt(34,974 x 1.125) = 198.4 um, rounded
-up to a multiple of 2.16 um (eight rows and 45 M4 tracks) so that the SRAMs of
-the north bank, flush with the north edge, keep their M4 pins on track. The
-width is the area over the height, rounded up to the 0.054 um site.
+The core is sized for 53% utilization, counting every flop as already swapped
+to its scan flop and every SRAM at its LEF outline.
 
-=====================  ======================  ==========
-figure                 value                   status
-=====================  ======================  ==========
-core                   176.04 x 198.72 um      estimate
-die                    178.63 x 203.04 um      estimate
-aspect ratio           1.13 (at most 1.3)      estimate
-utilization            53.0%                   estimate
-free area for cells    23,750 um2              estimate
-=====================  ======================  ==========
+=========================================  ===========  ==============================
+item                                       area (um2)   source
+=========================================  ===========  ==============================
+standard cells at synthesis                16,557       run r3c
+scan swap, 12,146 flops x 0.0729 um2       885          ``SDFHx1`` over ``DFFHQNx1``
+16 ``fakeram_256x64`` (16.72 x 42.0 um)    11,236       LEF outline
+total                                      28,678
+core at 53% utilization                    54,109
+=========================================  ===========  ==============================
 
-The cells take 31% of the free area at the start. The sign-off tool's ASAP7
-notes report cell area growing by 8 to 24% from the scan netlist to routing,
-which would bring this to 38% and the utilization to 58%.
+The height is set first. The planned aspect ratio of 1.125 gives
+sqrt(54,109 x 1.125) = 246.72 um, which is rounded up to a multiple of 2.16 um
+(eight rows and 45 M4 tracks) so that the SRAMs of the north bank, flush with
+the north edge, keep their M4 pins on track. This gives 248.400 um. The two
+banks and a 20 um output band would need only 2 x 86.016 + 20 = 192.0 um, so
+the cell area sets the height. The width is the area over the height, rounded
+up to the 0.054 um site, which gives 217.836 um (4,034 sites). Rounding the
+height up raises the aspect ratio to 1.140. The die adds 24 sites (1.296 um)
+on the west and east sides and 2.16 um on the south and north sides.
+
+=================================  ==============================  ==================
+figure                             value                           source
+=================================  ==============================  ==================
+core                               1.296, 2.160 to 219.132,        run r3c
+                                   250.560 (217.836 x 248.400)
+die                                0, 0 to 220.428, 252.720        run r3c
+aspect ratio                       1.140 (at most 1.3)             run r3c
+utilization at the start           53.0%                           run r3c
+free area for cells                42,875 um2                      core less SRAMs
+placed cells (taps aside)          119,818 cells, 16,543 um2       run r3c
+utilization placed                 51.3% (51.7% with taps)         run r3c
+SLVT share of placed cells         0.0% (at most 35%)              run r3c
+=================================  ==============================  ==================
+
+At the start the synthesized cells and the scan growth (17,442 um2) take 40.7%
+of the free area. Global placement removes the 19,206 buffers that synthesis
+left before it repairs the design (run r3c), so the placed cells take less,
+38.6%. SLVT cells are kept out of synthesis and left to timing repair, which
+needed none at placement. The sign-off tool's ASAP7 notes report cell area
+growing by 8 to 24% from the scan netlist to routing. From the placed cells of
+run r3c that would be 17,870 to 20,510 um2 and a utilization of 54 to 59%.
 
 Macro banks
 -----------
@@ -73,39 +109,80 @@ the east column is not, and the pair's pins face a 14 um channel between them.
 The pairs stand back to back, pinless edge against pinless edge.
 
 ===========  ===================  ===========  ====================================
-column       x (um)               orientation  contents
+column       x (um), run r3c      orientation  contents
 ===========  ===================  ===========  ====================================
-1            81.16 to 97.88       MY           one stream's pair, pins east
-channel      97.88 to 111.88                   staging and capture for columns 1, 2
-2            111.88 to 128.60     R0           one stream's pair, pins west
-3            128.60 to 145.32     MY           one stream's pair, pins east
-channel      145.32 to 159.32                  staging and capture for columns 3, 4
-4            159.32 to 176.04     R0           one stream's pair, pins west
+1            124.252 to 140.972   MY           one stream's pair, pins east
+channel      140.972 to 154.972                staging and capture for columns 1, 2
+2            154.972 to 171.692   R0           one stream's pair, pins west
+3            171.692 to 188.412   MY           one stream's pair, pins east
+channel      188.412 to 202.412                staging and capture for columns 3, 4
+4            202.412 to 219.132   R0           one stream's pair, pins west
 ===========  ===================  ===========  ====================================
 
-A bank is 4 x 16.72 + 2 x 14 = 94.88 um wide. It is
-2 x 42.0 + 2.016 = 86.016 um tall, where the gap of 2.016 um in each column
-puts the upper SRAM 44.016 um (917 M4 tracks) above the lower one. The south
-bank spans y = 0 to 86.016 and the north bank y = 112.704 to 198.72.
+A bank is 4 x 16.72 + 2 x 14 = 94.88 um wide, so its west edge lies at
+219.132 - 94.88 = 124.252 um. It is 2 x 42.0 + 2.016 = 86.016 um tall, where
+the gap of 2.016 um in each column puts the upper SRAM 44.016 um (917 M4
+tracks) above the lower one. The south bank spans y = 2.160 to 88.176 and the
+north bank y = 164.544 to 250.560. Rows stop 1.08 um short of every SRAM, and
+a placement blockage over the same ring keeps global placement out of it. Run
+r3c has no row and no cell inside that keep-out.
 
-Each channel (14 x 86 um, 1,204 um2) holds the write staging and read capture
-flops of its four SRAMs, up to about 550 flops or 200 um2 (estimate), and the
-hold buffers on the SRAM inputs. The SRAM's Liberty asks 50 ps of hold at every
-corner, which takes up to about five buffers an input, or about 110 um2
-(estimate). The SRAMs obstruct M1 to M4, so signals between the lanes and the
-channels cross the banks on M5 to M7.
+Each channel (14.000 x 86.016 um, 1,204 um2) holds the write staging and read
+capture flops of its four SRAMs and the hold buffers on the SRAM inputs, which
+the SRAM's Liberty needs for its 50 ps of hold at every corner. The placer also
+puts some ``bfp`` and ``digital_gain`` logic there. The SRAMs obstruct M1 to
+M4, so signals between the lanes and the channels cross the banks on M5 to M7.
+The channels of run r3c, counting each cell by its centre, are:
 
-Output band and central band
-----------------------------
+=========  ===================  ==========  =====  =====
+channel    x (um)               cells       flops  share
+                                (um2)
+=========  ===================  ==========  =====  =====
+south 1    140.972 to 154.972   444         247    37%
+south 2    188.412 to 202.412   233         195    19%
+north 1    140.972 to 154.972   345         332    29%
+north 2    188.412 to 202.412   166         182    14%
+=========  ===================  ==========  =====  =====
 
-The banks leave 198.72 - 2 x 86.016 = 26.69 um between them. The
-``stream_out`` block arbiter and register slice take a 20 um band at mid-height
-(y = 89.36 to 109.36) between the banks, with the AXI4-Stream pins on the east
-edge inside that band. Both banks' read paths reach it from their channels.
+Band between the banks
+----------------------
 
-``agc``, ``freq_loop`` and ``cfg_port`` sit in the central band between the
-lanes, west of the banks. The gain word register and the ``slot_strobe``
-register are placed next to their north pins. The gain word register is the
+The banks leave 164.544 - 88.176 = 76.368 um between them, far more than the
+20 um that the plan kept for ``stream_out``, because the cell area and not the
+bank stack sets the height. The AXI4-Stream pins lie at mid-height on the east
+edge, inside the band and 28.68 um clear of either bank. ``stream_out`` sits at
+the east end of the band beside its pins, and the rest of the band is open to
+the lanes. In run r3c the band east of x = 124.252 um (94.88 x 76.368 um,
+7,246 um2) held 2,404 um2 of cells, counted as for the channels. Of these,
+1,231 um2 are lane 1's ``nco_derotate``, 569 um2 the two ``bfp``, 389 um2
+lane 1's ``digital_gain`` and 92 um2 ``stream_out``, which lies between
+x = 187 and 218 um.
+
+Placement of the units
+----------------------
+
+The flow sets no placement regions. Global placement arranged the units of run
+r3c as follows, each given by the centre of its placed cell area.
+
+=================================  ===========  ====================
+unit                               area (um2)   centre (x, y in um)
+=================================  ===========  ====================
+lane 0 (``lane`` and its units)    5,759        80, 89
+lane 1 (``lane`` and its units)    5,746        94, 150
+``bfp``, lane 0                    693          175, 84
+``bfp``, lane 1                    696          174, 179
+``freq_loop``                      1,123        62, 230
+``agc``                            615          74, 169
+``cfg_port``                       477          64, 209
+``cdc_fifo``, each port            288          11 to 18, 76 to 197
+``stream_out``                     92           200, 126
+=================================  ===========  ====================
+
+The two lanes meet at mid-height. ``freq_loop`` and ``cfg_port`` lie in the
+north-west below the register port's pins, and ``agc`` between them and
+lane 1. The gain word register (the ``rf_gain_*`` flops of ``agc``) lies at
+x = 48 to 65 and y = 181 to 196 um, 60 to 90 um of wire from its pins, and the
+``slot_strobe`` register 83 um from its pin. The gain word register is the
 last stage of the gain-control latency, and paths from ``agc`` to it are
 registered at both ends (see the stage budget in :doc:`clocking`).
 
@@ -114,42 +191,46 @@ Antenna capture
 
 Each antenna lane (12 data bits and the frame bit) is one port buffer and one
 capture flop, side by side at the west end of the row that holds the lane's
-pin, within 5 um of the pin. Both are placed by script after global placement,
-fixed, and kept from repair. One clock buffer in the row of ``rxclkP`` clocks
-the port's 13 capture flops. The rest of the port's domain (deframer, sample
-index, FIFO write side and storage) is placed just east of the column. The
-capture band that this arrangement must hold is defined in :doc:`clocking`.
+pin, within 5 um of the pin. Both are placed by script after global placement
+and fixed. The port buffer, the lane's nets and the clock buffer are kept from
+repair, and the capture flop is not, so that repair can still buffer the scan
+path into it. One clock buffer in the row of ``rxclkP`` clocks the port's 13
+capture flops. The rest of the port's domain (deframer, sample index, FIFO
+write side and storage) is placed just east of the column, and in run r3c the
+centres of the four FIFOs lie between x = 11 and 18 um. The capture band that
+this arrangement must hold is defined in :doc:`clocking`.
 
 Pins
 ----
 
-West and east pins are on M4, north and south pins on M5. All positions are
-estimates until the first synthesis fixes the outline. West and east pins move
-with the core height, north and south pins keep their x.
+West and east pins are on M4, north and south pins on M5. West and east pins
+move with the core height, north and south pins keep their x. The positions
+are those of run r3c.
 
-=====  ======================================  =====================================  ==========
-edge   group                                   position (um)                          pitch (um)
-=====  ======================================  =====================================  ==========
-west   port 0                                  centred at y = 22.08                   0.576
-west   port 1                                  centred at y = 66.24                   0.576
-west   port 2                                  centred at y = 132.48                  0.576
-west   port 3                                  centred at y = 176.64                  0.576
-east   ``m_axis_*`` (67 pins)                  y = 89.86 to 108.86, centre 99.36      0.288
-north  register port (75 pins)                 x = 6.80 to 56.53                      0.672
-north  ``core_clk``, ``rst_n``                 x = 58.22, 59.18                       0.96
-north  gain port, ``slot_strobe`` (25 pins)    x = 61.10 to 77.23                     0.672
-south  ``test_mode``, ``scan_en``, scan pins   x = 8.78 to 40.46                      0.96
-=====  ======================================  =====================================  ==========
+=====  ======================================  ========================================  ==========
+edge   group                                   position (um)                             pitch (um)
+=====  ======================================  ========================================  ==========
+west   port 0                                  centred at y = 29.76                      0.576
+west   port 1                                  centred at y = 84.96                      0.576
+west   port 2                                  centred at y = 167.76                     0.576
+west   port 3                                  centred at y = 222.96                     0.576
+east   ``m_axis_*`` (67 pins)                  y = 116.856 to 135.864, centre 126.36     0.288
+north  register port (75 pins)                 x = 8.10 to 57.83                         0.672
+north  ``core_clk``, ``rst_n``                 x = 59.52, 60.48                          0.96
+north  gain port, ``slot_strobe`` (25 pins)    x = 62.40 to 78.53                        0.672
+south  ``test_mode``, ``scan_en``, scan pins   x = 10.08 to 41.76                        0.96
+=====  ======================================  ========================================  ==========
 
 Each antenna group has 15 pins from south to north: ``rxP_data[0]`` to
 ``rxP_data[5]``, ``rxP_frame``, ``rxclkP``, ``rxP_rst_n``, ``rxP_data[6]`` to
-``rxP_data[11]``. ``rxclkP`` is the eighth pin, at the group's centre. The
-centres lie at 1/9, 3/9, 6/9 and 8/9 of the core height, so that each lane lies
-between its two ports. The pitch is 12 M4 tracks, which puts every pin in a
-row of its own. The east group is ``m_axis_tdata[0]`` to ``[63]``, then
-``m_axis_tlast``, ``m_axis_tvalid`` and ``m_axis_tready``. The south pins are
-``test_mode``, ``scan_en``, then ``scan_in`` and ``scan_out`` of each chain in
-turn. All north and south pins lie west of x = 81.16, clear of the banks.
+``rxP_data[11]``. ``rxclkP`` is the eighth pin, at the group's centre, and the
+group spans 8.064 um. The centres lie at 1/9, 3/9, 6/9 and 8/9 of the core
+height, so that each lane's two ports lie in its half of the core. The pitch is
+12 M4 tracks, which puts every pin in a row of its own. The east group is
+``m_axis_tdata[0]`` to ``[63]``, then ``m_axis_tlast``, ``m_axis_tvalid`` and
+``m_axis_tready``. The south pins are ``test_mode``, ``scan_en``, then
+``scan_in`` and ``scan_out`` of each chain in turn. All north and south pins
+lie west of x = 79 um, well clear of the banks.
 
 Power grid
 ----------
@@ -166,10 +247,12 @@ M8, M9                 1.6 um, a pair every 12.8 um        from the supply pins
 
 The supply pins are the M9 straps. The bumps above the block are 16 um pads at
 a 50 um pitch for each rail, VDD and VSS interleaved. Each pad is given to
-sign-off as feed points over its footprint on the M9 straps. Since a 16 um pad
-is wider than the strap pitch plus a strap (12.8 + 1.6 um), every pad covers at
-least one M9 strap of its own rail. The pad positions are the chip's (see
-:doc:`integration`).
+sign-off as feed points over its footprint on the M9 straps, four points 4 um
+apart along each strap of its rail. Since a 16 um pad is wider than the strap
+pitch plus a strap (12.8 + 1.6 um), every pad covers at least one M9 strap of
+its own rail. The r3c core holds 20 pads of each rail, at y = 25 to 225 um in
+steps of 50 um, with VDD at x = 25, 75, 125 and 175 um and VSS at x = 50, 100,
+150 and 200 um. The pad positions are the chip's (see :doc:`integration`).
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -180,29 +263,32 @@ item                                                       mW        status
 SRAM adder in sign-off, 16 x 2 mW                          32.0      limit
 SRAM clock, 8 streams x 122.88 M accesses/s x 2.69 pJ      2.6       estimate
 SRAM leakage, 16 x 0.129 mW                                2.1       estimate
-logic                                                      30        estimate
-total                                                      67
+logic, 30 mW x 16,557 / 7,300 um2                          68        estimate
+total                                                      105
 =========================================================  ========  ==========
 
 Each stream writes one SRAM word for every two samples and reads one word for
 every beat, 122.88 M accesses a second in all. The SRAM's Liberty gives
 1.345 pJ for each clock edge, and its clock is gated by the access enable. The
-SRAM figures rest on a typical-only model, and the logic figure waits for the
-power of the workload run. 67 mW over the core's 0.0350 mm2 is 1.9 W/mm2.
+SRAM figures rest on a typical-only model. The plan's 30 mW of logic was
+estimated for 7,300 um2 of cells, and it is scaled here with the synthesized
+area of run r3c until the power check on the workload replaces it. 105 mW over
+the r3c core's 0.0541 mm2 is 1.9 W/mm2, the plan's density, since the logic
+and the core grew together.
 
 The 3% static drop of each rail is this level's whole share, measured from the
 bump pads down. It is 21 mV at the 0.7 V of the typical corner, where sign-off
 takes power and drop by default. It is split as 2.3% (16.1 mV) for M7 to M9 and
-0.7% (4.9 mV) for M1 to M6. Each rail carries about 95 mA, about 6.8 mA for
-each of the 14 pads of a rail over the core.
+0.7% (4.9 mV) for M1 to M6. Each rail carries about 150 mA, about 7.5 mA for
+each of its 20 pads over the core.
 
 The sign-off tool's ASAP7 notes give 1.3% on M7 to M9 at 1.6 W/mm2 with feed
 points under 16 um pads at this pitch, and 0.2% for a block's own grid. Scaled
-to 1.9 W/mm2, these are 1.5% and 0.24%, within their shares (estimate). With
-free-running SRAM clocks (2.69 mW more per SRAM) the density would be 3.1 W/mm2
-and the drop on M7 to M9 about 2.5%, over its share, so the gated SRAM clocks
-are part of the drop budget. Sign-off's ir check, with the pads as sources,
-replaces these figures.
+to 1.9 W/mm2, these are 1.6% and 0.24%, within their shares (estimate). With
+free-running SRAM clocks (2.69 mW for each SRAM in place of the gated 2.6 mW in
+all) the density would be 2.7 W/mm2 and the drop on M7 to M9 about 2.2%,
+leaving 0.1% of its share, so the gated SRAM clocks remain part of the drop
+budget. Sign-off's ir check, with the pads as sources, replaces these figures.
 
 Routing layers
 --------------
@@ -211,15 +297,14 @@ Signals and clocks route on M1 to M7. M8 and M9 carry only the supply. The
 SRAMs leave M5 to M7 free over the banks, and the clock trees use M5 wire
 (see :doc:`clocking`).
 
-Estimates and their sources
----------------------------
+Open estimates
+--------------
 
 =================================  ==========================================
 estimate                           replaced by
 =================================  ==========================================
-cell area, flop count              the first synthesis report
-core, die, pin positions           ``flow/outline.py`` on that report
-channel occupancy                  the placed run
+cell area after the clock tree     the routed run
+channel and band occupancy         the routed run
 logic power, power density         sign-off's power check on the workload
 static drop                        sign-off's ir check
 =================================  ==========================================

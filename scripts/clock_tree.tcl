@@ -1,0 +1,82 @@
+source [file join [file dirname [info script]] read_design.tcl]
+
+# Insertion and skew are figures of the tree. The derates come on top of them in the stage
+# budget, so they are taken off here.
+unset_timing_derate
+
+set insertion_limit 350.0
+set skew_limit 80.0
+
+# A tree builder leaves a few tens of sinks on a leaf net. A clock net with more sinks than
+# this, or a sink on the port's own net, means that no tree has been built there.
+set leaf_limit 64
+
+set misses 0
+foreach clock {core_clk rxclk0 rxclk1 rxclk2 rxclk3} {
+  set sinks {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend sinks $pin
+    }
+  }
+  if {![llength $sinks]} {
+    puts "FAIL: $clock reaches no flop or SRAM clock pin"
+    incr misses
+    continue
+  }
+
+  # tree
+  set port_net [get_full_name [[[sta::get_port_pin [get_ports $clock]] term] net]]
+  set leaves [dict create $port_net 0]
+  foreach pin $sinks { dict incr leaves [get_full_name [get_nets -of_objects $pin]] }
+  set direct [dict get $leaves $port_net]
+  dict unset leaves $port_net
+  set widest [tcl::mathfunc::max $direct {*}[dict values $leaves]]
+  if {$direct || $widest > $leaf_limit} {
+    puts "FAIL: $clock has no built tree, with $direct sinks on the port net and up to $widest on one net\
+      (a tree leaves at most $leaf_limit)"
+    incr misses
+    continue
+  }
+
+  # arrivals
+  set latest ""
+  set earliest ""
+  set unreached 0
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e20} {
+      incr unreached
+      continue
+    }
+    if {$latest eq "" || $arrival > [lindex $latest 0]} { set latest [list $arrival [get_full_name $pin]] }
+    if {$earliest eq "" || $arrival < [lindex $earliest 0]} { set earliest [list $arrival [get_full_name $pin]] }
+  }
+  if {$unreached} {
+    puts "FAIL: $clock has no arrival at $unreached of [llength $sinks] sinks"
+    incr misses
+    continue
+  }
+  set insertion [lindex $latest 0]
+  set skew [expr {$insertion - [lindex $earliest 0]}]
+  puts [format "%s at %s: %d sinks on %d leaf nets, insertion %.1f ps at %s, earliest %.1f ps at %s, skew %.1f ps" \
+    $clock $corner [llength $sinks] [dict size $leaves] $insertion [lindex $latest 1] [lindex $earliest 0] \
+    [lindex $earliest 1] $skew]
+
+  # Only core_clk has limits. The rxclk figures are reported.
+  if {$clock ne "core_clk"} continue
+  if {$corner eq "SS"} {
+    set verdict [expr {$insertion <= $insertion_limit ? "pass" : "FAIL"}]
+    if {$verdict eq "FAIL"} { incr misses }
+    puts [format "%s: core_clk insertion %.1f ps at SS (limit %.0f ps)" $verdict $insertion $insertion_limit]
+  }
+  set verdict [expr {$skew <= $skew_limit ? "pass" : "FAIL"}]
+  if {$verdict eq "FAIL"} { incr misses }
+  puts [format "%s: core_clk skew %.1f ps at %s (limit %.0f ps)" $verdict $skew $corner $skew_limit]
+}
+
+if {$misses} {
+  puts "clock tree: $misses failures at $corner"
+  exit 1
+}
+puts "clock tree: pass at $corner"

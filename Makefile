@@ -103,11 +103,118 @@ check-floorplan-bad: global_place
 early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.odb
 
-ci: check-floorplan check-floorplan-bad early
+# function checks, the flow through placement and the placement checks, counted by scripts/ci.sh
+ci:
+	bash scripts/ci.sh
 
-# later stages
-cts route final signoff:
+# back end
+# The stages from the clock tree on read flow/backend.mk, which includes config.mk.
+BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/backend.mk \
+  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) RXDFE_OUTLINE=$(RESULTS)/outline.mk DONT_USE_CELLS="$(DONT_USE)"
+LOGS := $(ORFS_WORK)/logs/asap7/rxdfe/base
+REPORTS := $(ORFS_WORK)/reports/asap7/rxdfe/base
+CTS_INPUTS := flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl $(SDC)
+GRT_INPUTS := flow/config.mk flow/backend.mk flow/route_post.tcl flow/report_timing.tcl
+ROUTE_INPUTS := flow/config.mk flow/backend.mk
+ECO_INPUTS := flow/config.mk flow/backend.mk flow/eco.tcl $(SDC)
+FINAL_INPUTS := flow/config.mk flow/backend.mk flow/final_pre.tcl flow/final_post.tcl flow/report_timing.tcl \
+  scripts/clock_tree.tcl \
+  scripts/capture_band.tcl $(SDC)
+MEASURE = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init
+
+.PHONY: grt eco four-state vt-share scan-shift capture-band clock-tree
+
+# clock trees and repair at both corners
+# The tree starts from the timing-repaired placement, which ORFS does not take by itself.
+cts: place
+	@key=$$($(call hash,$(CTS_INPUTS),$(DONT_USE),$(BUILD)/place.stamp)); \
+	if $(call fresh,$(BUILD)/cts.stamp,$$key); then echo "cts: up to date"; exit 0; fi; \
+	rm -f $(BUILD)/cts.stamp; \
+	cp $(BUILD)/place.odb $(RESULTS)/3_place.odb; \
+	$(BACKEND) do-4_1_cts do-4_cts; \
+	cp $(RESULTS)/4_cts.odb $(BUILD)/cts.odb; \
+	cp $(REPORTS)/4_cts_timing.txt $(BUILD)/cts_timing.txt; \
+	cat $(BUILD)/cts_timing.txt; \
+	for corner in SS FF; do \
+	  ODB=$(BUILD)/cts.odb CORNER=$$corner $(MEASURE) scripts/clock_tree.tcl > $(BUILD)/cts_clock_$$corner.txt || true; \
+	  grep -E "^(core_clk|rxclk|pass|FAIL|clock tree)" $(BUILD)/cts_clock_$$corner.txt; \
+	done; \
+	echo $$key > $(BUILD)/cts.stamp
+
+# global routing with repair on its parasitics
+grt: cts
+	@key=$$($(call hash,$(GRT_INPUTS),$(DONT_USE),$(BUILD)/cts.stamp)); \
+	if $(call fresh,$(BUILD)/grt.stamp,$$key); then echo "grt: up to date"; exit 0; fi; \
+	rm -f $(BUILD)/grt.stamp; \
+	$(BACKEND) do-5_1_grt; \
+	cp $(RESULTS)/5_1_grt.odb $(BUILD)/grt.odb; \
+	cp $(REPORTS)/5_1_grt_timing.txt $(BUILD)/grt_timing.txt; \
+	cat $(BUILD)/grt_timing.txt; \
+	echo $$key > $(BUILD)/grt.stamp
+
+# detailed routing and filler cells
+route: grt
+	@key=$$($(call hash,$(ROUTE_INPUTS),$(DONT_USE),$(BUILD)/grt.stamp)); \
+	if $(call fresh,$(BUILD)/route.stamp,$$key); then echo "route: up to date"; exit 0; fi; \
+	rm -f $(BUILD)/route.stamp; \
+	$(BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; \
+	cp $(RESULTS)/5_route.odb $(BUILD)/route.odb; \
+	grep -E "Number of violations|Total wire length|Total number of vias" $(LOGS)/5_2_route.log | tail -3; \
+	echo $$key > $(BUILD)/route.stamp
+
+# ECO on the routed database, which repairs and reroutes only if violations remain
+eco: route
+	@key=$$($(call hash,$(ECO_INPUTS),$(DONT_USE),$(BUILD)/route.stamp)); \
+	if $(call fresh,$(BUILD)/eco.stamp,$$key); then echo "eco: up to date"; exit 0; fi; \
+	rm -f $(BUILD)/eco.stamp; \
+	cp $(BUILD)/route.odb $(RESULTS)/5_route.odb; \
+	$(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
+	cp $(RESULTS)/5_route.odb $(BUILD)/eco.odb; \
+	cat $(REPORTS)/5_4_eco.txt; \
+	echo $$key > $(BUILD)/eco.stamp
+
+# fill, extraction, final report and GDS
+final: eco
+	@key=$$($(call hash,$(FINAL_INPUTS),$(DONT_USE),$(BUILD)/eco.stamp)); \
+	if $(call fresh,$(BUILD)/final.stamp,$$key); then echo "final: up to date"; exit 0; fi; \
+	rm -f $(BUILD)/final.stamp; \
+	$(BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds; \
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef $(BUILD)/; \
+	cp $(REPORTS)/6_final_timing.txt $(BUILD)/final_timing.txt; \
+	cat $(BUILD)/final_timing.txt; \
+	for corner in SS FF; do \
+	  ODB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef CORNER=$$corner $(MEASURE) scripts/clock_tree.tcl \
+	    > $(BUILD)/final_clock_$$corner.txt || true; \
+	  grep -E "^(core_clk|rxclk|pass|FAIL|clock tree)" $(BUILD)/final_clock_$$corner.txt; \
+	done; \
+	echo $$key > $(BUILD)/final.stamp
+
+signoff:
 	@echo "$@: not written yet"; exit 1
 
 clean:
 	rm -rf $(BUILD)
+
+# own measurements
+four-state:
+	THREADS=3 $(PYTHON) scripts/four_state.py $(BUILD)/four_state
+
+vt-share:
+	ODB=$(BUILD)/$(STAGE_ODB) FLOORPLAN_ODB=$(BUILD)/floorplan.odb $(OPENROAD) -exit -no_init -threads 1 scripts/vt_share.tcl
+
+scan-shift:
+	THREADS=3 $(PYTHON) scripts/scan_shift.py $(BUILD)/$(STAGE_ODB) $(BUILD)/scan_shift
+
+capture-band:
+	$(PYTHON) scripts/capture_band.py $(BUILD)/$(STAGE_ODB) $(BUILD)/capture_band
+
+clock-tree:
+	for corner in SS FF; do ODB=$(BUILD)/$(STAGE_ODB) CORNER=$$corner $(OPENROAD) -exit -no_init -threads 1 scripts/clock_tree.tcl || exit 1; done
+
+STAGE_ODB ?= place.odb
+
+# layout picture for the README
+LAYOUT_PNG ?= doc/placement.png
+layout-image:
+	echo 'read_db $(BUILD)/$(STAGE_ODB); write_def $(BUILD)/layout_image.def' | $(OPENROAD) -exit -no_init
+	DEF=$(BUILD)/layout_image.def PNG=$(LAYOUT_PNG) FLOW_HOME=$(FLOW_HOME) $${PYTHON_EXE:-python3} scripts/layout_image.py

@@ -1,0 +1,27 @@
+# The back end reads the front end's settings and adds its own. The stages from the clock
+# tree on are run with this file as the design configuration, so that a change here
+# reruns only those stages.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export SKIP_REPORT_METRICS = 1
+
+# clock trees
+# Timing repair runs in POST_CTS_TCL, after the SDC has been read again with the built tree.
+export PRE_CTS_TCL = $(RXDFE_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(RXDFE_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# The tree's own non-default rule stops repair_timing with ODB-0445.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 8
+export SETUP_SLACK_MARGIN = 0
+
+# global routing
+export POST_GLOBAL_ROUTE_TCL = $(RXDFE_FLOW)/route_post.tcl
+
+# detailed routing
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# final
+export PRE_FINAL_REPORT_TCL = $(RXDFE_FLOW)/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(RXDFE_FLOW)/final_post.tcl

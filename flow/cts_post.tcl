@@ -1,0 +1,181 @@
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# sram clock pins
+foreach entry $::rxdfe_sram_clocks {
+  lassign $entry name net_name
+  [[$block findInst $name] findITerm clk] connect [$block findNet $net_name]
+}
+
+# capture clock buffers
+# The builder starts each rxclk tree with one root buffer on the port net. That buffer is
+# the domain's port buffer, and the capture column's clock buffer becomes its second branch.
+foreach entry $::rxdfe_capture_clocks {
+  lassign $entry port name
+  set net [[$block findBTerm rxclk$port] getNet]
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  set buffer [$block findInst $name]
+  $buffer setDoNotTouch 0
+  [$buffer findITerm A] connect $net
+  $buffer setDoNotTouch 1
+  puts "cts: rxclk$port capture clock buffer on [$net getName]"
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clock gate lead
+# The builder takes the gates for macros and gives them a short tree of their own, which
+# clocks the SRAMs a gate tree and a gate delay after their flops. Each gate's clock pin is
+# moved to the register tree net whose arrival leads the middle of the flops' arrivals by
+# the gate's delay, and the emptied gate tree is removed.
+set flop_latest 0.0
+set flop_earliest 1e30
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match ICG* $master] || [string match fakeram* $master]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  set flop_latest [expr {max($flop_latest, $arrival)}]
+  set flop_earliest [expr {min($flop_earliest, $arrival)}]
+}
+set flop_middle [expr {($flop_latest + $flop_earliest) / 2}]
+
+# register tree nets, which are those with a flop below them
+set order {}
+set children [dict create]
+set pending [list [[$block findBTerm core_clk] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  lappend order $net
+  dict set children $net {}
+  set flops 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} continue
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      dict lappend children $net $output
+      lappend pending $output
+    } elseif {![string match ICG* $master]} {
+      set flops 1
+    }
+  }
+  set has_flop($net) $flops
+}
+foreach net [lreverse $order] {
+  foreach child [dict get $children $net] {
+    if {$has_flop($child)} { set has_flop($net) 1 }
+  }
+}
+set tree_nets {}
+foreach net $order {
+  if {!$has_flop($net)} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      lassign [$driver getLocation] x y
+      lappend tree_nets [list $net [get_property [get_pins [$driver getName]/Y] arrival_max_rise] $x $y]
+    }
+  }
+}
+
+# The gate delay depends on the slew at its new net, so the choice is made a second time
+# with the delay seen after the first.
+set emptied {}
+foreach pass {1 2} {
+  foreach entry $::rxdfe_sram_clocks {
+    lassign $entry name net_name
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    set gate_arrival [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+    set sram_arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    if {$pass == 2 && abs($sram_arrival - $flop_middle) < 5.0} continue
+    set target [expr {$flop_middle - ($sram_arrival - $gate_arrival)}]
+
+    lassign [$gate getLocation] gate_x gate_y
+    set best ""
+    foreach candidate $tree_nets {
+      lassign $candidate net arrival x y
+      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+      set cost [expr {abs($arrival - $target) + 0.2 * $distance}]
+      if {$best eq "" || $cost < [lindex $best 1]} { set best [list $net $cost $arrival] }
+    }
+    set clock_iterm [$gate findITerm CLK]
+    if {[$clock_iterm getNet] eq [lindex $best 0]} continue
+    lappend emptied [$clock_iterm getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect [lindex $best 0]
+    puts [format "cts: %s clock on %s (driver at %.1f ps, target %.1f ps, SRAM was at %.1f ps, flops' middle %.1f ps)" \
+      [$gate getName] [[lindex $best 0] getName] [lindex $best 2] $target $sram_arrival $flop_middle]
+  }
+  estimate_parasitics -placement
+}
+
+# Buffers left without loads are removed from the leaves up.
+set removed 0
+while {[llength $emptied]} {
+  set emptied [lassign $emptied net]
+  if {[$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads } elseif {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$loads || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  lappend emptied $input
+  incr removed
+}
+puts "cts: $removed buffers of the gate tree removed"
+estimate_parasitics -placement
+
+# The SDC counts port budgets from the built tree, so it is read again now.
+set ::clock_tree_built 1
+read_sdc $::env(RXDFE_SDC)
+
+# capture lanes
+# The port buffers, the lane nets and the capture clock nets are kept from repair, so that
+# hold repair adds no buffer to a lane.
+foreach port {0 1 2 3} {
+  foreach lane [concat [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11} { set bit "rx${port}_data\[$bit\]" }] rx${port}_frame] {
+    set pin_net [[$block findBTerm $lane] getNet]
+    $pin_net setDoNotTouch 1
+    foreach iterm [$pin_net getITerms] {
+      set buffer [$iterm getInst]
+      $buffer setDoNotTouch 1
+      [[$buffer findITerm Y] getNet] setDoNotTouch 1
+    }
+  }
+}
+foreach entry $::rxdfe_capture_clocks {
+  set buffer [$block findInst [lindex $entry 1]]
+  [[$buffer findITerm Y] getNet] setDoNotTouch 1
+}
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# timing after the tree
+set report [open $::env(REPORTS_DIR)/4_cts_timing.txt w]
+foreach corner {slow fast} {
+  foreach side {max min} {
+    set scene [sta::find_scene $corner]
+    set line [format "cts %s %s wns %.1f ps tns %.1f ps" $corner [dict get {max setup min hold} $side] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    puts $line
+    puts $report $line
+  }
+}
+close $report

@@ -1,0 +1,676 @@
+  // shared steps
+
+  task automatic write_config_defaults();
+    cfg_write_register(8'h01, 32'h7);
+    cfg_write_register(8'h02, 10);
+    cfg_write_register(8'h03, 256);
+    cfg_write_register(8'h04, 32'h1208);
+    cfg_write_register(8'h05, 32'h001001C0);
+    cfg_write_register(8'h08, 32'h84);
+  endtask
+
+  task automatic write_random_config();
+    cfg_write_register(8'h01, 32'h4 | $urandom_range(3, 0));
+    cfg_write_register(8'h02, $urandom_range(15, 0));
+    cfg_write_register(8'h03, $urandom_range(8191, 0));
+    cfg_write_register(8'h04, $urandom_range(32'h1FFF, 0));
+    cfg_write_register(8'h05, $urandom_range(32'hFFFFFF, 0));
+    cfg_write_register(8'h08, $urandom_range(255, 0));
+    for (int s = 0; s < 8; s++) cfg_write_register(8'h10 + s, $urandom());
+  endtask
+
+  task automatic write_reports(int count);
+    for (int n = 0; n < count; n++)
+      cfg_write_register(8'h18 + $urandom_range(7, 0), $urandom());
+  endtask
+
+  task automatic wait_all_live(bit [3:0] ports);
+    for (int a = 0; a < 4; a++)
+      if (ports[a]) wait_live(a);
+  endtask
+
+  task automatic wait_restated(int a);
+    int waited = 0;
+    while (!(eng_restated[a] && eng_epoch[a] == ant_epoch[a]) && waited < 20000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!eng_restated[a]) fail($sformatf("antenna %0d: restating word not seen", a));
+  endtask
+
+  task automatic strobe_and_resolve();
+    issue_strobe();
+    wait_strobes_resolved();
+  endtask
+
+  // a register access whose request rises a quarter cycle before a known edge
+  int cfg_sync_delay = -1;
+
+  task automatic timed_access(input bit write, input int address, input int unsigned data,
+                              input bit with_strobe, output int unsigned read_data, output int performed);
+    int first, target, waited;
+    while (cfg_busy) @(negedge core_clk);
+    cfg_busy = 1'b1;
+    @(negedge core_clk);
+    cfg_addr = address;
+    cfg_write = write;
+    cfg_wdata = data;
+    #(core_period * 0.25);
+    cfg_req = 1'b1;
+    first = cyc + 1;
+    target = first + cfg_sync_delay;
+    if (with_strobe)
+      fork
+        strobe_on_edge(target);
+      join_none
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+    end while (cfg_ack !== 1'b1 && waited < 100);
+    performed = cyc;
+    read_data = cfg_rdata;
+    if (cfg_sync_delay < 0) cfg_sync_delay = performed - first;
+    if (write) shadow_write(address, data, performed);
+    wait_cycles(2);
+    cfg_req = 1'b0;
+    do @(negedge core_clk); while (cfg_ack === 1'b1);
+    cfg_busy = 1'b0;
+  endtask
+
+  task automatic write_at_strobe(int address, int unsigned data);
+    int unsigned unused;
+    int performed;
+    if (cfg_sync_delay < 0) timed_access(1'b0, 8'h00, 0, 1'b0, unused, performed);
+    timed_access(1'b1, address, data, 1'b1, unused, performed);
+    checks++;
+    if (performed != first_strobe_edge())
+      fail($sformatf("write to 0x%02h performed at edge %0d, strobe at %0d", address, performed,
+                     first_strobe_edge()));
+  endtask
+
+  function automatic int first_strobe_edge();
+    for (int s = 0; s < 8; s++)
+      if (strobe_q[s].size() > 0) return strobe_q[s][strobe_q[s].size() - 1].strobe_edge;
+    return -1;
+  endfunction
+
+  // window close of one antenna after a strobe, for timing the crossing
+  function automatic void watch_second_window(int a);
+    int last0 = last_strobe_index[2 * a];
+    int last1 = last_strobe_index[2 * a + 1];
+    int w = current_settings().window;
+    last0 = (last0 + w - 1) & 16'hFFFF;
+    last1 = (last1 + w - 1) & 16'hFFFF;
+    watch_antenna = a;
+    watch_epoch = ant_epoch[a];
+    watch_edge = -1;
+    if (at_or_after(last1, last0)) begin
+      watch_carrier = 1;
+      watch_index = last1;
+    end else begin
+      watch_carrier = 0;
+      watch_index = last0;
+    end
+  endfunction
+
+  // core edge that loads the watched sample into the FIFO output register
+  function automatic int watched_load_edge();
+    real t_update = rx_edge_time[watch_antenna][(watch_edge + 2) % 8192];
+    int first = cyc;
+    while (first > 0 && edge_time(first - 1) > t_update) first--;
+    return first + 2;
+  endfunction
+
+  // sustained traffic, Python model vectors for the first blocks, throughput
+  task automatic test_workload();
+    int burst_first, burst_last;
+    real rate;
+    $readmemh("tests/cases/workload/tones.hex", vector_tones);
+    $readmemh("tests/cases/workload/writes.hex", vector_writes);
+    $readmemh("tests/cases/workload/gain.hex", vector_gain);
+    $readmemh("tests/cases/workload/beats.hex", vector_beats);
+    use_vectors = 1'b1;
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < 2; c++) begin
+        int base = (2 * p + c) * 7;
+        tone[p][c].step = vector_tones[base];
+        tone[p][c].phase0 = vector_tones[base + 1];
+        tone[p][c].amplitude = vector_tones[base + 2];
+        tone[p][c].dc_i = vector_tones[base + 3];
+        tone[p][c].dc_q = vector_tones[base + 4];
+        tone[p][c].gain_q = vector_tones[base + 5];
+        tone[p][c].skew_q = vector_tones[base + 6];
+      end
+    power_on(4'hF, 2);
+    for (int s = 0; s < 8; s++) cfg_write_register(8'h10 + s, vector_writes[s]);
+    release_ports(4'hF, 2);
+    for (int s = 0; s < 8; s++) cfg_write_register(8'h18 + s, vector_writes[8 + s]);
+    strobe_and_resolve();
+
+    // later slots start after the blocks that the vectors cover
+    for (int a = 0; a < 4; a++)
+      while (!(pin_index_valid[a] && pin_index[a] > 64 + 512 * VECTOR_BLOCKS + 16)) @(negedge core_clk);
+    for (int slot = 0; slot < 12; slot++) begin
+      write_reports(3);
+      strobe_and_resolve();
+      wait_ns(2900.0);
+    end
+    finish_run(3000.0, 1'b0);
+    check_status_registers();
+    checks++;
+    if (vector_blocks_checked != 8 * VECTOR_BLOCKS || vector_words_checked != 4)
+      fail($sformatf("only %0d blocks and %0d words compared with the Python model", vector_blocks_checked,
+                     vector_words_checked));
+
+    burst_first = 1;
+    burst_last = burst_time.size() - 1;
+    if (burst_last - burst_first < 6) begin
+      fail($sformatf("only %0d output bursts seen", burst_time.size()));
+    end else begin
+      rate = 2.0 * (burst_beats[burst_last] - burst_beats[burst_first])
+             / (burst_time[burst_last] - burst_time[burst_first]) * 1000.0;
+      $display("FIGURE throughput_msps %0.3f", rate);
+      checks++;
+      if (rate < 983.0) fail($sformatf("throughput %0.3f Msps below 983.0", rate));
+    end
+  endtask
+
+  // one antenna, no contention: latency from the window's last sample to the gain word
+  task automatic test_agc_latency();
+    int load_edge;
+    port_used = 4'h1;
+    tone[0][0].amplitude = 1400;
+    tone[0][1].amplitude = 1300;
+    power_on(4'h1, 2);
+    cfg_write_register(8'h03, 64);
+    cfg_write_register(8'h05, (8 << 16) | 400);
+    release_ports(4'h1, 2);
+    wait_live(0);
+    strobe_and_resolve();
+    watch_second_window(0);
+    latency_armed = 1'b1;
+    while (latency_armed && $realtime < 20000.0) @(negedge core_clk);
+    checks++;
+    if (latency_cycles < 0) begin
+      fail("no gain word after the window");
+    end else begin
+      $display("FIGURE agc_latency_cycles %0d", latency_cycles);
+      if (latency_cycles > 20) fail($sformatf("gain control latency %0d cycles above 20", latency_cycles));
+    end
+
+    // a step back down once the first word has landed
+    wait_ns(1500.0);
+    tone[0][0].amplitude = 300;
+    tone[0][1].amplitude = 250;
+    wait_ns(300.0);
+    strobe_and_resolve();
+    wait_ns(6500.0);
+    finish_run(2500.0, 1'b0);
+    check_status_registers();
+  endtask
+
+  // ready patterns, a receiver that waits for valid, and a stall long enough to drop blocks
+  task automatic test_backpressure();
+    power_on(4'hF, 2);
+    release_ports(4'hF, 2);
+    wait_ns(100.0);
+    strobe_and_resolve();
+    ready_mode = READY_RANDOM;
+    ready_percent = 65;
+    wait_ns(5000.0);
+    ready_mode = READY_PULSED;
+    wait_ns(4000.0);
+    ready_mode = READY_AFTER_VALID;
+    ready_percent = 70;
+    wait_ns(4500.0);
+    ready_mode = READY_STALL;
+    wait_ns(9000.0);
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+    wait_ns(4000.0);
+    finish_run(3500.0, 1'b1);
+    checks++;
+    if (blocks_dropped.sum() == 0) fail("the stall dropped no block");
+    check_status_registers();
+  endtask
+
+  // register map, collisions with the strobe, access across the end of a core reset
+  task automatic test_registers();
+    int unsigned value, written [256];
+    port_used = 4'h3;
+    power_on(4'h3, 2);
+
+    // reset values and unmapped addresses
+    for (int address = 0; address < 256; address++) begin
+      int unsigned expected = reg_shadow[address];
+      if (address == 8'h00) expected = 32'h52584446;
+      if (address == 8'h44 || address == 8'h45) expected = 32'h84210;
+      check_register(address, expected, "reset value");
+    end
+
+    // read and write behaviour
+    for (int address = 0; address < 256; address++) begin
+      written[address] = $urandom();
+      cfg_write_register(address, written[address]);
+    end
+    for (int address = 0; address < 256; address++) begin
+      int unsigned expected = reg_writable[address] ? written[address] & reg_mask[address] : 0;
+      if (address == 8'h00) expected = 32'h52584446;
+      if (address == 8'h44) expected = 32'h84210;
+      if (address == 8'h45) expected = commanded_register();
+      if (address >= 8'h20 && address < 8'h40) expected = 0;
+      check_register(address, expected, "after writing every address");
+    end
+
+    // a request that is high when the core reset ends is served as a new request
+    for (int offset = -3; offset < 4; offset++) begin
+      automatic int unsigned data = $urandom_range(8191, 0);
+      fork
+        begin
+          wait_cycles(17 + offset);
+          cfg_write_register(8'h03, data);
+        end
+        begin
+          wait_cycles(1);
+          core_reset_pulse(16.0 + $urandom_range(900, 0) / 1000.0);
+        end
+      join
+      check_register(8'h03, reg_shadow[8'h03], $sformatf("WIN_LEN written %0d cycles from the core reset", offset));
+      check_register(8'h00, 32'h52584446, "ID after the core reset");
+    end
+
+    core_reset_pulse(20.0);
+    wait_cycles(10);
+    for (int s = 0; s < 4; s++) cfg_write_register(8'h10 + s, $urandom());
+    release_ports(4'h3, 2);
+    wait_all_live(4'h3);
+    strobe_and_resolve();
+    wait_ns(600.0);
+
+    // ERR_REPORT written at the strobe edge counts for the next strobe
+    cfg_write_register(8'h18, 32'h1234);
+    write_at_strobe(8'h19, 32'h7ABC);
+    wait_strobes_resolved();
+    for (int s = 0; s < 4; s++) check_register(8'h38 + s, loop_integrator[s] & 32'hFFFFFF, "FREQ_INT after a report at the strobe");
+    wait_ns(700.0);
+
+    // two reports in one slot, one held for the next strobe, FREQ_OFFSET at the strobe edge
+    cfg_write_register(8'h1A, 32'hF000);
+    cfg_write_register(8'h1A, 32'h0400);
+    write_at_strobe(8'h12, $urandom());
+    wait_strobes_resolved();
+    for (int s = 0; s < 4; s++) check_register(8'h38 + s, loop_integrator[s] & 32'hFFFFFF, "FREQ_INT after two reports");
+    check_register(8'h1A, 32'h0400, "ERR_REPORT keeps the later value");
+    wait_ns(700.0);
+    strobe_and_resolve();
+    for (int s = 0; s < 4; s++) check_register(8'h38 + s, loop_integrator[s] & 32'hFFFFFF, "FREQ_INT after a strobe without reports");
+    wait_ns(700.0);
+    cfg_write_register(8'h1B, 32'h8000);
+    write_at_strobe(8'h11, $urandom());
+    wait_ns(4200.0);
+    finish_run(2500.0, 1'b0);
+    check_status_registers();
+  endtask
+
+  // slips and missed pulses
+  task automatic test_deframe();
+    int kinds [4] = '{1, 2, 3, 5};
+    power_on(4'hF, 2);
+    release_ports(4'hF, 2);
+    wait_ns(100.0);
+    strobe_and_resolve();
+    for (int p = 0; p < 4; p++)
+      for (int n = 0; n < 7; n++) begin
+        anomaly_t an;
+        an.frame = 150 + 170 * n + $urandom_range(60, 0) + 13 * p;
+        an.kind = (n % 3 == 2) ? MISS : CUT;
+        an.length = kinds[$urandom_range(3, 0)];
+        anomalies[p].push_back(an);
+      end
+    for (int slot = 0; slot < 4; slot++) begin
+      wait_ns(2300.0);
+      write_reports(2);
+      strobe_and_resolve();
+    end
+    wait_ns(2500.0);
+    finish_run(2500.0, 1'b0);
+    check_deframe_counts();
+    checks++;
+    if (deframe_formed.sum() < 20) fail("too few deframing errors were made");
+    check_status_registers();
+  endtask
+
+  // rst_n alone in mid-traffic, then a gain step after the restating words
+  task automatic strong_tones();
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < 2; c++) tone[p][c] = random_tone(1500, 1900);
+  endtask
+
+  task automatic test_core_reset();
+    strong_tones();
+    power_on(4'hF, 2);
+    release_ports(4'hF, 2);
+    wait_ns(100.0);
+    strobe_and_resolve();
+    wait_ns(4800.0);
+    write_reports(3);
+    strobe_and_resolve();
+
+    // reset while a word waits to land
+    begin
+      int waited = 0;
+      while (!(rf_pending[0] || rf_pending[1] || rf_pending[2] || rf_pending[3]) && waited < 5000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      checks++;
+      if (waited >= 5000) fail("no gain word was pending before the core reset");
+    end
+    wait_ns($urandom_range(150, 20) + 0.37);
+    fork
+      begin
+        wait_ns(10.0);
+        check_register(8'h00, 32'h52584446, "ID read across the end of the core reset");
+      end
+      core_reset_pulse(40.0);
+    join
+    for (int a = 0; a < 4; a++) wait_restated(a);
+    wait_all_live(4'hF);
+    strobe_and_resolve();
+    wait_ns(5000.0);
+    write_reports(2);
+    strobe_and_resolve();
+    wait_ns(1500.0);
+
+    // accesses started in each of the first cycles after the reset ends
+    for (int offset = 0; offset < 4; offset++) begin
+      automatic int unsigned data = $urandom_range(255, 0);
+      assert_core_reset();
+      wait_ns(17.0 + $urandom_range(500, 0) / 1000.0);
+      @(negedge core_clk);
+      #(core_period * 0.3);
+      release_core_reset();
+      wait_cycles(offset);
+      cfg_write_register(8'h08, data);
+      check_register(8'h08, data, $sformatf("LOOP_CFG written %0d cycles after the core reset", offset));
+      for (int a = 0; a < 4; a++) wait_restated(a);
+    end
+    wait_all_live(4'hF);
+    strobe_and_resolve();
+    wait_ns(5000.0);
+    finish_run(2500.0, 1'b0);
+    check_status_registers();
+  endtask
+
+  // one port reset alone: with a word pending, with a decision in flight, near a core edge
+  task automatic test_port_reset();
+    strong_tones();
+    power_on(4'hF, 2);
+    release_ports(4'hF, 2);
+    wait_ns(100.0);
+    strobe_and_resolve();
+
+    // antenna 1 with a gain word issued and not landed
+    begin
+      int waited = 0;
+      while (!rf_pending[1] && waited < 8000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      checks++;
+      if (!rf_pending[1]) fail("no gain word pending for antenna 1");
+    end
+    wait_ns(60.0);
+    port_reset_pulse(1, 45.0, 1);
+    check_deframe_counts();
+    wait_restated(1);
+    wait_live(1);
+
+    // antenna 2 with its decision in flight
+    wait_ns(200.0);
+    tone[2][0].amplitude = 1800;
+    tone[2][1].amplitude = 1750;
+    wait_ns(100.0);
+    strobe_and_resolve();
+    watch_second_window(2);
+    while (watch_edge < 0) @(negedge core_clk);
+    while (edge_time(cyc) <= rx_edge_time[2][(watch_edge + 2) % 8192]) @(negedge core_clk);
+    wait_cycles(8);
+    assert_port_reset(2);
+    wait_ns(40.0);
+    release_port_reset(2, 2, gen_frame[2] + 64);
+    wait_restated(2);
+
+    // assertion just before and just after a core edge while port 0 streams
+    wait_ns(800.0);
+    @(posedge core_clk);
+    #(core_period - 0.01);
+    port_reset_pulse(1, 33.0, 3);
+    wait_restated(1);
+    wait_ns(700.0);
+    @(posedge core_clk);
+    #0.003;
+    port_reset_pulse(1, 33.0, 2);
+    wait_restated(1);
+
+    // every port reset again once its streams have closed a block since their last reset
+    for (int n = 0; n < 4; n++) begin
+      automatic int p = (n + 3) % 4;
+      while (st_sequence[2 * p] < 1 || st_sequence[2 * p + 1] < 1) @(negedge core_clk);
+      wait_ns($urandom_range(700, 100) + $urandom_range(999, 0) / 1000.0);
+      port_reset_pulse(p, 40.0, 2);
+    end
+    wait_all_live(4'hF);
+    strobe_and_resolve();
+    wait_ns(5200.0);
+    finish_run(2500.0, 1'b0);
+    check_status_registers();
+  endtask
+
+  // minimum-length resets from random states and in each cycle of a crossing
+  task automatic test_min_reset();
+    real core_low = 16.0 * core_period;
+    real port_low = 32.0 * core_period;
+    for (int p = 0; p < 4; p++) begin
+      tone[p][0] = random_tone(200, 1900);
+      tone[p][1] = random_tone(200, 1900);
+    end
+    power_on(4'hF, 2);
+    write_random_config();
+    release_ports(4'hF, 2);
+    wait_ns($urandom_range(900, 100));
+
+    // alone and together at random points
+    for (int round = 0; round < 3; round++) begin
+      automatic int p = $urandom_range(3, 0);
+      wait_ns($urandom_range(400, 30) + $urandom_range(999, 0) / 1000.0);
+      core_reset_pulse(core_low);
+      write_random_config();
+      wait_ns($urandom_range(400, 30) + $urandom_range(999, 0) / 1000.0);
+      port_reset_pulse(p, port_low, 1 + $urandom_range(3, 0));
+      wait_restated(p);
+      wait_ns($urandom_range(300, 10) + $urandom_range(999, 0) / 1000.0);
+      fork
+        port_reset_pulse(p, port_low, 2);
+        begin
+          wait_ns($urandom_range(30, 0) + $urandom_range(999, 0) / 1000.0);
+          core_reset_pulse(core_low);
+        end
+      join
+      for (int a = 0; a < 4; a++) wait_restated(a);
+      write_random_config();
+    end
+
+    // port reset in each half cycle around a FIFO write
+    for (int step = 0; step < 8; step++) begin
+      automatic int p = step % 4;
+      automatic int target = -1;
+      while (target < 0) begin
+        @(posedge rxclk[p]);
+        #0.001;
+        if (df_started[p] && df_position[p] == 3) target = rx_edges[p];
+      end
+      #(step * rx_period_fs[p] / 2.0e6 + 0.01);
+      port_reset_pulse(p, port_low, 2);
+      wait_restated(p);
+    end
+
+    // core reset in each cycle of a FIFO write
+    for (int step = 0; step < 6; step++) begin
+      automatic int p = $urandom_range(3, 0);
+      automatic int target = -1;
+      while (target < 0) begin
+        @(posedge rxclk[p]);
+        #0.001;
+        if (df_started[p] && df_position[p] == 1) target = rx_edges[p];
+      end
+      #(step * rx_period_fs[p] / 2.0e6 + 0.02);
+      core_reset_pulse(core_low);
+      for (int a = 0; a < 4; a++) wait_restated(a);
+    end
+
+    // core reset in each cycle of a register access
+    for (int step = 0; step < 9; step++) begin
+      automatic int unsigned data = $urandom_range(255, 0);
+      fork
+        cfg_write_register(8'h08, data);
+        begin
+          while (!cfg_req) #0.05;
+          wait_cycles(step);
+          #($urandom_range(900, 100) / 1000.0);
+          core_reset_pulse(core_low);
+        end
+      join
+      check_register(8'h08, reg_shadow[8'h08], $sformatf("LOOP_CFG written across a core reset %0d cycles in", step));
+      for (int a = 0; a < 4; a++) wait_restated(a);
+    end
+
+    write_random_config();
+    cfg_write_register(8'h03, $urandom_range(600, 16));
+    wait_all_live(4'hF);
+    write_reports(4);
+    strobe_and_resolve();
+    wait_ns(5200.0);
+    finish_run(2500.0, 1'b0);
+    check_status_registers();
+  endtask
+
+  // one port clock stopped through a core reset
+  task automatic test_stopped_clock();
+    rx_running[2] = 1'b0;
+    power_on(4'hF, 2);
+    release_ports(4'hB, 2);
+    rx_rst_n[2] = 1'b1;
+    port_released(2);
+    gen_frame[2] = -1;
+    next_frame(2);
+    wait_ns(1500.0);
+    rx_running[2] = 1'b1;
+    wait_all_live(4'hF);
+    strobe_and_resolve();
+    wait_ns(2500.0);
+
+    rx_running[1] = 1'b0;
+    wait_ns(120.0);
+    core_reset_pulse(40.0);
+    wait_ns(1500.0);
+    checks++;
+    if (eng_restated[1]) fail("antenna 1 restated while its clock was stopped");
+    rx_running[1] = 1'b1;
+    wait_all_live(4'hF);
+    strobe_and_resolve();
+    wait_ns(5200.0);
+    finish_run(2500.0, 1'b0);
+    check_status_registers();
+  endtask
+
+  // port clock phases and frequencies apart, core stalls that back the FIFOs up
+  task automatic test_iq_phase();
+    longint offsets [4] = '{0, 310, -270, 530};
+    for (int p = 0; p < 4; p++) begin
+      rx_period_fs[p] = 2034500 + offsets[p];
+      for (int c = 0; c < 2; c++) begin
+        tone[p][c] = random_tone(900, 1600);
+        tone[p][c].gain_q = 4096 + ($urandom_range(1, 0) ? 700 : -700) + $urandom_range(200, 0);
+        tone[p][c].skew_q = ($urandom_range(1, 0) ? 600 : -600) + $urandom_range(200, 0);
+      end
+    end
+    power_on(4'hF, 2);
+    cfg_write_register(8'h04, (12 << 8) | 4);
+    release_ports(4'hF, 2);
+    wait_ns(100.0);
+    strobe_and_resolve();
+    for (int stall = 0; stall < 8; stall++) begin
+      wait_ns($urandom_range(1400, 600));
+      while (cfg_busy) @(negedge core_clk);
+      cfg_busy = 1'b1;
+      @(negedge core_clk);
+      core_stall = 14.0 + $urandom_range(8, 0);
+      wait_ns(60.0);
+      cfg_busy = 1'b0;
+    end
+    wait_ns(600.0);
+    strobe_and_resolve();
+    wait_ns(4000.0);
+    finish_run(2500.0, 1'b0);
+    check_status_registers();
+  endtask
+
+  // restating words, windows that close before the last word lands, resets with words pending
+  task automatic test_restate();
+    int discarded;
+    power_on(4'hF, 2);
+    cfg_write_register(8'h03, 16);
+    cfg_write_register(8'h06, 300);
+    cfg_write_register(8'h05, (4 << 16) | 380);
+    release_ports(4'hF, 2);
+    wait_all_live(4'hF);
+    for (int slot = 0; slot < 14; slot++) begin
+      if (slot % 4 == 2)
+        for (int p = 0; p < 4; p++) begin
+          tone[p][0].amplitude = (slot % 8 == 2) ? 300 + 50 * p : 1700 - 40 * p;
+          tone[p][1].amplitude = tone[p][0].amplitude;
+        end
+      strobe_and_resolve();
+      wait_ns(420.0);
+    end
+    discarded = windows_discarded;
+    checks++;
+    if (discarded == 0) fail("no window closed before the previous word landed");
+
+    // port reset while a word is pending, then a core reset while words are pending
+    begin
+      int waited = 0;
+      while (!rf_pending[3] && waited < 8000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      checks++;
+      if (!rf_pending[3]) fail("no gain word pending for antenna 3");
+    end
+    wait_ns(80.0);
+    port_reset_pulse(3, 40.0, 2);
+    wait_restated(3);
+    wait_live(3);
+    strobe_and_resolve();
+    begin
+      int waited = 0;
+      while (!(rf_pending[0] || rf_pending[1] || rf_pending[2]) && waited < 8000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+    end
+    wait_ns(50.0);
+    core_reset_pulse(20.0);
+    cfg_write_register(8'h03, 16);
+    cfg_write_register(8'h05, (4 << 16) | 380);
+    wait_all_live(4'hF);
+    for (int slot = 0; slot < 6; slot++) begin
+      strobe_and_resolve();
+      wait_ns(420.0);
+    end
+    wait_ns(3000.0);
+    finish_run(2500.0, 1'b0);
+    check_status_registers();
+  endtask

@@ -32,7 +32,7 @@ made yet.
 | throughput | >= 983.0 Msps | 983.05 Msps | bench run workload (`signoff --only bench`) |
 | gain-control latency | <= 20 cycles | 16 cycles | bench run agc_latency |
 | RTL coverage | 90% lines and branches | passed | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 control | 25 of 30 (missed), control passed | `signoff --only mutants`, listed in `signoff/pending` |
+| mutants | 26 of 30, 14 of 20 control | passed, with 3 survivors in each set | `signoff --only mutants` in CI |
 | SLVT share of cells | <= 35% | 0% at placement | `scripts/vt_share.tcl`, run r3c |
 | starting utilization | 53% | 53.54% (ties added after sizing) | `scripts/vt_share.tcl`, listed in `signoff/pending` |
 | aspect ratio | <= 1.3, rectangular | 1.140 | run r3c |
@@ -68,7 +68,10 @@ rebuilds everything from the committed files.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The mutant
-survivors need directed tests. Routing, the full sign-off in both modes,
+Every miss stands in `signoff/pending` with its figure. The mutant bars
+are met, but six survivors remain: the DC accumulator's negative
+saturation, one carry-save bit of the detector squares, the loop filter's
+negative saturation, and three arbiter and strobe control mutants. Each
+needs a directed test. Routing, the full sign-off in both modes,
 the capture band and clock figures on the routed tree, IR drop, DRC and LVS
 are still to be run.

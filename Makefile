@@ -118,9 +118,10 @@ GRT_INPUTS := flow/config.mk flow/backend.mk flow/route_post.tcl flow/report_tim
 ROUTE_INPUTS := flow/config.mk flow/backend.mk
 ECO_INPUTS := flow/config.mk flow/backend.mk flow/eco.tcl $(SDC)
 FINAL_INPUTS := flow/config.mk flow/backend.mk flow/final_pre.tcl flow/final_post.tcl flow/report_timing.tcl \
-  scripts/clock_tree.tcl \
+  flow/layout_image.py scripts/clock_tree.tcl \
   scripts/capture_band.tcl $(SDC)
 MEASURE = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init
+PYTHON_EXE ?= python3
 
 .PHONY: grt eco four-state vt-share scan-shift capture-band clock-tree
 
@@ -174,6 +175,8 @@ eco: route
 	echo $$key > $(BUILD)/eco.stamp
 
 # fill, extraction, final report and GDS
+# The clock and capture checks read the extracted parasitics. A miss fails the stage after
+# its databases and reports are written.
 final: eco
 	@key=$$($(call hash,$(FINAL_INPUTS),$(DONT_USE),$(BUILD)/eco.stamp)); \
 	if $(call fresh,$(BUILD)/final.stamp,$$key); then echo "final: up to date"; exit 0; fi; \
@@ -182,11 +185,17 @@ final: eco
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef $(BUILD)/; \
 	cp $(REPORTS)/6_final_timing.txt $(BUILD)/final_timing.txt; \
 	cat $(BUILD)/final_timing.txt; \
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp doc/layout.png; \
+	misses=0; \
 	for corner in SS FF; do \
 	  ODB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef CORNER=$$corner $(MEASURE) scripts/clock_tree.tcl \
-	    > $(BUILD)/final_clock_$$corner.txt || true; \
+	    > $(BUILD)/final_clock_$$corner.txt || misses=$$((misses + 1)); \
 	  grep -E "^(core_clk|rxclk|pass|FAIL|clock tree)" $(BUILD)/final_clock_$$corner.txt; \
+	  ODB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef CORNER=$$corner $(MEASURE) scripts/capture_band.tcl \
+	    > $(BUILD)/final_capture_$$corner.txt || misses=$$((misses + 1)); \
+	  tail -3 $(BUILD)/final_capture_$$corner.txt; \
 	done; \
+	if [ $$misses -ne 0 ]; then echo "final: $$misses clock or capture checks failed"; exit 1; fi; \
 	echo $$key > $(BUILD)/final.stamp
 
 signoff:

@@ -10,13 +10,18 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(RXDFE_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(RXDFE_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The tree's own non-default rule stops repair_timing with ODB-0445.
+# The tree's own non-default rule stops repair_timing with ODB-0445. SLVT buffers take 40 ps
+# off the insertion, which LVT leaves at about 390 ps.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-  -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L
+  -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx12f_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
 # global routing
+# The kit has no antenna rules and no diode, and repair_antennas ran for over 15 minutes
+# at global route without a result.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_GLOBAL_ROUTE_TCL = $(RXDFE_FLOW)/route_post.tcl
 
 # detailed routing

@@ -84,10 +84,14 @@ foreach net $order {
   }
 }
 
-# The gate delay depends on the slew at its new net, so the choice is made a second time
-# with the delay seen after the first.
+# Each chosen net gets one buffer of its own beside its driver, which drives the wire to the
+# gates, so that the tree below that net keeps its load. The gate delay depends on the slew
+# it sees, so the choice is made again with the delay seen after the last one, until the
+# SRAM lies within 10 ps of the middle. The buffer is taken at 20 ps and the wire at 0.5 ps/um.
+set driver_master [[$block getDataBase] findMaster BUFx12f_ASAP7_75t_SL]
+set gate_drivers [dict create]
 set emptied {}
-foreach pass {1 2} {
+foreach pass {1 2 3} {
   foreach entry $::rxdfe_sram_clocks {
     lassign $entry name net_name
     foreach iterm [[$block findNet $net_name] getITerms] {
@@ -95,24 +99,47 @@ foreach pass {1 2} {
     }
     set gate_arrival [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
     set sram_arrival [get_property [get_pins $name/clk] arrival_max_rise]
-    if {$pass == 2 && abs($sram_arrival - $flop_middle) < 5.0} continue
+    if {$pass > 1 && abs($sram_arrival - $flop_middle) < 10.0} continue
     set target [expr {$flop_middle - ($sram_arrival - $gate_arrival)}]
-
     lassign [$gate getLocation] gate_x gate_y
+
+    # From the second pass on, the error of the estimate for the present net corrects it.
+    set error 0.0
+    if {[info exists chosen($name)]} {
+      lassign $chosen($name) arrival x y
+      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+      set error [expr {$gate_arrival - ($arrival + 20.0 + 0.5 * $distance)}]
+    }
+
     set best ""
     foreach candidate $tree_nets {
       lassign $candidate net arrival x y
       set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
-      set cost [expr {abs($arrival - $target) + 0.2 * $distance}]
-      if {$best eq "" || $cost < [lindex $best 1]} { set best [list $net $cost $arrival] }
+      set cost [expr {abs($arrival + 20.0 + 0.5 * $distance + $error - $target)}]
+      if {$best eq "" || $cost < [lindex $best 1]} { set best [list $net $cost $arrival $x $y] }
     }
+    lassign $best net cost arrival x y
+    set chosen($name) [list $arrival $x $y]
+
+    if {![dict exists $gate_drivers [$net getName]]} {
+      set driver_name clkgate_driver_[dict size $gate_drivers]
+      set driver [odb::dbInst_create $block $driver_master $driver_name]
+      $driver setLocation $x $y
+      $driver setPlacementStatus PLACED
+      [$driver findITerm A] connect $net
+      set driver_net [odb::dbNet_create $block ${driver_name}_net]
+      $driver_net setSigType CLOCK
+      [$driver findITerm Y] connect $driver_net
+      dict set gate_drivers [$net getName] $driver_net
+    }
+    set driver_net [dict get $gate_drivers [$net getName]]
     set clock_iterm [$gate findITerm CLK]
-    if {[$clock_iterm getNet] eq [lindex $best 0]} continue
-    lappend emptied [$clock_iterm getNet]
+    if {[$clock_iterm getNet] eq $driver_net} continue
+    lappend emptied [[$clock_iterm getNet] getName]
     $clock_iterm disconnect
-    $clock_iterm connect [lindex $best 0]
-    puts [format "cts: %s clock on %s (driver at %.1f ps, target %.1f ps, SRAM was at %.1f ps, flops' middle %.1f ps)" \
-      [$gate getName] [[lindex $best 0] getName] [lindex $best 2] $target $sram_arrival $flop_middle]
+    $clock_iterm connect $driver_net
+    puts [format "cts: pass %d, %s clock from %s (driver at %.1f ps, target %.1f ps, SRAM was at %.1f ps, flops' middle %.1f ps)" \
+      $pass [$gate getName] [$net getName] $arrival $target $sram_arrival $flop_middle]
   }
   estimate_parasitics -placement
 }
@@ -120,8 +147,9 @@ foreach pass {1 2} {
 # Buffers left without loads are removed from the leaves up.
 set removed 0
 while {[llength $emptied]} {
-  set emptied [lassign $emptied net]
-  if {[$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+  set emptied [lassign $emptied name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
   set loads 0
   set driver ""
   foreach iterm [$net getITerms] {
@@ -131,7 +159,7 @@ while {[llength $emptied]} {
   set input [[$driver findITerm A] getNet]
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
-  lappend emptied $input
+  lappend emptied [$input getName]
   incr removed
 }
 puts "cts: $removed buffers of the gate tree removed"

@@ -19,15 +19,16 @@ configuration in `signoff/`, and run records in `runs/`.
 ## Status
 
 The design is not signed off. The trial netlist is placed and timed at the
-full size and the full clock. The clock tree is built and global routing is
-in progress. Detailed routing, GDS and the full sign-off run have not been
-made yet.
+full size and the full clock. The clock trees are built and global routing
+has no overflow with timing met at both corners. Detailed routing was
+started (run r7); GDS and the full sign-off run have not been made yet.
 
 | target | required | measured | source |
 |---|---|---|---|
 | core_clk setup at SS, placed (func) | WNS >= -50 ps | +29.2 ps, TNS 0 | run r3c, commit e9148b7 |
-| core_clk setup at SS, after the tree (func) | >= 0 | +3.9 ps | run r4 (clock tree), commit of this README |
-| hold at FF, after the tree (func) | >= 0 | +8.0 ps | run r4 |
+| core_clk setup at SS, after the tree (func) | >= 0 | +0.1 ps | run r6 (`runs/r5_route.rst`) |
+| core_clk setup at SS, global route (func) | >= 0 | +1.0 ps, overflow 0 | run r6-grt |
+| hold at FF, global route (func) | >= 0 | +8.0 ps | run r6-grt |
 | shift mode, placed | no violation | met | run r3c |
 | throughput | >= 983.0 Msps | 983.05 Msps | bench run workload (`signoff --only bench`) |
 | gain-control latency | <= 20 cycles | 16 cycles | bench run agc_latency |

@@ -143,6 +143,7 @@ module rxdfe_tb;
   int ant_epoch [4] = '{0, 0, 0, 0};
   real epoch_start [4][$];
   real epoch_grace [4][$];
+  bit epoch_by_port [4][$];
   real epoch_release [4] = '{0.0, 0.0, 0.0, 0.0};
   bit epoch_core [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
   int core_resets = 0;
@@ -478,6 +479,7 @@ module rxdfe_tb;
   int eng_first_live_index [4] = '{default: 0};
   int windows_discarded = 0;
   int words_expected = 0;
+  int words_cancelled = 0;
 
   longint st_dc [8][2];
   int st_wr [8] = '{default: 0};
@@ -625,9 +627,10 @@ module rxdfe_tb;
       dut_block_t d = dut_blocks[s][0];
       exp_block_t e = exp_blocks[s][0];
       int delta;
-      // a block closed before its port reset may still be sent whole, or be dropped
+      // a block closed before its port reset may still be sent whole, soon after it, or be dropped
       if (e.epoch < d.epoch) begin
-        bit same = d.seq_number == e.seq_number;
+        bit same = d.seq_number == e.seq_number && e.epoch == d.epoch - 1 && epoch_by_port[s >> 1][d.epoch]
+                   && d.t_first < epoch_start[s >> 1][d.epoch] + 3000.0;
         for (int k = 0; k < 256 && same; k++) same = dut_store[s][d.slot][k] === exp_store[s][e.slot][k];
         void'(exp_blocks[s].pop_front());
         if (same) begin
@@ -954,6 +957,8 @@ module rxdfe_tb;
       end else if (e.t < t_assert - 100.0) begin
         fail($sformatf("antenna %0d: gain word index %0d sample %0d never issued before the reset", a, e.r,
                        e.landing));
+      end else begin
+        words_cancelled++;
       end
     end
     while (dut_words[a].size() > 0 && dut_words[a][0].epoch < new_epoch) begin
@@ -1009,11 +1014,11 @@ module rxdfe_tb;
     last_issued_r[a] = w.r;
     commanded_from_reset[a] = 1'b0;
     dut_words[a].push_back(w);
+    // The bench cannot see the FIFO output register, so its load edge comes from the pins: the Q1
+    // word sampled at rxclk edge e is written with the pointer update at e + 2 and, in simulation,
+    // reaches the output register at the third core edge after that update.
     if (latency_armed && a == watch_antenna && watch_edge >= 0) begin
-      real t_update = rx_edge_time[a][(watch_edge + 2) % 8192];
-      int first = cyc;
-      while (first > 0 && edge_time(first - 1) > t_update) first--;
-      latency_cycles = cyc - (first + 2) + 1;
+      latency_cycles = cyc - watched_load_edge() + 1;
       latency_armed = 1'b0;
     end
     match_words(a);
@@ -1196,15 +1201,46 @@ module rxdfe_tb;
     cfg_busy = 1'b0;
   endtask
 
+  // one process drives the register port, so that the access is compiled once
+  typedef struct {
+    bit write;
+    int address;
+    int unsigned data;
+  } request_t;
+
+  request_t cfg_requests [$];
+  int cfg_issued = 0;
+  int cfg_done = 0;
+  int unsigned cfg_results [int];
+
+  initial begin
+    forever begin
+      request_t r;
+      int unsigned read_data;
+      int performed;
+      while (cfg_requests.size() == 0) @(negedge core_clk);
+      r = cfg_requests.pop_front();
+      cfg_access(r.write, r.address, r.data, read_data, performed);
+      cfg_done++;
+      cfg_results[cfg_done] = read_data;
+    end
+  end
+
+  task automatic cfg_call(bit write, int address, int unsigned data, output int unsigned read_data);
+    int ticket = ++cfg_issued;
+    cfg_requests.push_back('{write: write, address: address, data: data});
+    while (cfg_done < ticket) @(negedge core_clk);
+    read_data = cfg_results[ticket];
+    cfg_results.delete(ticket);
+  endtask
+
   task automatic cfg_write_register(int address, int unsigned data);
     int unsigned unused;
-    int performed;
-    cfg_access(1'b1, address, data, unused, performed);
+    cfg_call(1'b1, address, data, unused);
   endtask
 
   task automatic cfg_read_register(int address, output int unsigned data);
-    int performed;
-    cfg_access(1'b0, address, 0, data, performed);
+    cfg_call(1'b0, address, 0, data);
   endtask
 
   task automatic check_register(int address, int unsigned expected, string what);
@@ -1285,9 +1321,7 @@ module rxdfe_tb;
                               epoch: ant_epoch[a], resolved: 1'b0, ambiguous: ambiguous, index: 0,
                               freq: loop_word[s]});
     end
-    fork
-      resolve_strobes(number);
-    join_none
+    resolve_queue.push_back(number);
   endtask
 
   task automatic strobe_on_edge(int strobe_edge);
@@ -1299,21 +1333,62 @@ module rxdfe_tb;
     strobe_registered(strobe_edge);
   endtask
 
+  int resolve_queue [$];
+  int strobe_requests [$];
+  int strobes_done = 0;
+
+  initial begin
+    forever begin
+      while (resolve_queue.size() == 0) @(negedge core_clk);
+      resolve_strobes(resolve_queue.pop_front());
+    end
+  end
+
+  initial begin
+    forever begin
+      while (strobe_requests.size() == 0) @(negedge core_clk);
+      strobe_on_edge(strobe_requests.pop_front());
+      strobes_done++;
+    end
+  end
+
+  task automatic request_strobe(int strobe_edge);
+    strobe_requests.push_back(strobe_edge);
+  endtask
+
   task automatic issue_strobe();
+    int target = strobes_done + strobe_requests.size() + 1;
     @(negedge core_clk);
-    strobe_on_edge(cyc + 1);
+    request_strobe(cyc + 2);
+    while (strobes_done < target) @(negedge core_clk);
   endtask
 
   // resets
-  task automatic epoch_after(int a, int new_epoch, real t_assert);
-    repeat (6) @(negedge core_clk);
-    epoch_switch(a, new_epoch, t_assert);
-  endtask
+  typedef struct {
+    int antenna;
+    int epoch;
+    real t_assert;
+    int due;
+  } switch_t;
+
+  switch_t pending_switches [$];
+
+  function automatic void epoch_after(int a, int new_epoch, real t_assert);
+    pending_switches.push_back('{antenna: a, epoch: new_epoch, t_assert: t_assert, due: cyc + 6});
+  endfunction
+
+  function automatic void run_switches();
+    while (pending_switches.size() > 0 && pending_switches[0].due <= cyc) begin
+      switch_t w = pending_switches.pop_front();
+      epoch_switch(w.antenna, w.epoch, w.t_assert);
+    end
+  endfunction
 
   function automatic void start_epoch(int a, bit core, real grace);
     ant_epoch[a]++;
     epoch_start[a].push_back($realtime);
     epoch_grace[a].push_back(grace);
+    epoch_by_port[a].push_back(!core);
     epoch_core[a] = core || !rst_n;
   endfunction
 
@@ -1330,13 +1405,7 @@ module rxdfe_tb;
     end
     shadow_reset();
     loop_reset();
-    for (int a = 0; a < 4; a++) begin
-      automatic int aa = a;
-      automatic int epoch = ant_epoch[a];
-      fork
-        epoch_after(aa, epoch, t);
-      join_none
-    end
+    for (int a = 0; a < 4; a++) epoch_after(a, ant_epoch[a], t);
   endtask
 
   task automatic release_core_reset();
@@ -1356,9 +1425,7 @@ module rxdfe_tb;
     start_epoch(p, 1'b0, 4.5 * core_period);
     epoch = ant_epoch[p];
     loop_reset_streams(2 * p, 2);
-    fork
-      epoch_after(p, epoch, t);
-    join_none
+    epoch_after(p, epoch, t);
   endtask
 
   function automatic void port_released(int p);
@@ -1411,10 +1478,15 @@ module rxdfe_tb;
 
   always @(negedge core_clk) begin
     if (setup_done) begin
+      run_switches();
       gain_monitor();
       axi_monitor();
       engine_all();
       if (cyc % 8 == 0) periodic_checks();
+      if (final_request) begin
+        final_compare(final_allow_drops);
+        final_request = 1'b0;
+      end
     end
   end
 
@@ -1476,6 +1548,7 @@ module rxdfe_tb;
     for (int a = 0; a < 4; a++) begin
       epoch_start[a].push_back(0.0);
       epoch_grace[a].push_back(0.0);
+      epoch_by_port[a].push_back(1'b0);
       ant_epoch[a] = 0;
       deframer_reset(a);
     end
@@ -1502,11 +1575,10 @@ module rxdfe_tb;
   endtask
 
   // end of run: stop the ports, let every block drain and compare what is left
-  task automatic finish_run(real drain_ns, bit allow_drops);
-    wait_strobes_resolved();
-    for (int p = 0; p < 4; p++) rx_running[p] = 1'b0;
-    ready_mode = READY_ALWAYS;
-    wait_ns(drain_ns);
+  bit final_request = 1'b0;
+  bit final_allow_drops = 1'b0;
+
+  function automatic void final_compare(bit allow_drops);
     engine_all();
     for (int s = 0; s < 8; s++) begin
       match_blocks(s);
@@ -1531,6 +1603,16 @@ module rxdfe_tb;
         fail($sformatf("antenna %0d: %0d gain words not expected (first index %0d sample %0d)", a,
                        dut_words[a].size(), dut_words[a][0].r, dut_words[a][0].landing));
     end
+  endfunction
+
+  task automatic finish_run(real drain_ns, bit allow_drops);
+    wait_strobes_resolved();
+    for (int p = 0; p < 4; p++) rx_running[p] = 1'b0;
+    ready_mode = READY_ALWAYS;
+    wait_ns(drain_ns);
+    final_allow_drops = allow_drops;
+    final_request = 1'b1;
+    while (final_request) @(negedge core_clk);
   endtask
 
   task automatic check_status_registers();

@@ -59,10 +59,7 @@
     cfg_req = 1'b1;
     first = cyc + 1;
     target = first + cfg_sync_delay;
-    if (with_strobe)
-      fork
-        strobe_on_edge(target);
-      join_none
+    if (with_strobe) request_strobe(target);
     waited = 0;
     do begin
       @(negedge core_clk);
@@ -163,13 +160,30 @@
       fail($sformatf("only %0d blocks and %0d words compared with the Python model", vector_blocks_checked,
                      vector_words_checked));
 
+    // every output burst after the first carries one block of each stream, so the rate is taken
+    // from a straight-line fit of the burst starts, which averages out the core-cycle rounding
     burst_first = 1;
     burst_last = burst_time.size() - 1;
     if (burst_last - burst_first < 6) begin
       fail($sformatf("only %0d output bursts seen", burst_time.size()));
     end else begin
-      rate = 2.0 * (burst_beats[burst_last] - burst_beats[burst_first])
-             / (burst_time[burst_last] - burst_time[burst_first]) * 1000.0;
+      real mean_x = 0.0, mean_y = 0.0, sxx = 0.0, sxy = 0.0;
+      int count = burst_last - burst_first + 1;
+      for (int b = burst_first; b < burst_last; b++)
+        if (burst_beats[b + 1] - burst_beats[b] != 8 * 256)
+          fail($sformatf("output burst %0d carries %0d beats, not one block of every stream", b,
+                         burst_beats[b + 1] - burst_beats[b]));
+      for (int b = burst_first; b <= burst_last; b++) begin
+        mean_x += b;
+        mean_y += burst_time[b];
+      end
+      mean_x /= count;
+      mean_y /= count;
+      for (int b = burst_first; b <= burst_last; b++) begin
+        sxx += (b - mean_x) * (b - mean_x);
+        sxy += (b - mean_x) * (burst_time[b] - mean_y);
+      end
+      rate = 8.0 * 512.0 / (sxy / sxx) * 1000.0;
       $display("FIGURE throughput_msps %0.3f", rate);
       checks++;
       if (rate < 983.0) fail($sformatf("throughput %0.3f Msps below 983.0", rate));
@@ -434,13 +448,17 @@
     wait_ns(100.0);
     strobe_and_resolve();
     watch_second_window(2);
-    while (watch_edge < 0) @(negedge core_clk);
+    while (watch_edge < 0 || rx_edges[2] < watch_edge + 2) @(negedge core_clk);
     while (edge_time(cyc) <= rx_edge_time[2][(watch_edge + 2) % 8192]) @(negedge core_clk);
     wait_cycles(8);
+    checks++;
+    if (cyc - watched_load_edge() != 6) fail("port reset not placed while the decision is in flight");
     assert_port_reset(2);
     wait_ns(40.0);
     release_port_reset(2, 2, gen_frame[2] + 64);
     wait_restated(2);
+    checks++;
+    if (words_cancelled == 0) fail("the port reset met no decision in flight");
 
     // assertion just before and just after a core edge while port 0 streams
     wait_ns(800.0);

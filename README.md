@@ -30,7 +30,7 @@ started (run r7); GDS and the full sign-off run have not been made yet.
 | core_clk setup at SS, global route (func) | >= 0 | +1.0 ps, overflow 0 | run r6-grt |
 | hold at FF, global route (func) | >= 0 | +8.0 ps | run r6-grt |
 | shift mode, placed | no violation | met | run r3c |
-| throughput | >= 983.0 Msps | 983.05 Msps | bench run workload (`signoff --only bench`) |
+| throughput | >= 983.0 Msps | 983.03 Msps | bench run workload (`signoff --only bench`) |
 | gain-control latency | <= 20 cycles | 16 cycles | bench run agc_latency |
 | RTL coverage | 90% lines and branches | passed | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 control | passed, with 3 survivors in each set | `signoff --only mutants` in CI |

@@ -88,7 +88,8 @@
       "tb"
     ],
     "data": [
-      "tests/cases/workload"
+      "tests/cases/workload",
+      "tests/cases/boundaries"
     ],
     "seconds": 8,
     "timescale": "1ns/1ps",
@@ -103,7 +104,8 @@
       "+test=min_reset",
       "+test=stopped_clock",
       "+test=iq_phase",
-      "+test=restate"
+      "+test=restate",
+      "+test=boundaries"
     ]
   },
   "spec": "doc/specification.rst",

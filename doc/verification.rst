@@ -21,7 +21,7 @@ input samples, and events in core time meet a stream at the sample recorded in
 Testbench runs
 --------------
 
-Each run is selected by ``+test=NAME``. All eleven together must finish in
+Each run is selected by ``+test=NAME``. All twelve together must finish in
 under 40 seconds. A run passes when every beat, gain word and register read
 matches the model and its own checks hold.
 
@@ -58,14 +58,26 @@ run                checks
 ``min_reset``      each reset at exactly its minimum length, alone and together in every order
                    and overlap, from random start states, and in each cycle of a FIFO transfer
                    between clocks. Outputs match the model afterwards.
-``stopped_clock``  one rxclk stopped through and after the core reset, then started. No stale
-                   entry is delivered and the other ports run on.
+``stopped_clock``  each rxclk stopped for 30 ns right after a FIFO write, at eight writes nine
+                   apart so that every phase of the write pointer is met, and one rxclk stopped
+                   through and after the core reset, then started. No stale entry is delivered
+                   and the other ports run on.
 ``iq_phase``       rxclk phase offsets and FIFO backlog varied across IQ estimation block
                    ends. Outputs are bit-exact with the model.
 ``restate``        restating words after core and port resets land at ``i0 + RF_LAT`` and
                    samples before the landing are discarded. A window pair ending before the
                    previous landing is discarded, and two words of one antenna are queued at
                    the lane.
+``boundaries``     antenna words from ``tests/cases/boundaries`` (written by its
+                   ``make_vectors.py`` from the Python model) with DC removal off. The window
+                   pair totals of antennas 0 and 3 are the first total of a log2 step and those
+                   of antennas 1 and 2 the last total of the step five above, with a hysteresis
+                   of 0, so a total one lower or one higher issues a gain word. Strobes on edges
+                   where both ports of a lane contend and while the FIFOs drain after a core
+                   clock stall, with every ``STROBE_INDEX`` compared with a cycle model of the
+                   FIFO output registers and the arbiter. ``FREQ_OFFSET`` at -2^23 with a
+                   negative integrator, so that the offset sum saturates at every strobe, and
+                   the loop words compared with the Python model.
 =================  ==========================================================================
 
 Sign-off
@@ -99,6 +111,22 @@ through global placement, failing on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply. ``make
 signoff`` rebuilds the block from a clean checkout to GDS and runs the whole
 command and the scripts below.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+One mutant of the default draw survives, and it is equivalent. It holds the
+negative saturation test of the DC accumulator update (``value <
+-25'sd8388608`` in ``dc_remove``) at 0. That test can never be true. With
+``k`` the clamped shift (4 to 12) the estimate is ``acc >>> k`` and the update
+adds ``y = sat13(x - est)`` for a 12-bit ``x``. When the estimate is -2048 or
+less, ``y`` is not negative, so the sum is at least ``acc``. Otherwise ``acc``
+is at least ``-2047 * 2^k``, which is at least ``-2^23 + 2^12``, and ``y`` is
+at least ``-2^12``. The estimate and the sum read the same accumulator value,
+because two samples of one stream are granted at least four cycles apart and
+the update is written three cycles after the grant. The positive bound is
+unreachable in the same way. The tool's proof does not finish on the flat
+design, so the mutant is listed as a survivor.
 
 The project's own checks
 ------------------------
@@ -152,6 +180,7 @@ block is one flat level.
 Not yet run
 -----------
 
-Nothing on this page has been run yet. The RTL, the testbench and the flow are
-being written, and no result is claimed here. Results go into the run records
-and into the README's table as the runs are made.
+The testbench, coverage and mutant checks have been run on the RTL. Nothing
+else on this page has been run yet, and no other result is claimed here.
+Results go into the run records and into the README's table as the runs are
+made.

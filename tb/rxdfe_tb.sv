@@ -197,6 +197,40 @@ module rxdfe_tb;
   real last_flag_time [4] = '{-1.0e9, -1.0e9, -1.0e9, -1.0e9};
   int pin_index [4] = '{default: 0};
   bit pin_index_valid [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int formed [4] = '{0, 0, 0, 0};
+  int formed_edge [4] = '{0, 0, 0, 0};
+
+  // designed words that repeat every pattern_frames frames
+  bit pattern_on [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int pattern_frames = 32;
+  bit [11:0] pattern_words [0:511];
+
+  // lane arbiter model, kept per core edge from the FIFO and arbiter timing of the specification
+  typedef struct {
+    int index;
+    int carrier;
+    int edge_number;
+  } entry_t;
+
+  typedef struct {
+    int index;
+    int grant_edge;
+  } grant_t;
+
+  bit arbiter_exact = 1'b0;
+  entry_t arbiter_written [4][$];
+  entry_t arbiter_head [4];
+  bit arbiter_valid [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int arbiter_last_grant [4] = '{-1000, -1000, -1000, -1000};
+  int arbiter_last_carrier [4] = '{0, 0, 0, 0};
+  int arbiter_sure_from [2] = '{0, 0};
+  int arbiter_edge = 0;
+  int arbiter_contested [2] = '{0, 0};
+  grant_t arbiter_grants [8][$];
+  bit arbiter_strobe_at [int];
+  int tie_strobe_lane = -1;
+  int exact_strobes = 0;
+
   int watch_antenna = -1;
   int watch_carrier = 0;
   int watch_index = -1;
@@ -273,6 +307,10 @@ module rxdfe_tb;
       watch_time = smp.t_q;
     end
     ant_samples[p].push_back(smp);
+    formed[p]++;
+    formed_edge[p] = smp.edge_number;
+    if (arbiter_exact)
+      arbiter_written[p].push_back('{index: smp.index, carrier: smp.carrier, edge_number: smp.edge_number});
   endfunction
 
   function automatic void port_capture(int p);
@@ -311,7 +349,12 @@ module rxdfe_tb;
       gen_word[p] = (5 - release_align[p]) % 4;
     end
     if (traffic[p]) begin
-      rx_data[p] = stimulus_word(p, gen_frame[p], gen_word[p] & 3, tone[p][(gen_word[p] >> 1) & 1]);
+      if (pattern_on[p]) begin
+        int frame = ((gen_frame[p] % pattern_frames) + pattern_frames) % pattern_frames;
+        rx_data[p] = pattern_words[(p * pattern_frames + frame) * 4 + (gen_word[p] & 3)];
+      end else begin
+        rx_data[p] = stimulus_word(p, gen_frame[p], gen_word[p] & 3, tone[p][(gen_word[p] >> 1) & 1]);
+      end
       rx_frame[p] = gen_word[p] == 0 && !gen_miss[p];
     end else begin
       rx_data[p] = 12'h0;
@@ -478,6 +521,8 @@ module rxdfe_tb;
   longint eng_wait_total [4][2];
   int eng_first_live_index [4] = '{default: 0};
   int windows_discarded = 0;
+  longint designed_total [4] = '{0, 0, 0, 0};
+  int designed_pairs [4] = '{0, 0, 0, 0};
   int words_expected = 0;
   int words_cancelled = 0;
 
@@ -715,6 +760,13 @@ module rxdfe_tb;
     eng_wait_total[a][c] = total;
     if (!eng_wait_valid[a][1 - c]) return;
     power = total + eng_wait_total[a][1 - c];
+    if (designed_total[a] != 0) begin
+      checks++;
+      designed_pairs[a]++;
+      if (power != designed_total[a])
+        fail($sformatf("antenna %0d: reference window pair totals %0d, not the designed %0d", a, power,
+                       designed_total[a]));
+    end
     eng_wait_valid[a][0] = 1'b0;
     eng_wait_valid[a][1] = 1'b0;
     error = log_power(power) - cfg.target;
@@ -971,6 +1023,83 @@ module rxdfe_tb;
         void'(strobe_q[2 * a + c].pop_front());
     eng_epoch[a] = new_epoch;
     antenna_reset(a, epoch_core[a]);
+  endfunction
+
+  // an entry written at rxclkP edge t can be loaded from the third core edge after t
+  function automatic bit arbiter_visible(int p, entry_t entry, int n);
+    real t_write;
+    if (rx_edges[p] < entry.edge_number + 2 || n < 3) return 1'b0;
+    t_write = rx_edge_time[p][(entry.edge_number + 2) % 8192];
+    if (edge_time(n - 2) > t_write - 0.0005 && edge_time(n - 2) < t_write + 0.0005)
+      fail($sformatf("arbiter model: rxclk%0d edge at %0.4f ns meets core edge %0d", p, t_write, n - 2));
+    return edge_time(n - 2) > t_write;
+  endfunction
+
+  function automatic void arbiter_step(int n);
+    for (int lane = 0; lane < 2; lane++) begin
+      bit eligible [2];
+      int winner = -1;
+      for (int k = 0; k < 2; k++) begin
+        int p = 2 * lane + k;
+        int since = n - arbiter_last_grant[p];
+        eligible[k] = arbiter_valid[p] && since >= 2
+                      && (arbiter_head[p].carrier != arbiter_last_carrier[p] || since >= 4);
+      end
+      if (eligible[0] && eligible[1]) begin
+        winner = arbiter_last_grant[2 * lane] <= arbiter_last_grant[2 * lane + 1] ? 0 : 1;
+        // the specification leaves a tie between two ports never granted open
+        if (arbiter_last_grant[2 * lane] == arbiter_last_grant[2 * lane + 1])
+          arbiter_sure_from[lane] = 1 << 30;
+        else if (arbiter_strobe_at.exists(n))
+          arbiter_contested[lane]++;
+      end else if (eligible[0] || eligible[1]) begin
+        winner = eligible[0] ? 0 : 1;
+        if (arbiter_sure_from[lane] == 1 << 30) arbiter_sure_from[lane] = n;
+      end
+      for (int k = 0; k < 2; k++) begin
+        int p = 2 * lane + k;
+        bit popped = k == winner;
+        if (popped) begin
+          int s = 2 * p + arbiter_head[p].carrier;
+          arbiter_grants[s].push_back('{index: arbiter_head[p].index, grant_edge: n});
+          if (arbiter_grants[s].size() > 64) void'(arbiter_grants[s].pop_front());
+          arbiter_last_grant[p] = n;
+          arbiter_last_carrier[p] = arbiter_head[p].carrier;
+        end
+        if (!arbiter_valid[p] || popped) begin
+          arbiter_valid[p] = 1'b0;
+          if (arbiter_written[p].size() > 0 && arbiter_visible(p, arbiter_written[p][0], n)) begin
+            arbiter_head[p] = arbiter_written[p].pop_front();
+            arbiter_valid[p] = 1'b1;
+          end
+        end
+        if (arbiter_written[p].size() > 8) fail($sformatf("arbiter model: port %0d FIFO overflows", p));
+      end
+    end
+  endfunction
+
+  // both output registers of a lane load at the next edge
+  function automatic bit arbiter_tie_next(int lane, int n);
+    for (int p = 2 * lane; p < 2 * lane + 2; p++)
+      if (arbiter_valid[p] || arbiter_written[p].size() == 0 || !arbiter_visible(p, arbiter_written[p][0], n + 1))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void strobe_exact(int s, int strobe_edge, int index);
+    int a = s >> 1;
+    if (strobe_edge <= arbiter_sure_from[a >> 1]) return;
+    foreach (arbiter_grants[s][n]) begin
+      grant_t g = arbiter_grants[s][n];
+      if (g.grant_edge <= strobe_edge || !at_or_after(g.index, eng_landing[a])) continue;
+      checks++;
+      exact_strobes++;
+      if (g.index != index)
+        fail($sformatf("STROBE_INDEX[%0d] = %0d after the strobe at edge %0d, the arbiter gives sample %0d granted at edge %0d",
+                       s, index, strobe_edge, g.index, g.grant_edge));
+      return;
+    end
+    fail($sformatf("arbiter model: no sample of stream %0d granted after the strobe at edge %0d", s, strobe_edge));
   endfunction
 
   // gain port monitor
@@ -1302,6 +1431,7 @@ module rxdfe_tb;
         void'(strobe_q[s].pop_front());
         continue;
       end
+      if (arbiter_exact) strobe_exact(s, strobe_q[s][0].strobe_edge, value[15:0]);
       strobe_q[s][0].resolved = 1'b1;
       strobe_q[s][0].index = value[15:0];
       last_strobe_index[s] = value[15:0];
@@ -1353,6 +1483,7 @@ module rxdfe_tb;
   end
 
   task automatic request_strobe(int strobe_edge);
+    arbiter_strobe_at[strobe_edge] = 1'b1;
     strobe_requests.push_back(strobe_edge);
   endtask
 
@@ -1478,6 +1609,13 @@ module rxdfe_tb;
 
   always @(negedge core_clk) begin
     if (setup_done) begin
+      if (arbiter_exact) begin
+        while (arbiter_edge < cyc) arbiter_step(++arbiter_edge);
+        if (tie_strobe_lane >= 0 && arbiter_tie_next(tie_strobe_lane, cyc)) begin
+          request_strobe(cyc + 2);
+          tie_strobe_lane = -1;
+        end
+      end
       run_switches();
       gain_monitor();
       axi_monitor();
@@ -1681,6 +1819,7 @@ module rxdfe_tb;
       "stopped_clock": test_stopped_clock();
       "iq_phase": test_iq_phase();
       "restate": test_restate();
+      "boundaries": test_boundaries();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d checks, %0d blocks, %0d sent after their port reset, %0d gain words expected, %0d windows discarded",

@@ -574,6 +574,23 @@
     check_status_registers();
   endtask
 
+  // stop right after a FIFO write (two rxclk edges after its Q word), so that a read side that
+  // runs ahead of the write pointer takes an entry that is not written yet
+  task automatic stop_after_writes(int p);
+    for (int n = 0; n < 8; n++) begin
+      int target = formed[p] + (n == 0 ? 1 : 9);
+      int edge_number;
+      while (formed[p] < target) #0.1;
+      edge_number = formed_edge[p];
+      while (rx_edges[p] < edge_number + 2) #0.1;
+      rx_running[p] = 1'b0;
+      wait_ns(30.0);
+      // restart on a whole nanosecond, because the clock process rounds its restart time down to one
+      @(negedge core_clk);
+      rx_running[p] = 1'b1;
+    end
+  endtask
+
   // one port clock stopped through a core reset
   task automatic test_stopped_clock();
     rx_running[2] = 1'b0;
@@ -586,6 +603,17 @@
     wait_ns(1500.0);
     rx_running[2] = 1'b1;
     wait_all_live(4'hF);
+    strobe_and_resolve();
+    wait_ns(2500.0);
+
+    // each port stopped after eight writes, one in each pointer phase
+    fork
+      stop_after_writes(0);
+      stop_after_writes(1);
+      stop_after_writes(2);
+      stop_after_writes(3);
+    join
+    wait_ns(1000.0);
     strobe_and_resolve();
     wait_ns(2500.0);
 
@@ -691,4 +719,109 @@
     wait_ns(3000.0);
     finish_run(2500.0, 1'b0);
     check_status_registers();
+  endtask
+
+  // contested arbiter edges and backlog with exact strobe samples, detector totals on the edges
+  // of a log2 step, and the loop filter at negative saturation
+  bit [39:0] boundary_totals [0:4];
+  bit [23:0] boundary_loop [0:111];
+
+  task automatic test_boundaries();
+    int slots = 7;
+    $readmemh("tests/cases/boundaries/words.hex", pattern_words);
+    $readmemh("tests/cases/boundaries/totals.hex", boundary_totals);
+    $readmemh("tests/cases/boundaries/loop.hex", boundary_loop);
+
+    // rxclk0 leads rxclk1 and rxclk3 leads rxclk2 by 250 ps, so most samples of a lane meet at
+    // one core edge. The rxclk edges fall on odd picoseconds and the core edges on even ones.
+    for (int p = 0; p < 4; p++) begin
+      rx_period_fs[p] = 2034000;
+      pattern_on[p] = 1'b1;
+      designed_total[p] = boundary_totals[p];
+    end
+    rx_start_fs = '{301000, 551000, 1387000, 1137000};
+    arbiter_exact = 1'b1;
+    power_on(4'hF, 2);
+    cfg_write_register(8'h01, 32'h6);
+    cfg_write_register(8'h03, pattern_frames);
+    cfg_write_register(8'h05, boundary_totals[4]);
+    cfg_write_register(8'h08, 32'hF0);
+    for (int s = 0; s < 8; s++) cfg_write_register(8'h10 + s, 32'h800000);
+
+    // both ports of a lane released at the same word
+    @(posedge rxclk[0]);
+    #1.2;
+    fork
+      release_port_reset(0, 2, 0);
+      release_port_reset(1, 2, 0);
+    join
+    @(posedge rxclk[3]);
+    #1.2;
+    fork
+      release_port_reset(2, 2, 0);
+      release_port_reset(3, 2, 0);
+    join
+    wait_all_live(4'hF);
+
+    // strobes on the edge where both ports of a lane contend
+    for (int n = 0; n < 16; n++) begin
+      int waited = 0;
+      int target = strobes_done + 1;
+      tie_strobe_lane = n % 2;
+      while (tie_strobe_lane >= 0 && waited < 200) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (tie_strobe_lane >= 0) begin
+        fail($sformatf("lane %0d: no contended edge within 200 cycles", n % 2));
+        tie_strobe_lane = -1;
+      end
+      while (strobes_done < target && waited < 400) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      wait_strobes_resolved();
+      wait_ns($urandom_range(90, 20));
+    end
+
+    // strobes while the FIFOs drain after a core clock stall
+    for (int n = 0; n < 10; n++) begin
+      int target = strobes_done + strobe_requests.size() + 1;
+      while (cfg_busy) @(negedge core_clk);
+      cfg_busy = 1'b1;
+      @(negedge core_clk);
+      core_stall = 12.0 + $urandom_range(8, 0);
+      request_strobe(cyc + 3 + n % 8);
+      wait_ns(40.0);
+      cfg_busy = 1'b0;
+      while (strobes_done < target) @(negedge core_clk);
+      wait_strobes_resolved();
+      wait_ns($urandom_range(200, 80));
+    end
+
+    // loop words from the Python model, each slot long enough to close the windows
+    for (int slot = 0; slot < slots; slot++) begin
+      for (int s = 0; s < 8; s++) cfg_write_register(8'h18 + s, boundary_loop[8 * slot + s]);
+      strobe_and_resolve();
+      for (int s = 0; s < 8; s++) begin
+        checks++;
+        if ((loop_word[s] & 32'hFFFFFF) != boundary_loop[8 * (slots + slot) + s])
+          fail($sformatf("stream %0d slot %0d: reference loop word 0x%06h, Python model 0x%06h", s, slot,
+                         loop_word[s] & 32'hFFFFFF, boundary_loop[8 * (slots + slot) + s]));
+      end
+      wait_ns(600.0);
+    end
+    wait_ns(3000.0);
+    finish_run(2500.0, 1'b0);
+    check_status_registers();
+
+    checks++;
+    if (arbiter_contested[0] < 6 || arbiter_contested[1] < 6 || exact_strobes < 100)
+      fail($sformatf("only %0d and %0d contended strobes, %0d exact strobe samples", arbiter_contested[0],
+                     arbiter_contested[1], exact_strobes));
+    for (int a = 0; a < 4; a++)
+      if (designed_pairs[a] < slots) fail($sformatf("antenna %0d: only %0d designed window pairs", a, designed_pairs[a]));
+    $display("boundaries: %0d and %0d contended strobes, %0d exact strobe samples, window pairs %0d %0d %0d %0d",
+             arbiter_contested[0], arbiter_contested[1], exact_strobes, designed_pairs[0], designed_pairs[1],
+             designed_pairs[2], designed_pairs[3]);
   endtask

@@ -55,6 +55,8 @@ run                checks
                    decision queued, and with the port idle before it. The other ports continue
                    unchanged, index 0 falls on the frame that the interface's edge rule gives,
                    the FIFO is emptied, and a register access in the first cycle after it.
+                   Every port is also released just before an I0 word, which is sampled at the
+                   first edge and so must not start index 0.
 ``min_reset``      each reset at exactly its minimum length, alone and together in every order
                    and overlap, from random start states, and in each cycle of a FIFO transfer
                    between clocks. Outputs match the model afterwards.
@@ -77,7 +79,16 @@ run                checks
                    clock stall, with every ``STROBE_INDEX`` compared with a cycle model of the
                    FIFO output registers and the arbiter. ``FREQ_OFFSET`` at -2^23 with a
                    negative integrator, so that the offset sum saturates at every strobe, and
-                   the loop words compared with the Python model.
+                   the loop words compared with the Python model. A core clock stall of
+                   46.074 ns fills every port FIFO while no window is open. The sample whose
+                   Q word is sampled at rxclkP edge ``e`` is dropped when eight entries are
+                   stored at its write (edge ``e + 2``), where an entry counts as read once it
+                   was loaded into the output register before edge ``e``. At this stall a read
+                   pointer that crossed one edge earlier or later drops other samples. A
+                   second set of words, with ``AGC_TARGET`` at 144 and a hysteresis of 10, puts
+                   the pair totals of antennas 0 and 3 on the first total of 134 (352, leading
+                   one at bit 8) and those of antennas 1 and 2 on the last total of 154 (863,
+                   bit 9), so a total one lower or one higher issues a gain word.
 =================  ==========================================================================
 
 Sign-off
@@ -127,6 +138,39 @@ because two samples of one stream are granted at least four cycles apart and
 the update is written three cycles after the grant. The positive bound is
 unreachable in the same way. The tool's proof does not finish on the flat
 design, so the mutant is listed as a survivor.
+
+The draw of ``--seed 2`` leaves two survivors, and no input within the rules of
+:doc:`interface` can expose either of them. The tool's proofs do not finish on
+the flat design for these either.
+
+The first inverts bit 14 of the registered Q estimate in ``dc_remove`` on every
+cycle without a grant. The register is loaded at every grant and feeds only the
+subtraction that forms ``y``. A ``y`` value enters state only at the edge after
+it is formed, and only for a granted sample: the DC sum, the detector squares
+and the IQ products take it at the second edge after the grant, and every later
+register that holds it is either a pipeline register without feedback or state
+enabled by the sample's valid flag. That ``y`` was formed at the first edge
+after the grant from the estimate that the grant itself loaded. A flipped bit is
+therefore always reloaded before it is read for a sample, and no output can
+differ.
+
+The second holds the core reset of the six live flags of lane 1 (``stage_valid``
+in ``lane``) at 0. The flags are a shift register fed by the admission result of
+the entry register, whose valid flag the core reset clears at the first core
+edge after ``rst_n`` falls. From then on the flags shift in zeros, so they are
+clear after the seventh edge, and only the values read at the second to the
+seventh edge of the reset differ from the correct design. At those edges every
+state that they enable is held by a reset with priority. The per-stream state of
+DC removal, the detector, IQ correction, the NCO, the gain queue and antenna
+admission is held by the port reset, which is registered high at the first core
+edge of the core reset and so acts from the second. The valid flags of the
+window total, the IQ statistic and update, and the gain stage are held by the
+core reset. The only registers without a reset that the flags can load are the
+head word of a gain queue (RF index and landing sample), which is invalid after
+the reset and is loaded again by the restating word before it is read. Because
+``rst_n`` must stay low for at least 16 core cycles, no output can differ. Only
+a core reset that ends before the flags have cleared would let samples in flight
+reach the state after it.
 
 The project's own checks
 ------------------------

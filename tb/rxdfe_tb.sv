@@ -182,6 +182,7 @@ module rxdfe_tb;
     real t_q;
     int edge_number;
     int frame;
+    int serial;
   } sample_t;
 
   sample_t ant_samples [4][$];
@@ -210,6 +211,8 @@ module rxdfe_tb;
     int index;
     int carrier;
     int edge_number;
+    real t_formed;
+    int serial;
   } entry_t;
 
   typedef struct {
@@ -218,7 +221,11 @@ module rxdfe_tb;
   } grant_t;
 
   bit arbiter_exact = 1'b0;
+  entry_t arbiter_formed [4][$];
   entry_t arbiter_written [4][$];
+  real arbiter_loads [4][$];
+  int fifo_occupancy [4] = '{0, 0, 0, 0};
+  int fifo_drops [4] = '{0, 0, 0, 0};
   entry_t arbiter_head [4];
   bit arbiter_valid [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   int arbiter_last_grant [4] = '{-1000, -1000, -1000, -1000};
@@ -296,6 +303,7 @@ module rxdfe_tb;
     smp.t_q = $realtime;
     smp.edge_number = rx_edges[p];
     smp.frame = gen_frame[p];
+    smp.serial = formed[p];
     df_error[p] = 1'b0;
     if (smp.deframe && rst_n) begin
       deframe_formed[p]++;
@@ -310,7 +318,8 @@ module rxdfe_tb;
     formed[p]++;
     formed_edge[p] = smp.edge_number;
     if (arbiter_exact)
-      arbiter_written[p].push_back('{index: smp.index, carrier: smp.carrier, edge_number: smp.edge_number});
+      arbiter_formed[p].push_back('{index: smp.index, carrier: smp.carrier, edge_number: smp.edge_number,
+                                    t_formed: smp.t_q, serial: smp.serial});
   endfunction
 
   function automatic void port_capture(int p);
@@ -1035,7 +1044,40 @@ module rxdfe_tb;
     return edge_time(n - 2) > t_write;
   endfunction
 
+  // The write side sees the read pointer through two rxclk flops, so the push at edge e + 2 of a
+  // sample whose Q word is sampled at edge e counts the loads made before edge e. A full FIFO drops
+  // the sample.
+  function automatic void fifo_write(int p, int n);
+    while (arbiter_formed[p].size() > 0 && arbiter_formed[p][0].t_formed < edge_time(n)) begin
+      entry_t entry = arbiter_formed[p].pop_front();
+      while (arbiter_loads[p].size() > 0 && arbiter_loads[p][0] < entry.t_formed + 0.0005) begin
+        if (arbiter_loads[p][0] > entry.t_formed - 0.0005)
+          fail($sformatf("FIFO model: rxclk%0d edge at %0.4f ns meets a core edge", p, entry.t_formed));
+        void'(arbiter_loads[p].pop_front());
+        fifo_occupancy[p]--;
+      end
+      if (fifo_occupancy[p] < 8) begin
+        arbiter_written[p].push_back(entry);
+        fifo_occupancy[p]++;
+      end else begin
+        drop_sample(p, entry.serial);
+      end
+    end
+  endfunction
+
+  function automatic void drop_sample(int p, int serial);
+    for (int n = ant_samples[p].size() - 1; n >= 0; n--)
+      if (ant_samples[p][n].serial == serial) begin
+        if (ant_samples[p][n].deframe && rst_n) deframe_formed[p]--;
+        ant_samples[p].delete(n);
+        fifo_drops[p]++;
+        return;
+      end
+    fail($sformatf("FIFO model: port %0d sample %0d dropped after the reference used it", p, serial));
+  endfunction
+
   function automatic void arbiter_step(int n);
+    for (int p = 0; p < 4; p++) fifo_write(p, n);
     for (int lane = 0; lane < 2; lane++) begin
       bit eligible [2];
       int winner = -1;
@@ -1070,6 +1112,7 @@ module rxdfe_tb;
           arbiter_valid[p] = 1'b0;
           if (arbiter_written[p].size() > 0 && arbiter_visible(p, arbiter_written[p][0], n)) begin
             arbiter_head[p] = arbiter_written[p].pop_front();
+            arbiter_loads[p].push_back(edge_time(n));
             arbiter_valid[p] = 1'b1;
           end
         end

@@ -472,12 +472,13 @@
     port_reset_pulse(1, 33.0, 2);
     wait_restated(1);
 
-    // every port reset again once its streams have closed a block since their last reset
+    // every port reset again once its streams have closed a block since their last reset, each
+    // released just before an I0 word, which the deframer must not take because it is sampled at edge 1
     for (int n = 0; n < 4; n++) begin
       automatic int p = (n + 3) % 4;
       while (st_sequence[2 * p] < 1 || st_sequence[2 * p + 1] < 1) @(negedge core_clk);
       wait_ns($urandom_range(700, 100) + $urandom_range(999, 0) / 1000.0);
-      port_reset_pulse(p, 40.0, 2);
+      port_reset_pulse(p, 40.0, 1);
     end
     wait_all_live(4'hF);
     strobe_and_resolve();
@@ -721,15 +722,18 @@
     check_status_registers();
   endtask
 
-  // contested arbiter edges and backlog with exact strobe samples, detector totals on the edges
-  // of a log2 step, and the loop filter at negative saturation
+  // contested arbiter edges, FIFO backlog and overflow with exact strobe samples, detector totals
+  // on the edges of a log2 step and of a hysteresis band, and the loop filter at negative saturation
   bit [39:0] boundary_totals [0:4];
+  bit [39:0] quiet_totals [0:4];
   bit [23:0] boundary_loop [0:111];
 
   task automatic test_boundaries();
     int slots = 7;
+    int pairs_before [4];
     $readmemh("tests/cases/boundaries/words.hex", pattern_words);
     $readmemh("tests/cases/boundaries/totals.hex", boundary_totals);
+    $readmemh("tests/cases/boundaries/quiet_totals.hex", quiet_totals);
     $readmemh("tests/cases/boundaries/loop.hex", boundary_loop);
 
     // rxclk0 leads rxclk1 and rxclk3 leads rxclk2 by 250 ps, so most samples of a lane meet at
@@ -762,6 +766,19 @@
       release_port_reset(3, 2, 0);
     join
     wait_all_live(4'hF);
+
+    // A core clock stall fills every port FIFO while no window is open. At this length a read
+    // pointer that crossed one rxclk edge earlier or later would drop other samples.
+    while (cfg_busy) @(negedge core_clk);
+    cfg_busy = 1'b1;
+    @(negedge core_clk);
+    core_stall = 46.074;
+    wait_ns(90.0);
+    cfg_busy = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      checks++;
+      if (fifo_drops[p] == 0) fail($sformatf("port %0d: the stall dropped no sample", p));
+    end
 
     // strobes on the edge where both ports of a lane contend
     for (int n = 0; n < 16; n++) begin
@@ -811,9 +828,23 @@
       end
       wait_ns(600.0);
     end
+
+    // small totals on the edges of a hysteresis band, the windows of the first set all closed
+    cfg_write_register(8'h05, quiet_totals[4]);
+    for (int a = 0; a < 4; a++) begin
+      eng_cfg[a] = current_settings();
+      designed_total[a] = quiet_totals[a];
+      pairs_before[a] = designed_pairs[a];
+    end
+    $readmemh("tests/cases/boundaries/quiet_words.hex", pattern_words);
+    wait_ns(100.0);
+    strobe_and_resolve();
     wait_ns(3000.0);
     finish_run(2500.0, 1'b0);
     check_status_registers();
+    for (int a = 0; a < 4; a++)
+      if (designed_pairs[a] != pairs_before[a] + 1)
+        fail($sformatf("antenna %0d: %0d quiet window pairs", a, designed_pairs[a] - pairs_before[a]));
 
     checks++;
     if (arbiter_contested[0] < 6 || arbiter_contested[1] < 6 || exact_strobes < 100)
@@ -824,4 +855,6 @@
     $display("boundaries: %0d and %0d contended strobes, %0d exact strobe samples, window pairs %0d %0d %0d %0d",
              arbiter_contested[0], arbiter_contested[1], exact_strobes, designed_pairs[0], designed_pairs[1],
              designed_pairs[2], designed_pairs[3]);
+    $display("boundaries: samples dropped by full FIFOs %0d %0d %0d %0d", fifo_drops[0], fifo_drops[1],
+             fifo_drops[2], fifo_drops[3]);
   endtask

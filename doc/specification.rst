@@ -102,7 +102,11 @@ entry in an output register. The output register is loaded at the first core
 edge at which the synchronized write pointer shows an entry and the register is
 empty or being popped. In simulation an entry written at rxclkP edge ``t``
 therefore reaches the output register at the third core edge after ``t``.
-A FIFO that is full drops the new sample. With a read slot every second cycle
+A FIFO that is full drops the new sample. The output register is not one of
+the eight entries, and an entry is freed when it moves to the output register.
+The read pointer takes two rxclkP edges to reach the write side, so a sample
+whose Q word is sampled at edge ``e`` (written at ``e + 2``) sees as free only
+the entries that moved before edge ``e``. With a read slot every second cycle
 against one entry every 4.07 ns the FIFO never fills in operation.
 
 Lane arbiter

@@ -14,7 +14,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # off the insertion, which LVT leaves at about 390 ps.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx12f_ASAP7_75t_SL
-export HOLD_SLACK_MARGIN = 8
+# Extraction after routing took 11 ps off the fast-corner hold slack seen at global route.
+export HOLD_SLACK_MARGIN = 16
 export SETUP_SLACK_MARGIN = 0
 
 # global routing

@@ -62,3 +62,13 @@ foreach port {0 1 2 3} {
   $buffer setDoNotTouch 1
   lappend ::rxdfe_capture_clocks [list $port [$buffer getName]]
 }
+
+# scan enable tree
+# repair_design leaves nets held by case analysis alone, so scan_en reached all 12,150 scan
+# flops through one buffer, and the antenna check after detailed routing spent 37 minutes
+# on that one net. The case analysis is lifted while the design is repaired.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+repair_design_helper
+set_case_analysis 0 [get_ports {test_mode scan_en}]

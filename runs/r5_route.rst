@@ -59,3 +59,55 @@ run time                                 7 min          11 min
 
 Global routing used at most 27% of any layer (M3), so the detailed route was
 started.
+
+r7: detailed route
+------------------
+
+Detailed routing ended with no violations after 64 iterations at most
+(28,125 after the first, 46 after the fourth, 0 at the end), 497,508 um of wire
+(M2 140,278, M3 241,256, M4 75,754, M5 20,239, M6 13,696, M7 695 um) and
+1,101,101 vias. The router took 41 minutes on 12 threads and 21 GB. The
+stage took 79 minutes, because ``check_antennas`` afterwards spent 37 minutes
+on one net with 12,153 pins. That net is ``scan_en`` behind its port buffer:
+``repair_design`` leaves nets held by case analysis alone, so no buffer tree
+was ever built for the scan enable, and its slew was never checked.
+
+r8: extraction, ECO and final
+-----------------------------
+
+With extracted parasitics, read for each corner:
+
+=================  ==========  ============
+figure             SS          FF
+=================  ==========  ============
+setup WNS          +31.1 ps    +305.2 ps
+hold WNS           +5.4 ps     -3.1 ps
+hold TNS           0           -9.0 ps
+core_clk insertion 297.2 ps    214.2 ps
+core_clk skew      57.5 ps     61.9 ps
+rxclk skew         17 to 22 ps 14 to 18 ps
+capture band       0.3 ps      0.3 ps
+=================  ==========  ============
+
+The clock and capture figures are the project's own checks on the extracted
+database, and all pass. The hold misses are on rxclk FIFO flops
+(``antenna[2].fifo/read_pointer_sync``, ``write_binary``), 11 ps below what
+global route had shown.
+
+The ECO stage repaired them with 47 hold buffers and stopped in detailed
+routing::
+
+  INSTTERM: (INST/CELL/TERM/NET) lanes\[1\].correction/u_power_detect/u_squares/_2227_ MAJx2_ASAP7_75t_L B net6648
+  Error: checkConnectivity break, net net7017
+  [ERROR DRT-0206] checkConnectivity error.
+
+Repair also swaps the pins of commutative inputs, which changes a cell's nets
+without moving it, and the script only looked for added, resized and moved
+cells. It now compares each cell's nets and orientation too, and if the
+router still stops it destroys every signal wire and routes the block again.
+The final stage was run by hand on the r7 database without the ECO, to get
+the GDS (6_final.gds), the per-corner report and the layout picture.
+
+The next run builds a scan enable tree before the clock tree (320 buffers on
+``scan_en`` and ``test_mode``) and raises the hold margin from 8 to 16 ps, to
+cover the 11 ps that extraction took.

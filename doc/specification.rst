@@ -492,3 +492,12 @@ The core units see ``port_reset`` one edge after the FIFO read side does,
 because it is registered once before it fans out. The core side follows the
 port reset as released in the port's own clock, so a port whose rxclk is
 stopped stays in reset on the core side until its clock runs.
+
+RTL freeze
+----------
+
+The RTL is frozen at the sources of commit e9148b7, which the first full
+pass (run r9) took from synthesis to GDS. That pass called for no RTL
+change. From the freeze on, a change to the RTL needs a reason from a
+report, a review or a failing test, and the run record that follows it
+names that reason. Coverage of 90% of lines and branches is part of CI.

@@ -101,10 +101,14 @@ module rxdfe_tb;
     end
   end
 
+  // outputs are unknown from power-up until the first core edge with rst_n low
+  bit powered = 1'b0;
+
   always @(posedge core_clk) begin
     cyc++;
     core_edge_time[cyc % 8192] = $realtime;
     rst_seen = rst_n;
+    if (!rst_n) powered = 1'b1;
   end
 
   function automatic real edge_time(int edge_number);
@@ -1651,7 +1655,7 @@ module rxdfe_tb;
   endfunction
 
   always @(negedge core_clk) begin
-    if (setup_done) begin
+    if (setup_done && powered) begin
       if (arbiter_exact) begin
         while (arbiter_edge < cyc) arbiter_step(++arbiter_edge);
         if (tie_strobe_lane >= 0 && arbiter_tie_next(tie_strobe_lane, cyc)) begin

@@ -191,34 +191,106 @@ final: eco
 	  ODB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef CORNER=$$corner $(MEASURE) scripts/clock_tree.tcl \
 	    > $(BUILD)/final_clock_$$corner.txt || misses=$$((misses + 1)); \
 	  grep -E "^(core_clk|rxclk|pass|FAIL|clock tree)" $(BUILD)/final_clock_$$corner.txt; \
-	  ODB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef CORNER=$$corner $(MEASURE) scripts/capture_band.tcl \
-	    > $(BUILD)/final_capture_$$corner.txt || misses=$$((misses + 1)); \
+	  ODB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef CORNER=$$corner OUT=$(abspath $(BUILD))/capture_band_$$corner.csv \
+	    $(MEASURE) scripts/capture_band.tcl > $(BUILD)/final_capture_$$corner.txt || misses=$$((misses + 1)); \
 	  tail -3 $(BUILD)/final_capture_$$corner.txt; \
 	done; \
 	if [ $$misses -ne 0 ]; then echo "final: $$misses clock or capture checks failed"; exit 1; fi; \
 	echo $$key > $(BUILD)/final.stamp
 
+# sign-off
+# The final stage, the whole sign-off run and every own check on the final database run in
+# turn, each counted, and the run fails at the end if the verdict is neither SIGNOFF PASS
+# nor SIGNOFF OPEN or if any step failed.
+SIGNOFF_JOBS ?= $(NUM_CORES)
+SIGNOFF_OUT ?= build/signoff/rxdfe
+
 signoff:
-	@echo "$@: not written yet"; exit 1
+	$(CHECK_ENV) NUM_CORES=$(NUM_CORES) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
+	  SIGNOFF_OUT=$(SIGNOFF_OUT) bash scripts/own_checks.sh final signoff $(OWN_CHECKS)
 
 clean:
 	rm -rf $(BUILD)
 
 # own measurements
+# They read the final database and its extracted parasitics unless CHECK_ODB and CHECK_SPEF
+# name others (CHECK_SPEF= takes the placement estimate).
+CHECKS ?= $(BUILD)/checks
+CHECK_ODB ?= $(BUILD)/6_final.odb
+CHECK_SPEF ?= $(BUILD)/6_final.spef
+THREADS ?= 2
+OWN_CHECKS := capture_band clock_tree vt_share scan_shift four_state
+CHECK_ENV = BUILD=$(BUILD) CHECKS=$(CHECKS) CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) \
+  FLOORPLAN_ODB=$(BUILD)/floorplan.odb FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) THREADS=$(THREADS)
+
+.PHONY: own-checks own-checks-bad capture-band-bad clock-tree-bad vt-share-bad scan-shift-bad four-state-bad
+
+own-checks:
+	$(CHECK_ENV) bash scripts/own_checks.sh $(OWN_CHECKS)
+
 four-state:
-	THREADS=3 $(PYTHON) scripts/four_state.py $(BUILD)/four_state
+	$(CHECK_ENV) bash scripts/own_checks.sh four_state
 
 vt-share:
-	ODB=$(BUILD)/$(STAGE_ODB) FLOORPLAN_ODB=$(BUILD)/floorplan.odb $(OPENROAD) -exit -no_init -threads 1 scripts/vt_share.tcl
+	$(CHECK_ENV) bash scripts/own_checks.sh vt_share
 
 scan-shift:
-	THREADS=3 $(PYTHON) scripts/scan_shift.py $(BUILD)/$(STAGE_ODB) $(BUILD)/scan_shift
+	$(CHECK_ENV) bash scripts/own_checks.sh scan_shift
 
 capture-band:
-	$(PYTHON) scripts/capture_band.py $(BUILD)/$(STAGE_ODB) $(BUILD)/capture_band
+	$(CHECK_ENV) bash scripts/own_checks.sh capture_band
 
 clock-tree:
-	for corner in SS FF; do ODB=$(BUILD)/$(STAGE_ODB) CORNER=$$corner $(OPENROAD) -exit -no_init -threads 1 scripts/clock_tree.tcl || exit 1; done
+	$(CHECK_ENV) bash scripts/own_checks.sh clock_tree
+
+# failing cases
+# Each check runs on a copy of its database with one fault, and must fail for that fault.
+BAD := $(CHECKS)/bad
+BAD_EDIT = $(OPENROAD) -exit -no_init -threads 1
+
+own-checks-bad: capture-band-bad clock-tree-bad vt-share-bad scan-shift-bad four-state-bad
+
+capture-band-bad:
+	mkdir -p $(BAD)
+	ODB=$(CHECK_ODB) BAD=$(BAD)/capture_band.odb $(BAD_EDIT) tests/cases/capture_band_bad.tcl
+	! FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/capture_band.py $(BAD)/capture_band.odb $(BAD)/capture_band $(CHECK_SPEF) \
+	  | tee $(BAD)/capture_band.txt
+	grep -q "^FAIL: capture band port 1 at SS" $(BAD)/capture_band.txt
+	@echo "$@: port 1 missed its band on the bad database, as it must"
+
+clock-tree-bad:
+	mkdir -p $(BAD)
+	ODB=$(CHECK_ODB) BAD=$(BAD)/clock_tree.odb $(BAD_EDIT) tests/cases/clock_tree_bad.tcl
+	for corner in SS FF; do \
+	  ! ODB=$(BAD)/clock_tree.odb SPEF=$(CHECK_SPEF) CORNER=$$corner FLOW_HOME=$(FLOW_HOME) $(BAD_EDIT) scripts/clock_tree.tcl \
+	    > $(BAD)/clock_tree_$$corner.txt || exit 1; \
+	  grep "^FAIL: core_clk skew" $(BAD)/clock_tree_$$corner.txt; \
+	done
+	@echo "$@: core_clk skew missed at SS and FF on the bad database, as it must"
+
+vt-share-bad:
+	mkdir -p $(BAD)
+	ODB=$(CHECK_ODB) BAD=$(BAD)/vt_share.odb $(BAD_EDIT) tests/cases/vt_share_bad.tcl
+	! ODB=$(BAD)/vt_share.odb FLOORPLAN_ODB=$(BUILD)/floorplan.odb $(BAD_EDIT) scripts/vt_share.tcl | tee $(BAD)/vt_share.txt
+	grep -q "^FAIL: SLVT share" $(BAD)/vt_share.txt
+	@echo "$@: the SLVT share missed on the bad database, as it must"
+
+scan-shift-bad:
+	mkdir -p $(BAD)
+	for fault in link enable; do \
+	  ODB=$(CHECK_ODB) BAD=$(BAD)/scan_$$fault.odb FAULT=$$fault $(BAD_EDIT) tests/cases/scan_shift_bad.tcl || exit 1; \
+	  ! THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/scan_shift.py $(BAD)/scan_$$fault.odb $(BAD)/scan_$$fault \
+	    | tee $(BAD)/scan_$$fault.txt || exit 1; \
+	done
+	grep "^FAIL: chain 5:" $(BAD)/scan_link.txt
+	grep -E "^chain 9: .*, [1-9][0-9]* of [0-9]+ bits wrong" $(BAD)/scan_enable.txt
+	@echo "$@: the trace rejected the broken link and the shift found the tied enable, as they must"
+
+four-state-bad:
+	mkdir -p $(BAD)
+	! THREADS=$(THREADS) $(PYTHON) scripts/four_state.py $(BAD)/four_state tests/cases/four_state_bad.sv | tee $(BAD)/four_state.txt
+	grep -q "m_axis_tvalid is unknown" $(BAD)/four_state.txt
+	@echo "$@: the unknown stream flag was reported, as it must"
 
 STAGE_ODB ?= place.odb
 

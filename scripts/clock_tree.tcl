@@ -11,16 +11,31 @@ set skew_limit 80.0
 # this, or a sink on the port's own net, means that no tree has been built there.
 set leaf_limit 64
 
+set macros 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} { incr macros }
+}
+
 set misses 0
 foreach clock {core_clk rxclk0 rxclk1 rxclk2 rxclk3} {
   set sinks {}
+  set memories 0
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend sinks $pin
-    }
+    set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+    if {[string match ICG* [get_name $cell]]} continue
+    lappend sinks $pin
+    if {[get_property $cell is_memory]} { incr memories }
   }
   if {![llength $sinks]} {
     puts "FAIL: $clock reaches no flop or SRAM clock pin"
+    incr misses
+    continue
+  }
+
+  # Every SRAM is clocked by core_clk through its gate.
+  set expected [expr {$clock eq "core_clk" ? $macros : 0}]
+  if {$memories != $expected} {
+    puts "FAIL: $clock reaches $memories SRAM clock pins, not $expected"
     incr misses
     continue
   }
@@ -59,8 +74,8 @@ foreach clock {core_clk rxclk0 rxclk1 rxclk2 rxclk3} {
   }
   set insertion [lindex $latest 0]
   set skew [expr {$insertion - [lindex $earliest 0]}]
-  puts [format "%s at %s: %d sinks on %d leaf nets, insertion %.1f ps at %s, earliest %.1f ps at %s, skew %.1f ps" \
-    $clock $corner [llength $sinks] [dict size $leaves] $insertion [lindex $latest 1] [lindex $earliest 0] \
+  puts [format "%s at %s: %d sinks (%d SRAMs) on %d leaf nets, insertion %.1f ps at %s, earliest %.1f ps at %s, skew %.1f ps" \
+    $clock $corner [llength $sinks] $memories [dict size $leaves] $insertion [lindex $latest 1] [lindex $earliest 0] \
     [lindex $earliest 1] $skew]
 
   # Only core_clk has limits. The rxclk figures are reported.

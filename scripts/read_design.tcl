@@ -27,6 +27,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set parasitics "SPEF [file tail $::env(SPEF)]"
 } elseif {[info exists ::env(ODB)]} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set parasitics "placement estimate"
 } else {

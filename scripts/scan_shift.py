@@ -14,7 +14,7 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-THREADS = os.environ.get("THREADS", "3")
+THREADS = os.environ.get("THREADS", "2")
 
 CLOCK_GATE = """module {name} (GCLK, ENA, SE, CLK);
   output GCLK;

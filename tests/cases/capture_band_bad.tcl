@@ -1,15 +1,20 @@
-# A copy of the placed database in which the capture flop of rx1_data[5] is moved 120 um
-# east of its column, so that port 1's band must miss.
+# A copy of the database in which the port buffer of rx1_data[5] is swapped to a hold delay
+# cell, as a hold repair that resized the lane would leave it. The nets stay as they are, so
+# the extracted parasitics still apply, and port 1's band must miss at SS.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
-set buffer [[lindex [[[$block findBTerm {rx1_data[5]}] getNet] getITerms] 0] getInst]
-set flop [[lindex [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
-  if {![$iterm isInputSignal]} continue
-  set iterm
-}] 0] getInst]
-lassign [$flop getLocation] x y
-$flop setPlacementStatus PLACED
-$flop setLocation [expr {$x + 120 * [$block getDefUnits]}] $y
-puts "moved [$flop getName] to x = [expr {$x / double([$block getDefUnits]) + 120}] um"
+set buffer ""
+foreach iterm [[[$block findBTerm {rx1_data[5]}] getNet] getITerms] {
+  if {[$iterm isInputSignal]} { set buffer [$iterm getInst] }
+}
+if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+  error "rx1_data\[5\] does not feed a port buffer"
+}
+set delay [[$block getDataBase] findMaster HB4xp67_ASAP7_75t_R]
+$buffer setDoNotTouch 0
+if {![$buffer swapMaster $delay]} {
+  error "[$buffer getName] cannot take [$delay getName]"
+}
+puts "swapped [$buffer getName] to [$delay getName]"
 write_db $::env(BAD)

@@ -1,22 +1,37 @@
-# Copies of the placed database with one scan fault each. FAULT=link leaves the SI pin of
-# chain 5's 100th flop unconnected, which the trace must reject. FAULT=enable ties the SE
-# pin of chain 9's 200th flop low, which the trace cannot see and the shift must find.
+# Copies of the database with one scan fault each. FAULT=link leaves the SI pin of chain 5's
+# 100th flop unconnected, which the trace must reject. FAULT=enable ties the SE pin of chain
+# 9's 200th flop low, which the trace cannot see and the shift must find.
 read_db $::env(ODB)
 set block [ord::get_db_block]
+
+# Returns the flops whose SI a net reaches through buffers and inverters.
+proc scan_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $inst
+    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
 
 # Returns the flop at a position of a chain, counted from scan_in.
 proc chain_flop {chain position} {
   upvar block block
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set net [[[lindex [lmap i [$net getITerms] { if {[$i isInputSignal]} { set i } else continue }] 0] getInst] findITerm Y]
-  set net [$net getNet]
-  for {set step 0} {1} {incr step} {
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} { set flop [$iterm getInst]; break }
+  for {set count 0} {$count <= $position} {incr count} {
+    set flops [scan_loads $net]
+    if {[llength $flops] != 1} {
+      error "chain $chain reaches [llength $flops] scan inputs after $count flops"
     }
-    if {$step == $position} { return $flop }
+    set flop [lindex $flops 0]
     set net [[$flop findITerm QN] getNet]
   }
+  return $flop
 }
 
 switch $::env(FAULT) {
@@ -33,6 +48,9 @@ switch $::env(FAULT) {
     [$tie findITerm L] connect $net
     [$flop findITerm SE] disconnect
     [$flop findITerm SE] connect $net
+  }
+  default {
+    error "FAULT must be link or enable"
   }
 }
 puts "fault $::env(FAULT) at [$flop getName]"

@@ -9,3 +9,9 @@ r4a,2026-12-23,e9148b7+back end,clock tree and repair (SRAMs 450 ps late),0.0039
 r5,2026-12-23,e9148b7+back end,global route on the r4a tree (stopped in antenna repair),,,,0,,,
 r6,2026-12-23,e9148b7+back end,clock tree and repair,0.0001,0,0.0066,,,,122542
 r6-grt,2026-12-23,e9148b7+back end,global route with repair,0.0010,0,0.0080,0,,,
+r7,2026-12-23,e9148b7+back end,detailed route and fill,,,,,0,,
+r8,2026-12-23,e9148b7+back end,extraction on r7 (ECO stopped with DRT-0206),0.0311,0,-0.0031,,0,,
+r9-cts,2026-12-24,976d438+back end,clock tree and repair (scan enable tree; 6218 hold buffers),0.0001,0,0.0140,,,,
+r9-grt,2026-12-24,976d438+back end,global route with repair,0.0098,0,0.0127,0,,,
+r9-route,2026-12-24,976d438+back end,detailed route (0 violations) and extraction,0.0288,0,-0.0035,,0,,
+r9-eco,2026-12-24,fed3cfc,ECO with full reroute; full sign-off FAIL (gatesim routing lvs drc electrical ir),0.0405,0,0.0097,,48,17439,128502

@@ -9,7 +9,7 @@ as 512-sample block-floating-point blocks on a 64-bit AXI4-Stream. The block
 is one flat level, `rxdfe`, in ASAP7 with OpenROAD-flow-scripts, with two
 correction lanes and sixteen `fakeram_256x64` macros.
 
-![placed block, run r3c](doc/placement.png)
+![routed block, run r9-eco: M2 blue, M3 red, M4 green](doc/layout.png)
 
 The specification is in `doc/` (start at `doc/index.rst`), the RTL in `rtl/`,
 the reference model in `model/`, the testbench in `tb/`, constraints by mode
@@ -18,35 +18,45 @@ configuration in `signoff/`, and run records in `runs/`.
 
 ## Status
 
-The design is not signed off. The trial netlist is placed and timed at the
-full size and the full clock. The clock trees are built and global routing
-has no overflow with timing met at both corners. Detailed routing was
-started (run r7); GDS and the full sign-off run have not been made yet.
+The design is not signed off. The first full pass (run r9, record
+`runs/r9_full_pass.rst`) took the frozen RTL from a clean build to a routed
+GDS, and the full sign-off run on it (`signoff run signoff/rxdfe.toml`, both
+modes, SS, TT and FF) ended in SIGNOFF FAIL with 22 checks passed. Timing,
+equivalence, crossings, clocks, coverage, mutants and power pass. The
+misses and their fixes are listed under Open items. The RTL is frozen at
+the sources of commit e9148b7 (the specification's RTL freeze section).
 
 | target | required | measured | source |
 |---|---|---|---|
-| core_clk setup at SS, placed (func) | WNS >= -50 ps | +29.2 ps, TNS 0 | run r3c, commit e9148b7 |
-| core_clk setup at SS, after the tree (func) | >= 0 | +0.1 ps | run r6 (`runs/r5_route.rst`) |
-| core_clk setup at SS, global route (func) | >= 0 | +1.0 ps, overflow 0 | run r6-grt |
-| hold at FF, global route (func) | >= 0 | +8.0 ps | run r6-grt |
-| shift mode, placed | no violation | met | run r3c |
-| throughput | >= 983.0 Msps | 983.03 Msps | bench run workload (`signoff --only bench`) |
+| core_clk setup at SS (func, shift) | >= 0 | +40.5 ps, +224.2 ps | sign-off run r9-eco, commit fed3cfc |
+| hold at FF (func, shift) | >= 0 | +9.7 ps, +9.7 ps | sign-off run r9-eco |
+| throughput | >= 983.0 Msps | 983.03 Msps | bench run workload, sign-off run r9-eco |
 | gain-control latency | <= 20 cycles | 16 cycles | bench run agc_latency |
-| RTL coverage | 90% lines and branches | passed | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 control | passed, with 3 survivors in each set | `signoff --only mutants` in CI |
-| SLVT share of cells | <= 35% | 0% at placement | `scripts/vt_share.tcl`, run r3c |
-| starting utilization | 53% | 53.54% (ties added after sizing) | `scripts/vt_share.tcl`, listed in `signoff/pending` |
-| aspect ratio | <= 1.3, rectangular | 1.140 | run r3c |
-| capture band, 52 lanes | <= 50 ps a port | 0.3 ps before the tree (not meaningful yet) | `scripts/capture_band.py`, run r3c |
-| core_clk insertion and skew | <= 350 ps, <= 80 ps | not measured on a routed tree yet | `scripts/clock_tree.tcl` |
-| static IR drop | 3% a rail | not run | `signoff` ir |
-| DRC, LVS, antennas | clean | not run | `signoff` decks |
-| cell count | about 50,000 planned (locked limit 100,000, at most 1.5 times) | 109,823 logic cells, NUM_LANES = 2 | run r1 and r3c synthesis |
+| RTL coverage | 90% lines and branches | 99.25% lines, 99.33% branches | sign-off run r9-eco |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | sign-off run r9-eco (default draw) |
+| equivalence with the synthesized netlist and the RTL | proved | passed | sign-off run r9-eco |
+| power on the workload | reported | 77.1 mW (36.5 mW of it the SRAMs' estimate) | sign-off run r9-eco |
+| core_clk insertion at SS | <= 350 ps | 301.4 ps | `scripts/clock_tree.tcl`, run r9-eco |
+| core_clk skew at SS, FF | <= 80 ps | 59.7 ps, 64.2 ps | `scripts/clock_tree.tcl`, run r9-eco |
+| rxclk skew at SS | reported | 16.1 to 21.8 ps | `scripts/clock_tree.tcl`, run r9-eco |
+| capture band, 52 lanes | <= 50 ps a port | 0.3 ps at SS, at most 0.5 ps at FF | `scripts/capture_band.py`, run r9-eco |
+| SLVT share of cells | <= 35% | 0.9% | `scripts/vt_share.tcl`, run r9-eco |
+| aspect ratio | <= 1.3, rectangular | 1.140 | `scripts/vt_share.tcl`, run r9-eco |
+| starting utilization | 53% | 53.54% (ties added after sizing), listed in `signoff/pending` | `scripts/vt_share.tcl` |
+| scan shift, 16 chains | every bit through | 0 of 256 bits wrong a chain | `scripts/scan_shift.py`, run r9-eco |
+| four-state outputs after reset | none unknown | passed | `scripts/four_state.py` |
+| slew | <= 320 ps | 424.5 ps on one constant net (47 pins), listed in `signoff/pending` | sign-off run r9-eco |
+| DRC, LVS, routing | clean | decap shorts (3,003 markers), 48 DRC markers beyond a stock block's | sign-off run r9-eco |
+| static IR drop | 3% a rail | not measured: the run's feed points lay on the wrong rail | sign-off run r9-eco |
+| gate-level simulation | 24 items | 0 in the run (testbench fault at power-up); 24 of 24 after the fix | sign-off run r9-eco, then `--only gatesim` |
+| cell count | about 50,000 planned (locked limit 100,000, at most 1.5 times) | 109,823 logic cells, NUM_LANES = 2 | sign-off size check |
 
 The synthesized design is 2.2 times the planned instance count at the
 smallest accepted lane count (two), so `NUM_LANES` stays at 2. The lane
 arithmetic (carry-save multipliers), the frequency loop and the per-stream
 state account for most of it; `doc/floorplan.rst` gives the breakdown.
+Paths through the SRAMs rest on the typical-only `fakeram_256x64` views
+and are estimates, as is the SRAMs' share of power.
 
 ## Tools
 
@@ -61,18 +71,36 @@ platform, Yosys with read_slang, Verilator 5, Icarus Verilog and Python 3.
 |---|---|
 | `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and its failing case, `signoff run --early` on the placed database, and the four-state run |
 | `make place` | synthesis, floorplan and placement with timing repair at SS and FF |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | the back end, each stage rerun only when its inputs' content changes |
-| `make four-state`, `make scan-shift`, `make capture-band`, `make clock-tree`, `make vt-share` | the project's own measurements (`STAGE_ODB=` picks the database) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | the back end to GDS, each stage rerun only when its inputs' content changes |
+| `make signoff` | `make final`, the whole `signoff run signoff/rxdfe.toml` and the own checks, each counted; fails unless the verdict is PASS or OPEN and every own check passes |
+| `make own-checks` | the own checks alone on the final database (`CHECK_ODB=` and `CHECK_SPEF=` pick others) |
+| `make own-checks-bad` | each own check on a database with one fault, where it must fail |
+| `make four-state`, `make scan-shift`, `make capture-band`, `make clock-tree`, `make vt-share` | one own check each |
 
 `build/` holds every result and may be a link to a cache folder. `make`
-rebuilds everything from the committed files.
+rebuilds everything from the committed files. The feed points in
+`signoff/rxdfe.toml` are written by `scripts/power_sources.tcl` from the
+final database.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The mutant bars
-are met, but six survivors remain: the DC accumulator's negative
-saturation, one carry-save bit of the detector squares, the loop filter's
-negative saturation, and three arbiter and strobe control mutants. Each
-needs a directed test. Routing, the full sign-off in both modes,
-the capture band and clock figures on the routed tree, IR drop, DRC and LVS
-are still to be run.
+Every miss stands in `signoff/pending` with its figure, and the project's
+own misses under keys without a colon.
+
+- Routing, LVS and DRC: the decap cells that the route stage and the ECO
+  placed after routing short their inner M1 to routed wires. The ECO now
+  removes the fill and places plain filler cells only.
+- Slew: a gate behind a tie cell drives 46 inputs, and repair skips constant
+  nets. The ECO now replaces such gates with one tie cell a load.
+- IR drop: the feed points of the first run lay on the other rail; they are
+  now written from the database and the drop has to be measured again.
+- Gate-level simulation: the testbench judged an output before the first core
+  edge after `rst_n` fell; fixed, and gate-level simulation passes.
+- Starting utilization: 53.54% against 53%, because the tie cells added
+  after the outline is sized are left out of the sizing.
+- The throughput figure (983.03 Msps) clears the 983.0 bar by 0.03, since the
+  true input rate is 983.04 Msps.
+- Mutants: one survivor of the default draw and two of a second draw
+  (`--seed 2`) are shown unobservable in `doc/verification.rst`.
+- The core_clk insertion reads 350.0 ps at SS on the placement estimate
+  after the tree, right at the limit; after routing it is 301.4 ps.

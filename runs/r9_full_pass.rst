@@ -111,4 +111,6 @@ The testbench now starts judging at the first core edge with ``rst_n`` low
 (gate-level simulation then passed on all 24 items). The ECO replaces a gate
 behind a tie cell with one tie cell a load, and fills the routed block with
 plain filler cells. The feed points are now written from the database by
-``scripts/power_sources.tcl``.
+``scripts/power_sources.tcl``, and ``signoff run --only power,ir`` with them
+on the same database read 1.92% on VDD (at an SRAM in the north-east
+corner) and 1.10% on VSS, against 3%.

@@ -47,7 +47,7 @@ the sources of commit e9148b7 (the specification's RTL freeze section).
 | four-state outputs after reset | none unknown | passed | `scripts/four_state.py` |
 | slew | <= 320 ps | 424.5 ps on one constant net (47 pins), listed in `signoff/pending` | sign-off run r9-eco |
 | DRC, LVS, routing | clean | decap shorts (3,003 markers), 48 DRC markers beyond a stock block's | sign-off run r9-eco |
-| static IR drop | 3% a rail | not measured: the run's feed points lay on the wrong rail | sign-off run r9-eco |
+| static IR drop | 3% a rail | VDD 1.92%, VSS 1.10% (corrected feed points) | `signoff --only power,ir` on run r9-eco's database, commit 5175151 |
 | gate-level simulation | 24 items | 0 in the run (testbench fault at power-up); 24 of 24 after the fix | sign-off run r9-eco, then `--only gatesim` |
 | cell count | about 50,000 planned (locked limit 100,000, at most 1.5 times) | 109,823 logic cells, NUM_LANES = 2 | sign-off size check |
 
@@ -92,8 +92,9 @@ own misses under keys without a colon.
   removes the fill and places plain filler cells only.
 - Slew: a gate behind a tie cell drives 46 inputs, and repair skips constant
   nets. The ECO now replaces such gates with one tie cell a load.
-- IR drop: the feed points of the first run lay on the other rail; they are
-  now written from the database and the drop has to be measured again.
+- IR drop: the feed points of the first run lay on the other rail. Written
+  from the database, they give 1.92% on VDD and 1.10% on VSS, but the full
+  run has not yet included them.
 - Gate-level simulation: the testbench judged an output before the first core
   edge after `rst_n` fell; fixed, and gate-level simulation passes.
 - Starting utilization: 53.54% against 53%, because the tie cells added

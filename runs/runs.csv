@@ -15,3 +15,4 @@ r9-cts,2026-12-24,976d438+back end,clock tree and repair (scan enable tree; 6218
 r9-grt,2026-12-24,976d438+back end,global route with repair,0.0098,0,0.0127,0,,,
 r9-route,2026-12-24,976d438+back end,detailed route (0 violations) and extraction,0.0288,0,-0.0035,,0,,
 r9-eco,2026-12-24,fed3cfc,ECO with full reroute; full sign-off FAIL (gatesim routing lvs drc electrical ir),0.0405,0,0.0097,,48,17439,128502
+r10,2026-12-24,da9e7a3,second ECO on r9's routed database (tie cells; filler cells only),0.0335,0,0.0095,,0,,

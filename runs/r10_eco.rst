@@ -49,32 +49,23 @@ written by ``scripts/capture_band.py``.
 Full sign-off
 -------------
 
-``signoff run signoff/rxdfe.toml -D stage=../rxdfe_fix/6_final -j 12 --record`` on this
-database (the build of this run was kept in its own folder) printed, up to
-the time of this record::
+``signoff run signoff/rxdfe.toml -D stage=../rxdfe_fix/6_final -j 12 --record``
+on this database (the build of this run was kept in its own folder) took
+85 minutes and ended::
 
-  PASS  lock         2 of 2 items passed, 0 s
-  N/A   frozen       the configuration freezes nothing
-  N/A   rebuilt      no [[rebuilt]] view is listed
-  PASS  size         2 of 2 items passed, 52 s
-  PASS  structure    7 of 7 items passed, 75 s
-  PASS  design       14 of 14 items passed, 77 s
-  PASS  bench        19 of 19 items passed, 93 s
-  N/A   antenna      the kit has no antenna rules
-  PASS  coverage     3 of 3 items passed, 170 s
-  PASS  equiv        6 of 6 items passed, 184 s
-  PASS  mutants      2 of 2 items passed, 229 s
-  PASS  gatesim      24 of 24 items passed, 387 s
-  PASS  rtl          7 of 7 items passed, 868 s
-  PASS  crossings    10 of 10 items passed, 896 s
-  PASS  placement    4 of 4 items passed, 2049 s
-  PASS  grid         7 of 7 items passed, 2621 s
-  PASS  lvs          7 of 7 items passed, 2726 s
-  PASS  drc          3 of 3 items passed, 2809 s
-  PASS  parasitics   3 of 3 items passed, 3106 s
   FAIL  electrical   13 of 14 items passed, 3106 s
           fail pending/slew/*/SS: nothing fails under the pending row rxdfe:electrical:slew/*/SS: remove the row
   PASS  slack        42 of 42 items passed, 3108 s
-  PASS  corners      11 of 11 items passed, 3109 s
-  PASS  macros       7 of 7 items passed, 3352 s
-  PASS  power        7 of 7 items passed, 3504 s
+  PASS  ir           2 of 2 items passed, 4388 s
+  PASS  routing      6 of 6 items passed, 5086 s
+  figures: ... setup_slack_ns=0.033522 hold_slack_ns=0.009485 ... power_mw=77.08
+  SIGNOFF FAIL rxdfe (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed: lock, size, structure, design, bench, coverage,
+mutants, gatesim, equiv, rtl, crossings, placement, grid, macros, lvs, drc
+(no marker beyond a stock block's), parasitics, corners, clocks, sdc,
+constrained, exceptions, power (77.1 mW) and goals. IR drop is 1.92% on VDD
+and 1.04% on VSS. The only failure is the pending row for the slew that this
+run cured. The row is now removed; the run was not repeated after that, so
+no run has yet printed the verdict without it. ``runs/signoff.csv`` holds
+this run's recorded figures.

@@ -23,11 +23,12 @@ The design is not signed off. The first full pass (run r9, record
 GDS, and its full sign-off run (`signoff run signoff/rxdfe.toml`, both modes,
 SS, TT and FF) ended in SIGNOFF FAIL with 22 checks passed. A second ECO on
 the same routed database (run r10, `runs/r10_eco.rst`, commit da9e7a3)
-cleared the layout misses: in its full sign-off run, DRC, LVS, slew, setup
-and hold in both modes, gate-level simulation, equivalence, crossings,
-coverage, mutants, power and the grid pass. The figures below come from run
-r10 unless a row names another. The RTL is frozen at the sources of commit
-e9148b7 (the specification's RTL freeze section).
+cleared those misses. Its full sign-off run passed 27 checks, DRC, LVS,
+routing, IR drop and timing in both modes among them, and failed only the
+electrical check, on the pending row for the slew it had cured. That row
+is removed, but no run has printed the verdict since. The figures below
+come from run r10 unless a row names another. The RTL is frozen at the
+sources of commit e9148b7 (the specification's RTL freeze section).
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -38,7 +39,7 @@ e9148b7 (the specification's RTL freeze section).
 | RTL coverage | 90% lines and branches | 99.25% lines, 99.33% branches | sign-off run r10 |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | sign-off run r10 (default draw) |
 | equivalence with the synthesized netlist and the RTL | proved | passed | sign-off run r10 |
-| power on the workload | reported | 77.1 mW (36.5 mW of it the SRAMs' estimate) | sign-off run r9-eco |
+| power on the workload | reported | 77.1 mW (36.5 mW of it the SRAMs' estimate) | sign-off run r10 |
 | core_clk insertion at SS | <= 350 ps | 301.4 ps | `scripts/clock_tree.tcl`, run r10 |
 | core_clk skew at SS, FF | <= 80 ps | 61.5 ps, 65.7 ps | `scripts/clock_tree.tcl`, run r10 |
 | rxclk skew at SS | reported | 16.2 to 21.2 ps | `scripts/clock_tree.tcl`, run r10 |
@@ -49,8 +50,8 @@ e9148b7 (the specification's RTL freeze section).
 | scan shift, 16 chains | every bit through | 0 of 256 bits wrong a chain | `scripts/scan_shift.py`, run r10 |
 | four-state outputs after reset | none unknown | passed | `scripts/four_state.py` |
 | slew, capacitance | Liberty's limits | met (was 424.5 ps on one constant net in r9-eco) | sign-off run r10 |
-| DRC, LVS | clean (ASAP7: no marker beyond a stock block's) | passed (r9-eco: decap shorts) | sign-off run r10 |
-| static IR drop | 3% a rail | VDD 1.92%, VSS 1.10% (corrected feed points) | `signoff --only power,ir` on run r9-eco's database, commit 5175151 |
+| DRC, LVS, routing | clean (ASAP7: no marker beyond a stock block's) | passed (r9-eco: decap shorts) | sign-off run r10 |
+| static IR drop | 3% a rail | VDD 1.92%, VSS 1.04% | sign-off run r10 |
 | gate-level simulation | 24 items | 24 of 24 | sign-off run r10 |
 | cell count | about 50,000 planned (locked limit 100,000, at most 1.5 times) | 109,823 logic cells, NUM_LANES = 2 | sign-off size check |
 
@@ -90,10 +91,8 @@ final database.
 Every miss stands in `signoff/pending` with its figure, and the project's
 own misses under keys without a colon.
 
-- Run r10's full sign-off run had not finished its routing, IR drop and
-  SDC checks when this status was written; the record `runs/r10_eco.rst`
-  gives what it printed. Its electrical check failed only because the
-  pending row for the slew it cured was still listed; the row is removed.
+- No sign-off run has yet printed the verdict after the stale slew row was
+  removed from `signoff/pending`; the rerun is the next step.
 - `make signoff` has not been run as one command. Its parts were run in
   turn: the stages to GDS (`make final`), the sign-off run and
   `make own-checks`.

@@ -221,10 +221,10 @@ The ``floorplan`` check runs in CI on the placed design. The others run in
 ``make signoff``. Flat timing across a hierarchy does not apply, since the
 block is one flat level.
 
-Not yet run
------------
+What has been run
+-----------------
 
-The testbench, coverage and mutant checks have been run on the RTL. Nothing
-else on this page has been run yet, and no other result is claimed here.
-Results go into the run records and into the README's table as the runs are
-made.
+The testbench, coverage and mutant checks run on the RTL in CI. Gate-level
+simulation, equivalence and every own script above have run on the final
+database of run r10, and passed but the starting utilization. Results are
+in the run records and in the README's table.

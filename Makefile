@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/func.sdc constraints/shift.sdc
 SYNTH_INPUTS := $(RTL) $(SDC) flow/config.mk flow/outline.py
-FLOORPLAN_INPUTS := flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl $(SDC)
+FLOORPLAN_INPUTS := flow/config.mk flow/outline.py flow/floorplan_area.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl $(SDC)
 PLACE_INPUTS := flow/config.mk flow/place_post.tcl flow/connect.tcl $(SDC)
 
 # Each stage keeps a stamp holding the hash of its inputs, settings and the stamp of the
@@ -49,10 +49,15 @@ synth: | $(BUILD)
 	echo $$key > $(BUILD)/synth.stamp
 
 # floorplan, macros, taps, grid and scan swap
+# The first floorplan holds the netlist with its scan flops and tie cells; the outline is
+# sized again from that area and the floorplan built anew in it.
 floorplan: synth
 	@key=$$($(call hash,$(FLOORPLAN_INPUTS),$(DONT_USE),$(BUILD)/synth.stamp)); \
 	if $(call fresh,$(BUILD)/floorplan.stamp,$$key); then echo "floorplan: up to date"; exit 0; fi; \
 	rm -f $(BUILD)/floorplan.stamp; \
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-2_1_floorplan; \
+	ODB=$(RESULTS)/2_1_floorplan.odb OUT=$(RESULTS)/floorplan_area.txt $(OPENROAD) -exit -no_init flow/floorplan_area.tcl; \
+	$(PYTHON) flow/outline.py $(BUILD)/synth_stat.txt $(RESULTS)/outline.mk $(RESULTS)/floorplan_area.txt; \
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-floorplan; \
 	cp $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan.odb; \
 	echo $$key > $(BUILD)/floorplan.stamp
@@ -273,7 +278,10 @@ vt-share-bad:
 	ODB=$(CHECK_ODB) BAD=$(BAD)/vt_share.odb $(BAD_EDIT) tests/cases/vt_share_bad.tcl
 	! ODB=$(BAD)/vt_share.odb FLOORPLAN_ODB=$(BUILD)/floorplan.odb $(BAD_EDIT) scripts/vt_share.tcl | tee $(BAD)/vt_share.txt
 	grep -q "^FAIL: SLVT share" $(BAD)/vt_share.txt
-	@echo "$@: the SLVT share missed on the bad database, as it must"
+	ODB=$(BUILD)/floorplan.odb BAD=$(BAD)/floorplan_ties.odb $(BAD_EDIT) tests/cases/floorplan_ties_bad.tcl
+	! ODB=$(CHECK_ODB) FLOORPLAN_ODB=$(BAD)/floorplan_ties.odb $(BAD_EDIT) scripts/vt_share.tcl | tee $(BAD)/floorplan_ties.txt
+	grep -q "^FAIL: starting utilization" $(BAD)/floorplan_ties.txt
+	@echo "$@: the SLVT share and the starting utilization missed on their bad databases, as they must"
 
 scan-shift-bad:
 	mkdir -p $(BAD)

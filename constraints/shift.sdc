@@ -68,24 +68,27 @@ set_input_delay {*}$core -max 400 [get_ports slot_strobe]
 
 # register port
 # The requester is asynchronous. It holds cfg_write, cfg_addr and cfg_wdata while cfg_req
-# is high, and the core reads them only after cfg_req has passed its synchronizer.
+# is high, and the core reads them only after cfg_req has passed its synchronizer. The
+# requester has no clock here, so the bound is the core_clk period: a request settles within
+# one cycle of the synchronizer that qualifies it.
 set requests [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
 set_max_delay 1000 -ignore_clock_latency -from $requests
 set_false_path -hold -from $requests
 
 # The requester takes cfg_ack through its own synchronizer, and cfg_rdata is held while
-# cfg_ack is high.
+# cfg_ack is high. The source is core_clk, so the bound is its period.
 set responses [get_ports {cfg_ack cfg_rdata[*]}]
 set_max_delay 1000 -ignore_clock_latency -to $responses
 set_false_path -hold -to $responses
 
 # port FIFOs
+# Shift runs every clock at 10 ns; the crossings keep the functional bounds, which are
+# tighter than every source period here (see the functional constraints for each reason).
 foreach port {0 1 2 3} {
   set fifo antenna?$port?.fifo
 
-  # The write pointer crosses in Gray code, so one core_clk period bounds the skew of its
-  # bits. The bound starts at the clock, since synthesis merges the top Gray bit with the
-  # binary count's.
+  # The write pointer crosses in Gray code. The bound starts at the clock, since synthesis
+  # merges the top Gray bit with the binary count's.
   set from [get_clocks rxclk$port]
   set to [get_cells $fifo/write_pointer_sync/first_stage*]
   set_max_delay 1000 -ignore_clock_latency -from $from -to $to
@@ -97,9 +100,10 @@ foreach port {0 1 2 3} {
   set_max_delay 1000 -ignore_clock_latency -from $from -to $to
   set_false_path -hold -from $from -to $to
 
-  # The read pointer crosses back in Gray code.
+  # The read pointer crosses back in Gray code from core_clk, bounded by core_clk's
+  # functional period, where it can step every cycle.
   set from [get_clocks core_clk]
   set to [get_cells $fifo/read_pointer_sync/first_stage*]
-  set_max_delay 2034.5 -ignore_clock_latency -from $from -to $to
+  set_max_delay 1000 -ignore_clock_latency -from $from -to $to
   set_false_path -hold -from $from -to $to
 }

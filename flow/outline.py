@@ -1,7 +1,18 @@
 #!/usr/bin/env python3
-"""Derive the die and core outline from the synthesized cell area.
+"""Derive the die and core outline from the cell area.
 
-Usage: outline.py SYNTH_STAT OUTLINE_MK
+Usage: outline.py SYNTH_STAT OUTLINE_MK [FLOORPLAN_AREA]
+
+The first pass estimates the area from the synthesis statistics: the flops grown to scan
+flops, the SRAMs at their LEF outline. The tie cells that the floorplan adds, one per
+constant load, are not in those statistics. The second pass takes FLOORPLAN_AREA, written
+by flow/floorplan_area.tcl from the first floorplan, which holds the netlist as the
+floorplan does (scan flops and tie cells included), and sizes the outline from it.
+
+Rounding: the height is rounded up to a step of 2.16 um first, then the width to the next
+site (0.054 um) at that height, so the core area exceeds the area at 53% by less than one
+site column, 0.054 um times the height. The utilization is therefore at most 53% and below
+it by at most 53% times that column over the core area (0.013 points for this block).
 """
 import math
 import re
@@ -24,7 +35,7 @@ FLOP_AREA = 0.2916        # DFFHQNx1
 SCAN_FLOP_AREA = 0.3645   # SDFHx1
 
 
-def main(stat_path, outline_path):
+def main(stat_path, outline_path, area_path=None):
     text = open(stat_path).read()
     total = float(re.search(r"Chip area for top module '\\?\S+': ([\d.]+)", text).group(1))
     # the per-cell totals of the whole hierarchy
@@ -48,6 +59,13 @@ def main(stat_path, outline_path):
                         re.findall(r"^\s+(\d+)\s+([\d.E+]+)\s+(\S+)$", summary, re.M) if cell == SRAM)
     macro_area = macro_count * SRAM_WIDTH * SRAM_HEIGHT
     scan = flops * (SCAN_FLOP_AREA - FLOP_AREA)
+    source = f"estimated from {stat_path}"
+    if area_path:
+        measured = dict(line.split()[:2] for line in open(area_path) if line.strip())
+        cells = float(measured["cells"])
+        macro_area = float(measured["macros"])
+        scan = 0.0
+        source = f"measured on the first floorplan, {measured['ties']} ties included ({area_path})"
     core_area = (cells + scan + macro_area) / UTILIZATION
 
     height = max(math.sqrt(core_area * ASPECT), 2 * BANK_HEIGHT + STREAM_BAND)
@@ -61,10 +79,17 @@ def main(stat_path, outline_path):
     core = (MARGIN_X, MARGIN_Y, MARGIN_X + width, MARGIN_Y + height)
     utilization = (cells + scan + macro_area) / (width * height)
     with open(outline_path, "w") as out:
-        out.write(f"# written by flow/outline.py from {stat_path}\n")
+        out.write(f"# written by flow/outline.py, cell area {source}\n")
         out.write(f"# {logic} logic cells, buffers and ties aside\n")
-        out.write(f"# cells {cells:.1f} um2, scan growth {scan:.1f} um2 ({flops} flops), "
-                  f"{macro_count} SRAMs {macro_area:.1f} um2\n")
+        if area_path:
+            out.write(f"# cells {cells:.1f} um2 with scan flops and ties, {macro_count} SRAMs "
+                      f"{macro_area:.1f} um2\n")
+        else:
+            out.write(f"# cells {cells:.1f} um2, scan growth {scan:.1f} um2 ({flops} flops), "
+                      f"{macro_count} SRAMs {macro_area:.1f} um2\n")
+        column = SITE * height / (width * height)
+        out.write(f"# utilization {100 * utilization:.3f}%, rounding allows "
+                  f"{100 * UTILIZATION * (1 - 1 / (1 + column)):.3f} points below 53%\n")
         out.write(f"# core {width:.3f} x {height:.3f} um, utilization {100 * utilization:.1f}%, "
                   f"aspect ratio {height / width:.3f}\n")
         out.write("export DIE_AREA = " + " ".join(f"{v:.3f}" for v in die) + "\n")
@@ -73,6 +98,6 @@ def main(stat_path, outline_path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         sys.exit(__doc__)
-    main(sys.argv[1], sys.argv[2])
+    main(*sys.argv[1:])

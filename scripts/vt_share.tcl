@@ -75,8 +75,15 @@ if {![info exists ::env(FLOORPLAN_ODB)]} {
   odb::read_db $floorplan $::env(FLOORPLAN_ODB)
   set floorplan_block [[$floorplan getChip] getBlock]
   set utilization [expr {100.0 * [lindex [cells_and_area $floorplan_block] 1] / [core_area $floorplan_block]}]
-  judge {abs($utilization - $start_utilization) <= 0.5} [format "starting utilization %.2f%% (%.0f%%, within 0.5 points)" \
-    $utilization $start_utilization]
+  # The outline rounds the core up to the next site column at its height (Floorplan, Outline),
+  # so the figure lies at most 53% and below it by at most 53% of one column's share of the
+  # core. 0.0005 points above allow for the printed area figures' rounding.
+  set core [$floorplan_block getCoreArea]
+  set site [expr {0.054 * [$floorplan_block getDefUnits]}]
+  set tolerance [expr {$start_utilization * $site / [$core dx]}]
+  judge {$utilization <= $start_utilization + 0.0005 && $utilization >= $start_utilization - $tolerance} \
+    [format "starting utilization %.3f%% (%.0f%%, at most %.3f points below for the rounding)" \
+    $utilization $start_utilization $tolerance]
 }
 
 if {$misses} {

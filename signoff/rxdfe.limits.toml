@@ -43,6 +43,12 @@ input_ns = [0.30, 1.32]
 against = "pin"
 
 [[timing.port]]
+name = ["rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst_n"]
+modes = ["func"]
+input_ns = [0.30, 1.32]
+against = "pin"
+
+[[timing.port]]
 name = ["m_axis_tdata*", "m_axis_tlast", "m_axis_tvalid"]
 modes = ["func"]
 output_ns = [0.0, 0.45]
@@ -69,3 +75,7 @@ min = 983.0
 [[goal]]
 figure = "bench_agc_latency_cycles"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 56500

@@ -96,16 +96,11 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # port drivers and loads of the specification, and the budgets of the ports that the locked
-# limits leave open
+# limits leave open (scan ports, and every port in shift)
 [[timing.port]]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
-
-[[timing.port]]
-name = ["rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst_n"]
-modes = ["func"]
-input_ns = [0.30, 1.32]
 
 [[timing.port]]
 name = ["scan_in*"]

@@ -46,9 +46,10 @@ final() {
     make --no-print-directory final NUM_CORES="${NUM_CORES:?}"
 }
 
-# signoff exits 0 on PARTIAL as well, so the verdict line is read.
+# signoff exits 0 on PARTIAL as well, so the verdict line is read. --record writes
+# runs/signoff.csv.
 run_signoff() {
-    signoff run "${SIGNOFF_CONFIG:?}" -j "${SIGNOFF_JOBS:?}" --out "${SIGNOFF_OUT:?}"
+    signoff run "${SIGNOFF_CONFIG:?}" -j "${SIGNOFF_JOBS:?}" --record --out "${SIGNOFF_OUT:?}"
     grep -E "^SIGNOFF " "$CHECKS/signoff.log" | tail -1 | grep -Eq "^SIGNOFF (PASS|OPEN) "
 }
 

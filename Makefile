@@ -301,6 +301,56 @@ four-state-bad:
 	grep -q "m_axis_tvalid is unknown" $(BAD)/four_state.txt
 	@echo "$@: the unknown stream flag was reported, as it must"
 
+# hand-off views
+# Every view is written from the final database into HANDOFF and read back in a fresh
+# session of the tool that an integrator uses; a view that is missing, empty or unreadable
+# fails the target. HANDOFF_ODB, HANDOFF_GDS and HANDOFF_SPEF pick another database, and
+# HANDOFF_RUN names its run in the generated tables.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_ODB ?= $(BUILD)/6_final.odb
+HANDOFF_GDS ?= $(BUILD)/6_final.gds
+HANDOFF_SPEF ?= $(BUILD)/6_final.spef
+HANDOFF_RUN ?=
+STA ?= sta
+HANDOFF_ENV = HANDOFF=$(HANDOFF) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_GDS=$(HANDOFF_GDS) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+  HANDOFF_RUN=$(HANDOFF_RUN) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) STA=$(STA) PYTHON=$(PYTHON) \
+  PYTHON_EXE=$(PYTHON_EXE)
+
+.PHONY: handoff handoff-doc handoff-bad
+
+handoff:
+	$(HANDOFF_ENV) bash flow/handoff/build.sh
+
+# The pin, clock and capture band tables of the integration notes, from the views of the
+# run named in HANDOFF_RUN.
+handoff-doc:
+	@[ -n "$(HANDOFF_RUN)" ] || { echo "handoff-doc: name the run of $(HANDOFF_ODB) in HANDOFF_RUN"; exit 1; }
+	$(PYTHON) flow/handoff/tables.py $(HANDOFF) $(HANDOFF_RUN) --splice doc/integration.rst
+
+# Each read-back check on a copy of its view with one fault, where it must fail.
+HANDOFF_BAD := $(HANDOFF)/bad
+handoff-bad:
+	mkdir -p $(HANDOFF_BAD)
+	$(PYTHON) tests/cases/handoff_bad.py $(HANDOFF) $(HANDOFF_BAD)
+	! $(PYTHON_EXE) flow/handoff/read_back_gds.py $(HANDOFF_GDS) $(HANDOFF)/work/design.json > $(HANDOFF_BAD)/gds.txt
+	grep "^FAIL: no empty cell: fakeram_256x64" $(HANDOFF_BAD)/gds.txt
+	! LEF=$(HANDOFF_BAD)/rxdfe.lef PINS=$(HANDOFF)/pins.csv DESIGN=$(HANDOFF)/work/design.json FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_init -threads 1 flow/handoff/read_back_lef.tcl > $(HANDOFF_BAD)/lef.txt
+	grep "^FAIL: .* signal pins .*(missing: rx1_data\[5\];" $(HANDOFF_BAD)/lef.txt
+	! CORNER=SS LIB=$(HANDOFF_BAD)/rxdfe_ss.lib PINS=$(HANDOFF)/pins.csv $(STA) -no_init -exit \
+	  flow/handoff/read_back_liberty.tcl > $(HANDOFF_BAD)/liberty.txt
+	grep "^FAIL: core_clk carries its insertion" $(HANDOFF_BAD)/liberty.txt
+	! NETLIST=$(HANDOFF_BAD)/rxdfe.v EXPECT=logic DESIGN=$(HANDOFF)/work/design.json FLOW_HOME=$(FLOW_HOME) RXDFE_ROOT=$(CURDIR) \
+	  $(OPENROAD) -exit -no_init -threads 1 flow/handoff/read_back_netlist.tcl > $(HANDOFF_BAD)/netlist.txt
+	grep "^FAIL: [0-9]* instances" $(HANDOFF_BAD)/netlist.txt
+	! CORNER=SS NETLIST=$(HANDOFF)/rxdfe.v SPEF=$(HANDOFF_BAD)/rxdfe_ss.spef REPORT=$(HANDOFF_BAD)/annotation.txt \
+	  FLOW_HOME=$(FLOW_HOME) RXDFE_ROOT=$(CURDIR) $(STA) -no_init -exit flow/handoff/read_back_spef.tcl > $(HANDOFF_BAD)/spef.txt
+	grep "^spef read back: FAIL" $(HANDOFF_BAD)/spef.txt
+	! MODE=func NETLIST=$(HANDOFF)/rxdfe.v SDC=$(HANDOFF_BAD)/rxdfe_func.sdc FLOW_HOME=$(FLOW_HOME) RXDFE_ROOT=$(CURDIR) \
+	  $(STA) -no_init -exit flow/handoff/read_back_sdc.tcl > $(HANDOFF_BAD)/sdc.txt
+	grep "^FAIL: check_setup is not clean" $(HANDOFF_BAD)/sdc.txt
+	@echo "$@: every read-back check failed on its bad view, as it must"
+
 STAGE_ODB ?= place.odb
 
 # layout picture for the README

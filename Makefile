@@ -118,7 +118,7 @@ BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/f
   WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) RXDFE_OUTLINE=$(RESULTS)/outline.mk DONT_USE_CELLS="$(DONT_USE)"
 LOGS := $(ORFS_WORK)/logs/asap7/rxdfe/base
 REPORTS := $(ORFS_WORK)/reports/asap7/rxdfe/base
-CTS_INPUTS := flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl $(SDC)
+CTS_INPUTS := flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl $(SDC)
 GRT_INPUTS := flow/config.mk flow/backend.mk flow/route_post.tcl flow/report_timing.tcl
 ROUTE_INPUTS := flow/config.mk flow/backend.mk
 ECO_INPUTS := flow/config.mk flow/backend.mk flow/eco.tcl $(SDC)
@@ -140,7 +140,6 @@ cts: place
 	$(BACKEND) do-4_1_cts do-4_cts; \
 	cp $(RESULTS)/4_cts.odb $(BUILD)/cts.odb; \
 	cp $(REPORTS)/4_cts_timing.txt $(BUILD)/cts_timing.txt; \
-	cp $(RESULTS)/scan_chains_cts.txt $(BUILD)/scan_chains.txt; \
 	cat $(BUILD)/cts_timing.txt; \
 	for corner in SS FF; do \
 	  ODB=$(BUILD)/cts.odb CORNER=$$corner $(MEASURE) scripts/clock_tree.tcl > $(BUILD)/cts_clock_$$corner.txt || true; \

@@ -287,15 +287,18 @@ Scan
 ----
 
 Sixteen chains are stitched by location after global placement from flops
-that an odb script swaps to ``SDFHx1`` after the floorplan. Once the clock tree
-is built, and before hold repair, each chain is ordered again on the tree: the
-flops of one leaf net follow each other, and the leaves follow the chain's old
-path, so a chain changes leaf once per leaf. Each chain keeps its flops, clock,
-ports and enable. On run r9's placement this cut the links between leaf nets
-from 4,916 to 924 of 12,136, and the hold buffers that repair adds after the
-tree from 6,218 (453.3 um2) to 4,252 (310.0 um2), most of the rest being links
-within a leaf that sit under the 16 ps repair margin. The flow writes a chain
-table with each chain's flops in order, as ordered on the tree.
+that an odb script swaps to ``SDFHx1`` after the floorplan. The flow writes a
+chain table with each chain's flops in order.
+
+Stitched before the tree exists, 4,916 of run r9's 12,136 scan links joined
+flops on different leaf nets, and hold repair after the tree added 6,218
+buffers (453.3 um2), nearly all on scan inputs; release 1.0 (run r11) has
+5,888. Ordering each chain again on the built tree, before hold repair, so that
+the flops of one leaf net follow each other (``flow/scan_reorder.tcl``), cut
+the links between leaf nets to 924 and the hold buffers to 4,252 (310.0 um2)
+on run r9's placement, with the shift passing on all chains. Most of the rest
+are links within one leaf that sit under the 16 ps repair margin. The script
+is not yet in the flow; it enters with the next run.
 
 =======  ==========  ====================================  ==================
 chain    clock       flops                                 length (run r3c)

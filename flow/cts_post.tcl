@@ -188,10 +188,6 @@ foreach entry $::rxdfe_capture_clocks {
   [[$buffer findITerm Y] getNet] setDoNotTouch 1
 }
 
-# scan chains, ordered again on the built tree before hold repair
-source $::env(RXDFE_FLOW)/scan_reorder.tcl
-estimate_parasitics -placement
-
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,16 +1,16 @@
 name,figure,value
 rxdfe,bench_agc_latency_cycles,16
 rxdfe,bench_throughput_msps,983.032
-rxdfe,cell_area_um2,17442.5
-rxdfe,core_area_um2,54110.5
-rxdfe,die_area_um2,55706.6
+rxdfe,cell_area_um2,17413.7
+rxdfe,core_area_um2,54673.8
+rxdfe,die_area_um2,56279.7
 rxdfe,excepted_endpoints,2766
 rxdfe,exceptions,27
-rxdfe,hold_slack_ns,0.009485
-rxdfe,max_delays_ns,3.0345
+rxdfe,hold_slack_ns,0.013229
+rxdfe,max_delays_ns,1
 rxdfe,period_ns,1
-rxdfe,power_mw,77.0801
-rxdfe,setup_slack_ns,0.033522
+rxdfe,power_mw,76.8094
+rxdfe,setup_slack_ns,0.021376
 rxdfe,synth_cells,129150
 rxdfe,timed_endpoints,51247
-rxdfe,wire_length_um,501386
+rxdfe,wire_length_um,499964

@@ -126,51 +126,161 @@ command and the scripts below.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-One mutant of the default draw survives, and it is equivalent. It holds the
-negative saturation test of the DC accumulator update (``value <
--25'sd8388608`` in ``dc_remove``) at 0. That test can never be true. With
-``k`` the clamped shift (4 to 12) the estimate is ``acc >>> k`` and the update
-adds ``y = sat13(x - est)`` for a 12-bit ``x``. When the estimate is -2048 or
-less, ``y`` is not negative, so the sum is at least ``acc``. Otherwise ``acc``
-is at least ``-2047 * 2^k``, which is at least ``-2^23 + 2^12``, and ``y`` is
-at least ``-2^12``. The estimate and the sum read the same accumulator value,
-because two samples of one stream are granted at least four cycles apart and
-the update is written three cycles after the grant. The positive bound is
-unreachable in the same way. The tool's proof does not finish on the flat
-design, so the mutant is listed as a survivor.
+Figures of this section come from two runs of signoff 1.6d on the sources of
+commit 4daa82e: ``signoff run signoff/rxdfe.toml --only mutants -j 2`` (run
+folder ``m1``, 428 s) and the same command with ``--seed 2`` (run folder
+``m2``, 386 s). In the default draw the bench catches 29 of 30 mutants over all
+modules and 20 of 20 in control logic; one more is proved equivalent by the
+tool (a carry-save ``majority`` bit in ``iq_correct``). In the ``--seed 2`` draw
+it catches 28 of 30 and 20 of 20; the tool proves one equivalent (a carry-save
+bit in ``nco_derotate``) and sets one of each set aside as idle SRAM enables.
+Three mutants survive: one of the default draw and two of the second. No input
+within the rules of :doc:`interface` reaches any of them, as shown below. The
+tool's own proofs do not finish on the flat design. They would also range over
+every input sequence, while the proofs of mutants 6 and 23 below rely on the
+minimum reset lengths of the interface.
 
-The draw of ``--seed 2`` leaves two survivors, and no input within the rules of
-:doc:`interface` can expose either of them. The tool's proofs do not finish on
-the flat design for these either.
+Earlier survivors and the runs that catch them
+""""""""""""""""""""""""""""""""""""""""""""""
 
-The first inverts bit 14 of the registered Q estimate in ``dc_remove`` on every
-cycle without a grant. The register is loaded at every grant and feeds only the
-subtraction that forms ``y``. A ``y`` value enters state only at the edge after
-it is formed, and only for a granted sample: the DC sum, the detector squares
-and the IQ products take it at the second edge after the grant, and every later
-register that holds it is either a pipeline register without feedback or state
-enabled by the sample's valid flag. That ``y`` was formed at the first edge
-after the grant from the estimate that the grant itself loaded. A flipped bit is
-therefore always reloaded before it is read for a sample, and no output can
-differ.
+The first bench that met the bars (commit 32caf5a) left six survivors of the
+default draw: mutant 6 (shown below to be unreachable) and mutants 8, 16, 103,
+104 and 106. The next one (commit ff5bf8b) caught 103 and left the FIFO pointer
+mutant 5. Both benches were run again on the same RTL for these figures (run
+folders ``old0_m1``, 710 s, and ``old_m1``, 479 s). The ``--seed 2`` draw left
+mutants 4, 7 and 12 (run folder ``tb_mutants_seed2``) until the FIFO overflow
+model, the gain-control band edges and the port release before an I0 word were
+added. Each of them is caught now. The last column lists every run that fails
+on the mutant alone, repeated from the benches of run folders ``m1`` and ``m2``
+with ``+signoff_mutant=NUMBER``; every other run passes on it, and every run
+passes with no mutant on.
 
-The second holds the core reset of the six live flags of lane 1 (``stage_valid``
-in ``lane``) at 0. The flags are a shift register fed by the admission result of
-the entry register, whose valid flag the core reset clears at the first core
-edge after ``rst_n`` falls. From then on the flags shift in zeros, so they are
-clear after the seventh edge, and only the values read at the second to the
-seventh edge of the reset differ from the correct design. At those edges every
-state that they enable is held by a reset with priority. The per-stream state of
-DC removal, the detector, IQ correction, the NCO, the gain queue and antenna
-admission is held by the port reset, which is registered high at the first core
-edge of the core reset and so acts from the second. The valid flags of the
-window total, the IQ statistic and update, and the gain stage are held by the
-core reset. The only registers without a reset that the flags can load are the
-head word of a gain queue (RF index and landing sample), which is invalid after
-the reset and is loaded again by the restating word before it is read. Because
-``rst_n`` must stay low for at least 16 core cycles, no output can differ. Only
-a core reset that ends before the flags have cleared would let samples in flight
-reach the state after it.
+=====  =========  =========================================================  ==========================
+draw   mutant     change                                                     caught by
+=====  =========  =========================================================  ==========================
+1      8          bit 9 of a ``majority`` AND stuck at 0 in level 5 of the   ``boundaries``
+                  carry-save tree of the detector squares (lane 0)
+1      16         bit 0 of the constant -2^23 inverted in the negative       ``boundaries``
+                  saturation of ``freq_loop``'s offset sum
+1      103        the valid and stream match held at 1 where a strobe        ``restate``, ``boundaries``
+                  sample loads a detector accumulator (lane 0)
+1      104        the arbiter's ``last_port`` stuck at 1 (lane 1)            ``boundaries``
+1      106        the carrier of the last grant loaded as 0 (lane 0)         ``boundaries``
+1      5          bit 0 of the Gray write pointer of the port 2 FIFO stuck   ``stopped_clock``,
+                  at 0                                                       ``boundaries``
+2      4          bit 2 of the constant in ``leading = 6'(b)`` inverted in   ``boundaries``
+                  the log2 of ``agc``
+2      7          the first stage of port 3's ``reset_sync`` never reset     ``port_reset``
+2      12         ``full`` of the port 1 FIFO stuck at 0                     ``boundaries``
+=====  =========  =========================================================  ==========================
+
+Draw 1 is the default draw and draw 2 the ``--seed 2`` draw. Mutants 103, 104
+and 106 are the control mutants of draw 1; the rest are in the draw over all
+modules.
+
+DC accumulator negative saturation (default draw, mutant 6)
+"""""""""""""""""""""""""""""""""""""""""""""""""""""""""""
+
+The mutant holds the test ``value < -25'sd8388608`` of ``saturate24`` in
+``dc_remove`` at 0 for the Q accumulators of lane 0, so that a sum below -2^23
+would wrap instead of saturating. No sum that is written is below -2^23.
+
+The arithmetic. :doc:`specification` (DC removal) gives a 12-bit signed input
+``x`` (-2048 to 2047), ``k = clamp(DC_SHIFT, 4, 12)``, ``est = acc >>> k``,
+``y = sat13(x - est)`` (-4096 to 4095) and a 24-bit ``acc`` (-2^23 to
+2^23 - 1). The RTL forms ``est`` as ``(acc >>> 4) >>> (k - 4)``, which is the
+same floor. For a sum ``acc + y`` formed from the same ``acc`` that gave
+``est``:
+
+- If ``est <= -2048``, then ``x - est >= -2048 + 2048 = 0``, so ``y >= 0`` and
+  ``acc + y >= acc >= -2^23``.
+- If ``est >= -2047``, then ``acc >= -2047 * 2^k`` because the shift is a floor,
+  and with ``k <= 12`` this is at least ``-2047 * 4096 = -2^23 + 4096``. With
+  ``y >= -4096`` the sum is at least ``-2^23``.
+
+So the sum is never below -2^23 (it equals -2^23 only at ``k = 12`` with ``acc``
+already at -2^23), and the mutated test, which needs a sum of at most
+``-2^23 - 1``, is never true. Evaluating ``acc + sat13(-2048 - (acc >>> k))``
+for every 24-bit ``acc`` and every ``k`` from 4 to 12 (with ``x = -2048``, the
+least sum) gives the same minimum,
+-2^23, at ``k = 12``. The mirrored bound keeps the positive test false as well.
+
+The same accumulator value. A sample B of stream ``s`` granted in cycle ``c``
+takes ``est`` from ``acc[s]`` as read in cycle ``c``, reads ``acc[s]`` again for
+the sum in cycle ``c + 2`` and writes the sum at the edge that ends cycle
+``c + 3``, and only when it is live (``stage_valid[2]``), ``CTRL.dc_en`` is 1 and
+the port reset is low. Between the two reads ``acc[s]`` can change only at the
+edges that end cycles ``c`` and ``c + 1``:
+
+- by the port reset, which clears it. A grant needs the port reset low, so this
+  is the edge that ends ``c + 1``, and the sum then reads 0 and is at least
+  -4096.
+- by the write of an earlier sample A of the same stream, granted in cycle
+  ``c - 3`` or ``c - 2``. Without a port reset two grants of one stream are at
+  least four cycles apart (:doc:`specification`, Lane arbiter: a port is granted
+  at most every second cycle, and the same carrier twice in a row only when four
+  cycles have passed). The arbiter's count restarts only on a port reset, which
+  would have to be high in a cycle after A's grant and low again in cycle
+  ``c``, that is for at most two cycles. The core side of a port reset is high
+  for at least 16 consecutive core edges: it is the register of the synchronized
+  ``rxP_rst_n``, low for at least 32 core cycles, or of ``core_reset``, high for
+  at least the 16 core cycles of ``rst_n`` (:doc:`interface`, Resets).
+
+Every written sum is therefore either ``acc + y`` with the ``acc`` that gave
+``est``, or ``0 + y``, and both are at least -2^23 under the legal resets.
+
+Held Q estimate bit (``--seed 2`` draw, mutant 15)
+""""""""""""""""""""""""""""""""""""""""""""""""""
+
+The mutant inverts bit 14 of the registered Q estimate in lane 0's
+``dc_remove`` at every edge without a grant. The estimate register is loaded at
+every grant and feeds only ``y``, so the mutant changes ``y`` only at an edge
+that follows a cycle without a grant. With a sample granted in cycle ``c`` the
+estimate is loaded at the end of ``c`` through the grant path and ``y`` is
+registered at the end of ``c + 1``, from that estimate. Every register that
+takes ``y`` or a value formed from it is either a pipeline register loaded in
+every cycle, which feeds nothing but the next stage, or state enabled by the
+flag of the same sample, and each flag comes from ``live``, which needs
+``entry_valid`` and so a grant one cycle before:
+
+- the DC sum (cycle ``c + 2``) is written at the end of ``c + 3`` under
+  ``stage_valid[2]``;
+- the detector squares give ``power`` in cycle ``c + 4``, whose total is written
+  under ``stage_valid[3]`` in that cycle, and ``agc`` takes a window total only
+  with ``win_valid``;
+- ``z`` (cycle ``c + 4``) reaches the IQ statistic in cycle ``c + 8`` under
+  ``total_valid``, which is ``stage_valid[6]`` a cycle later;
+- ``v`` (cycle ``c + 6``) becomes ``out_i`` and ``out_q`` in cycle ``c + 9``,
+  under ``out_valid``, and ``bfp`` stores a sample only with ``in_valid``. The
+  AXI data are read from the block memories and the beat entries, which only
+  valid samples load.
+
+So every value of ``y`` that enters state was formed from an estimate loaded by
+a grant, which the mutant does not touch, and no output differs in any cycle.
+
+Core reset of lane 1's live flags (``--seed 2`` draw, mutant 23)
+""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""
+
+The mutant holds the core reset of the six live flags of lane 1
+(``stage_valid`` in ``lane``) at 0. The flags are a shift register fed by
+``live``, which needs the entry register's valid flag, and the core reset
+clears that flag at the first core edge after ``rst_n`` falls. From then on the
+flags shift in zeros, so they are clear after the seventh edge, and only the
+values read at the second to the seventh edge of the reset differ from the
+correct design. At those edges every state that they enable is held by a reset
+with priority. The port reset of every antenna is registered high at the first
+core edge of the core reset and so acts from the second; it holds the
+per-stream state of DC removal, the detector, IQ correction and the NCO, the
+gain queue's valid flags and applied index, and antenna admission. The core
+reset holds the valid flags of the window total, the IQ statistic and update,
+and the gain stage. The only registers without a reset that the flags can load
+are the head word of a gain queue (RF index and landing sample); after the
+reset the head is invalid, no gain word is issued while the core is in reset,
+and the head is loaded again by the next gain word before it is read. Because
+``rst_n`` must stay low for at least 16 core cycles (:doc:`interface`, Resets),
+the core reset outlasts the seven edges and no output can differ. Only a core
+reset that ends before the flags have cleared would let samples in flight reach
+the state after it.
 
 The project's own checks
 ------------------------
@@ -224,7 +334,12 @@ block is one flat level.
 What has been run
 -----------------
 
-The testbench, coverage and mutant checks run on the RTL in CI. Gate-level
-simulation, equivalence and every own script above have run on the final
-database of run r10, and passed but the starting utilization. Results are
-in the run records and in the README's table.
+The testbench, coverage and mutant checks run on the RTL in CI. The mutant
+figures above are from ``signoff run --only mutants`` on the sources of commit
+4daa82e (default draw and ``--seed 2``); the full sign-off run of run r11 drew
+the default set again and passed it with the same single survivor, mutant 6.
+Gate-level simulation (24 of 24), equivalence, coverage and every own script
+above ran in run r11, the clean ``make signoff`` of commit 4daa82e
+(``runs/r11_clean.rst``). All passed but the own core_clk skew check
+(150.3 ps at SS, 116.6 ps at FF against 80 ps), which stays open. Results are in
+the run records and in the README's table.

@@ -49,41 +49,58 @@ standard cells                          16,557
 The partial products and carry-save adders of the lane multipliers take
 7,236 um2 of this, 44% of the standard-cell area.
 
-The core is sized for 53% utilization, counting every flop as already swapped
-to its scan flop and every SRAM at its LEF outline.
+The core is sized for 53% utilization of the cells that the floorplan holds.
+A first floorplan is built in an outline estimated from synthesis (every flop
+counted as its scan flop, every SRAM at its LEF outline). Its database is
+measured (``flow/floorplan_area.tcl``): it holds the scan flops and the tie
+cells of the fanout repair, one for each constant load, which synthesis does
+not count. The outline is sized again from that area (``flow/outline.py``)
+and the floorplan is built anew in it. Run r11's figures:
 
-=========================================  ===========  ==============================
-item                                       area (um2)   source
-=========================================  ===========  ==============================
-standard cells at synthesis                16,557       run r3c
-scan swap, 12,146 flops x 0.0729 um2       885          ``SDFHx1`` over ``DFFHQNx1``
-16 ``fakeram_256x64`` (16.72 x 42.0 um)    11,236       LEF outline
-total                                      28,678
-core at 53% utilization                    54,109
-=========================================  ===========  ==============================
+=============================================  ===========  ==============================
+item                                           area (um2)   source
+=============================================  ===========  ==============================
+standard cells at synthesis                    16,557       run r11 (as r3c)
+scan swap, 12,146 flops x 0.0729 um2           885          ``SDFHx1`` over ``DFFHQNx1``
+7,055 tie cells of the fanout repair           295          first floorplan, run r11
+cells the floorplan holds                      17,737       first floorplan, run r11
+16 ``fakeram_256x64`` (16.72 x 42.0 um)        11,236       LEF outline
+total                                          28,973
+core at 53% utilization                        54,666
+=============================================  ===========  ==============================
 
 The height is set first. The planned aspect ratio of 1.125 gives
-sqrt(54,109 x 1.125) = 246.72 um, which is rounded up to a multiple of 2.16 um
+sqrt(54,666 x 1.125) = 247.99 um, which is rounded up to a multiple of 2.16 um
 (eight rows and 45 M4 tracks) so that the SRAMs of the north bank, flush with
 the north edge, keep their M4 pins on track. This gives 248.400 um. The two
 banks and a 20 um output band would need only 2 x 86.016 + 20 = 192.0 um, so
 the cell area sets the height. The width is the area over the height, rounded
-up to the 0.054 um site, which gives 217.836 um (4,034 sites). Rounding the
-height up raises the aspect ratio to 1.140. The die adds 24 sites (1.296 um)
-on the west and east sides and 2.16 um on the south and north sides.
+up to the 0.054 um site, which gives 220.104 um (4,076 sites). The die adds 24
+sites (1.296 um) on the west and east sides and 2.16 um on the south and north
+sides: 222.696 x 252.720 um, 56,280 um2, under the specification's 56,500 um2.
+
+Rounding. Because the width is derived from the area at the rounded height,
+height rounding does not move the utilization; only the width's rounding to
+the next site does. It adds less than one site column, 0.054 um x 248.400 um =
+13.4 um2, to the 54,666 um2 core, so the utilization lies at most at 53% and
+below it by at most 53% x 0.054 / 220.104 = 0.013 points. The own check
+(``scripts/vt_share.tcl``) holds the floorplan's figure to that band, and
+fails on a floorplan with the tie cells of an outline sized without them
+(``make vt-share-bad``). Before this sizing the ties came after the outline,
+and run r10 started at 53.54%.
 
 =================================  ==============================  ==================
 figure                             value                           source
 =================================  ==============================  ==================
-core                               1.296, 2.160 to 219.132,        run r3c
-                                   250.560 (217.836 x 248.400)
-die                                0, 0 to 220.428, 252.720        run r3c
-aspect ratio                       1.140 (at most 1.3)             run r3c
-utilization at the start           53.0%                           run r3c
-free area for cells                42,875 um2                      core less SRAMs
-placed cells (taps aside)          119,818 cells, 16,543 um2       run r3c
-utilization placed                 51.3% (51.7% with taps)         run r3c
-SLVT share of placed cells         0.0% (at most 35%)              run r3c
+core                               1.296, 2.160 to 221.400,        run r11
+                                   250.560 (220.104 x 248.400)
+die                                0, 0 to 222.696, 252.720        run r11
+aspect ratio                       1.129 (at most 1.3)             run r11
+utilization at the start           52.992% (53%, at most 0.013     run r11
+                                   points below)
+free area for cells                43,438 um2                      core less SRAMs
+cell area at sign-off              17,414 um2                      run r11 sign-off
+SLVT share of final cells          0.9% (at most 35%)              run r11
 =================================  ==============================  ==================
 
 At the start the synthesized cells and the scan growth (17,442 um2) take 40.7%

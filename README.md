@@ -9,53 +9,63 @@ as 512-sample block-floating-point blocks on a 64-bit AXI4-Stream. The block
 is one flat level, `rxdfe`, in ASAP7 with OpenROAD-flow-scripts, with two
 correction lanes and sixteen `fakeram_256x64` macros.
 
-![routed block, run r10: M2 blue, M3 red, M4 green](doc/layout.png)
+![routed block, run r11 (release 1.0): M2 blue, M3 red, M4 green](doc/layout.png)
 
 The specification is in `doc/` (start at `doc/index.rst`), the RTL in `rtl/`,
 the reference model in `model/`, the testbench in `tb/`, constraints by mode
 in `constraints/`, the flow in `flow/` and the `Makefile`, sign-off
 configuration in `signoff/`, and run records in `runs/`.
 
-## Status
+## Status: release 1.0
 
-The design is not signed off. The first full pass (run r9, record
-`runs/r9_full_pass.rst`) took the frozen RTL from a clean build to a routed
-GDS, and its full sign-off run (`signoff run signoff/rxdfe.toml`, both modes,
-SS, TT and FF) ended in SIGNOFF FAIL with 22 checks passed. A second ECO on
-the same routed database (run r10, `runs/r10_eco.rst`, commit da9e7a3)
-cleared those misses. Its full sign-off run passed 27 checks, DRC, LVS,
-routing, IR drop and timing in both modes among them, and failed only the
-electrical check, on the pending row for the slew it had cured. That row
-is removed, but no run has printed the verdict since. The figures below
-come from run r10 unless a row names another. The RTL is frozen at the
-sources of commit e9148b7 (the specification's RTL freeze section).
+Release 1.0 is the design built by run r11: one `make signoff` from an empty
+build on commit 4daa82e (record `runs/r11_clean.rst`). It ran every stage from
+synthesis to GDS, the whole `signoff run signoff/rxdfe.toml --record` (both
+modes, SS, TT and FF) and the own checks. The installed sign-off gave
+**SIGNOFF PASS** (28 checks passed; `runs/signoff.csv` is its record), and
+`signoff run signoff/rxdfe.toml --release` on the same database gave the
+verdict quoted in the record. Five of the six own checks pass; the project's
+own core_clk skew budget (80 ps) is missed at 150.3 ps at SS and 116.6 ps at
+FF, by one SRAM clock gate that the clock tree stage left near the root
+(cause in the record). That miss stays open in `signoff/pending`, so the
+release is signed off by the sign-off tool but not against every target of
+the specification. The flow, constraints, RTL and sign-off configuration of
+this commit are those of 4daa82e. The RTL is frozen at the sources of commit
+e9148b7 (the specification's RTL freeze section).
+
+Every figure below is from run r11 (commit 4daa82e) unless the row names
+another source.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core_clk setup at SS (func) | >= 0 | +33.5 ps | sign-off run r10, commit da9e7a3 |
-| hold at FF (func, shift) | >= 0 | +9.5 ps | sign-off run r10 |
-| throughput | >= 983.0 Msps | 983.03 Msps | bench run workload, sign-off run r10 |
-| gain-control latency | <= 20 cycles | 16 cycles | bench run agc_latency |
-| RTL coverage | 90% lines and branches | 99.25% lines, 99.33% branches | sign-off run r10 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | sign-off run r10 (default draw) |
-| equivalence with the synthesized netlist and the RTL | proved | passed | sign-off run r10 |
-| power on the workload | reported | 77.1 mW (36.5 mW of it the SRAMs' estimate) | sign-off run r10 |
-| core_clk insertion at SS | <= 350 ps | 301.4 ps | `scripts/clock_tree.tcl`, run r10 |
-| core_clk skew at SS, FF | <= 80 ps | 61.5 ps, 65.7 ps | `scripts/clock_tree.tcl`, run r10 |
-| rxclk skew at SS | reported | 16.2 to 21.2 ps | `scripts/clock_tree.tcl`, run r10 |
-| capture band, 52 lanes | <= 50 ps a port | 0.3 ps at SS, at most 0.5 ps at FF (per lane: `runs/r10_capture_band.csv`) | `scripts/capture_band.py`, run r10 |
-| SLVT share of cells | <= 35% | 0.9% | `scripts/vt_share.tcl`, run r10 |
-| aspect ratio | <= 1.3, rectangular | 1.140 | `scripts/vt_share.tcl`, run r10 |
-| starting utilization | 53% | 53.54% (ties added after sizing), listed in `signoff/pending` | `scripts/vt_share.tcl` |
-| scan shift, 16 chains | every bit through | 0 of 256 bits wrong a chain | `scripts/scan_shift.py`, run r10 |
-| four-state outputs after reset | none unknown | passed | `scripts/four_state.py` |
-| slew, capacitance | Liberty's limits | met (was 424.5 ps on one constant net in r9-eco) | sign-off run r10 |
-| DRC, LVS, routing | clean (ASAP7: no marker beyond a stock block's) | passed (r9-eco: decap shorts) | sign-off run r10 |
-| static IR drop | 3% a rail | VDD 1.92%, VSS 1.04% | sign-off run r10 |
-| gate-level simulation | 24 items | 24 of 24 | sign-off run r10 |
-| cell count | about 50,000 planned (locked limit 100,000, at most 1.5 times) | 109,823 logic cells, NUM_LANES = 2 | sign-off size check |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | sign-off run r11 |
+| core_clk setup at SS (func) | >= 0 | +21.4 ps | sign-off run r11 |
+| hold at FF (func, shift) | >= 0 | +13.2 ps | sign-off run r11 |
+| die area | <= 56,500 um2 | 56,280 um2 (222.696 x 252.720 um) | sign-off goals, run r11 |
+| throughput | >= 983.0 Msps | 983.03 Msps | bench run workload, sign-off run r11 |
+| gain-control latency | <= 20 cycles | 16 cycles | bench run agc_latency, sign-off run r11 |
+| RTL coverage | 90% lines and branches | passed (3 of 3 items) | sign-off run r11 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (default draw); 28 of 30, 20 of 20 (`--seed 2`, commit 4daa82e) | sign-off run r11; survivors proved unreachable in `doc/verification.rst` |
+| equivalence with the synthesized netlist and the RTL | proved | passed | sign-off run r11 |
+| gate-level simulation | 24 items | 24 of 24 | sign-off run r11 |
+| power on the workload | reported | 76.8 mW (the SRAMs' share an estimate) | sign-off run r11 |
+| static IR drop | 3% a rail | VDD 1.89%, VSS 1.26% | sign-off run r11 |
+| DRC, LVS, routing | clean (ASAP7: no marker beyond a stock block's) | passed | sign-off run r11 |
+| slew, capacitance | Liberty's limits | met | sign-off run r11 |
+| crossings, exceptions | every crossing bounded by the source period | passed | sign-off run r11 |
+| core_clk insertion at SS | <= 350 ps | 289.2 ps | `scripts/clock_tree.tcl`, run r11 |
+| core_clk skew at SS, FF | <= 80 ps | **150.3 ps, 116.6 ps: FAIL** (open, `signoff/pending`) | `scripts/clock_tree.tcl`, run r11 |
+| rxclk skew at SS | reported | 15.8 to 20.3 ps | `scripts/clock_tree.tcl`, run r11 |
+| capture band, 52 lanes | <= 50 ps a port | at most 0.3 ps at SS and FF (per lane: `runs/r11_capture_band_SS.csv`, `_FF.csv`) | `scripts/capture_band.py`, run r11 |
+| SLVT share of cells | <= 35% | 0.9% | `scripts/vt_share.tcl`, run r11 |
+| aspect ratio | <= 1.3, rectangular | 1.129 | `scripts/vt_share.tcl`, run r11 |
+| starting utilization | 53% | 52.992% (rounding allows 0.013 points below) | `scripts/vt_share.tcl`, run r11 |
+| scan shift, 16 chains | every bit through | passed, 16 chains | `scripts/scan_shift.py`, run r11 |
+| four-state outputs after reset | none unknown | passed in every case | `scripts/four_state.py`, run r11 |
+| hand-off views | built and read back | 22 of 22 steps passed | `make handoff`, run r11's database |
+| cell count | about 50,000 planned (locked limit 100,000, at most 1.5 times) | 129,150 cells after synthesis, NUM_LANES = 2 | sign-off size check, run r11 |
 
-The synthesized design is 2.2 times the planned instance count at the
+The synthesized design is over twice the planned instance count at the
 smallest accepted lane count (two), so `NUM_LANES` stays at 2. The lane
 arithmetic (carry-save multipliers), the frequency loop and the per-stream
 state account for most of it; `doc/floorplan.rst` gives the breakdown.
@@ -74,9 +84,11 @@ platform, Yosys with read_slang, Verilator 5, Icarus Verilog and Python 3.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and its failing case, `signoff run --early` on the placed database, and the four-state run |
+| `make signoff` | every stage to GDS, the whole `signoff run signoff/rxdfe.toml --record` and the own checks, each counted; fails unless the verdict is PASS or OPEN and every own check passes |
+| `make handoff` | the hand-off views from the final database into `build/rxdfe/handoff`, each read back in a fresh session (`doc/integration.rst`, Hand-off views) |
+| `make handoff-bad`, `make handoff-doc HANDOFF_RUN=NAME` | each read-back check on a view with one fault; the generated tables of the integration notes |
 | `make place` | synthesis, floorplan and placement with timing repair at SS and FF |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | the back end to GDS, each stage rerun only when its inputs' content changes |
-| `make signoff` | `make final`, the whole `signoff run signoff/rxdfe.toml` and the own checks, each counted; fails unless the verdict is PASS or OPEN and every own check passes |
 | `make own-checks` | the own checks alone on the final database (`CHECK_ODB=` and `CHECK_SPEF=` pick others) |
 | `make own-checks-bad` | each own check on a database with one fault, where it must fail |
 | `make four-state`, `make scan-shift`, `make capture-band`, `make clock-tree`, `make vt-share` | one own check each |
@@ -84,23 +96,48 @@ platform, Yosys with read_slang, Verilator 5, Icarus Verilog and Python 3.
 `build/` holds every result and may be a link to a cache folder. `make`
 rebuilds everything from the committed files. The feed points in
 `signoff/rxdfe.toml` are written by `scripts/power_sources.tcl` from the
-final database.
+final database. The hand-off views are built, never committed.
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure, and the project's
 own misses under keys without a colon.
 
-- No sign-off run has yet printed the verdict after the stale slew row was
-  removed from `signoff/pending`; the rerun is the next step.
-- `make signoff` has not been run as one command. Its parts were run in
-  turn: the stages to GDS (`make final`), the sign-off run and
-  `make own-checks`.
-- Starting utilization: 53.54% against 53%, because the tie cells added
-  after the outline is sized are left out of the sizing.
+- core_clk skew (own): 150.3 ps at SS and 116.6 ps at FF against 80 ps in
+  run r11. The clock tree stage's search for each SRAM clock gate's tree net
+  ended its third pass on a net 45 ps from the root for lane 1's stream 1
+  pair 1, clocking that SRAM at 138.9 ps against the flops' 289.2 ps. The
+  fix (keep the best choice over the passes, stop only within 10 ps of the
+  flops' middle) needs a run from the clock tree on. In run r10 the same
+  search gave 61.5 ps.
+- Scan hold buffers: 5,888 after the tree in run r11. Ordering the chains
+  again on the built tree (`flow/scan_reorder.tcl`) cut run r9's 6,218 to
+  4,252 on the same placement with the shift passing; it is not yet in the
+  flow and enters with the next run (`doc/clocking.rst`, Scan).
+- ECO: the ECO stage still routes every signal net again (about an hour
+  at 8 threads in run r11), because the incremental route fails. An
+  incremental version in the documented order (fillers removed, incremental
+  global route started before the edits, wires destroyed only on nets whose
+  pins changed, incremental global and detailed route) was run on a copy of
+  run r9's routed database and stopped again after 41 minutes with
+  `[ERROR DRT-0206] checkConnectivity error.` on `net7017`, a net the ECO did
+  not touch (at `lanes[1].correction/u_digital_gain/u_sum_i/_2238_/A`). The
+  cause is not found; it is not in the flow.
+- Decoupling: the routed block has no decap cells. A placement of decap cells
+  before detailed routing, over at most half of each free gap of 8 sites and
+  up, placed 57,097 cells (10,284 um2) on run r9's globally routed database
+  and left 13,582 um2 free for the ECO; it has not been through detailed
+  routing, so it is not in the flow.
 - The throughput figure (983.03 Msps) clears the 983.0 bar by 0.03, since the
   true input rate is 983.04 Msps.
-- Mutants: one survivor of the default draw and two of a second draw
-  (`--seed 2`) are shown unobservable in `doc/verification.rst`.
-- The core_clk insertion reads 350.0 ps at SS on the placement estimate
-  after the tree, right at the limit; after routing it is 301.4 ps.
+- Mutants: one survivor of the default draw and two of the `--seed 2` draw
+  are proved unreachable under the interface's rules, with the arithmetic,
+  in `doc/verification.rst`; the tool's own proofs do not finish on the flat
+  design.
+- The hand-off LEF has no M8 supply pins (the grid's only supply pins are the
+  M9 straps), the Liberty models' setup and hold are single values, and the
+  SS and FF SPEF are equal, since the kit's extraction rules have one model
+  (`doc/integration.rst`).
+- Lock differences: the locked cells = 100,000 differs from the requirements'
+  ~50,000 instances, and the locked limits give no port driver or load (the
+  project file adds `BUFx2_ASAP7_75t_R` and 4 fF).

@@ -200,3 +200,13 @@ ECO incremental route             not in this run: the ECO routed every signal n
 decap before detailed routing     not in this run: the routed block has no decap cells
 found by the clean run            core_clk skew (above); nothing else failed
 ================================  ==========================================================
+
+Hand-off views
+--------------
+
+``make handoff`` on run r11's final database (``HANDOFF_ODB``, ``HANDOFF_GDS``
+and ``HANDOFF_SPEF`` naming it, two threads, beside the release run): 22 steps
+passed, 0 failed, in 699 s. Both extractions equal the final stage's SPEF but
+for its date; the capture band table of the hand-off equals the one above. The
+generated tables of the integration notes come from these views
+(``make handoff-doc HANDOFF_RUN=r11``).

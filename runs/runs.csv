@@ -17,3 +17,4 @@ r9-route,2026-12-24,976d438+back end,detailed route (0 violations) and extractio
 r9-eco,2026-12-24,fed3cfc,ECO with full reroute; full sign-off FAIL (gatesim routing lvs drc electrical ir),0.0405,0,0.0097,,48,17439,128502
 r10,2026-12-24,da9e7a3,second ECO on r9's routed database (tie cells; filler cells only),0.0335,0,0.0095,,0,,
 r11,2026-12-24,4daa82e,clean make signoff: every stage to GDS (ECO with full reroute) and full sign-off PASS (28); own core_clk skew FAIL,0.0214,0,0.0132,0,0,17414,129150
+r12,2026-12-24,4daa82e+runs/r12_cts_gate_lead.diff,clock tree stage only on r11's placement (SRAM gate search: six passes and best net kept); core_clk skew 42.1 ps SS,0.0242,0,0.0154,,,,

@@ -106,10 +106,12 @@ own misses under keys without a colon.
 - core_clk skew (own): 150.3 ps at SS and 116.6 ps at FF against 80 ps in
   run r11. The clock tree stage's search for each SRAM clock gate's tree net
   ended its third pass on a net 45 ps from the root for lane 1's stream 1
-  pair 1, clocking that SRAM at 138.9 ps against the flops' 289.2 ps. The
-  fix (keep the best choice over the passes, stop only within 10 ps of the
-  flops' middle) needs a run from the clock tree on. In run r10 the same
-  search gave 61.5 ps.
+  pair 1, clocking that SRAM at 138.9 ps against the flops' 289.2 ps. With
+  six passes, each gate kept on its best net and the stage failing beyond
+  10 ps, the clock tree stage on run r11's placement gave 42.1 ps at SS and
+  41.7 ps at FF (`runs/r12_cts_gate_lead.rst`, change in
+  `runs/r12_cts_gate_lead.diff`). It is not in the flow of release 1.0 and
+  needs a run from the clock tree on.
 - Scan hold buffers: 5,888 after the tree in run r11. Ordering the chains
   again on the built tree (`flow/scan_reorder.tcl`) cut run r9's 6,218 to
   4,252 on the same placement with the shift passing; it is not yet in the

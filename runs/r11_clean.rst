@@ -207,6 +207,8 @@ Hand-off views
 ``make handoff`` on run r11's final database (``HANDOFF_ODB``, ``HANDOFF_GDS``
 and ``HANDOFF_SPEF`` naming it, two threads, beside the release run): 22 steps
 passed, 0 failed, in 699 s. Both extractions equal the final stage's SPEF but
-for its date; the capture band table of the hand-off equals the one above. The
+for its date; the capture band table of the hand-off equals the one above.
+``make handoff-bad`` on these views: every read-back check failed on its bad
+view, as it must. The
 generated tables of the integration notes come from these views
 (``make handoff-doc HANDOFF_RUN=r11``).

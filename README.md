@@ -29,8 +29,11 @@ own core_clk skew budget (80 ps) is missed at 150.3 ps at SS and 116.6 ps at
 FF, by one SRAM clock gate that the clock tree stage left near the root
 (cause in the record). That miss stays open in `signoff/pending`, so the
 release is signed off by the sign-off tool but not against every target of
-the specification. The flow, constraints, RTL and sign-off configuration of
-this commit are those of 4daa82e. The RTL is frozen at the sources of commit
+the specification. Every input of the flow's stages, the constraints, the RTL and the sign-off
+configuration of this commit are those of 4daa82e; since then only records,
+documents, the hand-off scripts, `signoff/pending` (the own skew row) and
+scripts kept out of the flow until the next run (`flow/scan_reorder.tcl`,
+`flow/decap.tcl`, `flow/fillcell_pre.tcl`) were added. The RTL is frozen at the sources of commit
 e9148b7 (the specification's RTL freeze section).
 
 Every figure below is from run r11 (commit 4daa82e) unless the row names

@@ -196,9 +196,12 @@ scan hold                         not in this run: 5,888 hold buffers after the 
                                   ordered again on the built tree (flow/scan_reorder.tcl, not
                                   yet in the flow) cut r9's 6,218 to 4,252 on the same
                                   placement, scan shift passing; it enters with the next run
-ECO incremental route             not in this run: the ECO routed every signal net again
-decap before detailed routing     not in this run: the routed block has no decap cells
-found by the clean run            core_clk skew (above); nothing else failed
+ECO incremental route             not in this run: the ECO routed every signal net again;
+                                  cause found since (runs/r13_eco_incremental.rst)
+decap before detailed routing     not in this run: the routed block has no decap cells;
+                                  flow/decap.tcl placed and checked on r9's global route
+found by the clean run            core_clk skew (above; the search fixed at one stage in
+                                  runs/r12_cts_gate_lead.rst); nothing else failed
 ================================  ==========================================================
 
 Hand-off views

@@ -18,3 +18,4 @@ r9-eco,2026-12-24,fed3cfc,ECO with full reroute; full sign-off FAIL (gatesim rou
 r10,2026-12-24,da9e7a3,second ECO on r9's routed database (tie cells; filler cells only),0.0335,0,0.0095,,0,,
 r11,2026-12-24,4daa82e,clean make signoff: every stage to GDS (ECO with full reroute) and full sign-off PASS (28); own core_clk skew FAIL,0.0214,0,0.0132,0,0,17414,129150
 r12,2026-12-24,4daa82e+runs/r12_cts_gate_lead.diff,clock tree stage only on r11's placement (SRAM gate search: six passes and best net kept); core_clk skew 42.1 ps SS,0.0242,0,0.0154,,,,
+r13,2026-12-24,4daa82e+runs/r13_eco_incremental.diff,ECO with separate extraction on r9's routed copy; incremental route stopped at 40% of its first pass (405 violations) for memory,,,,,,,

@@ -120,19 +120,25 @@ own misses under keys without a colon.
   4,252 on the same placement with the shift passing; it is not yet in the
   flow and enters with the next run (`doc/clocking.rst`, Scan).
 - ECO: the ECO stage still routes every signal net again (about an hour
-  at 8 threads in run r11), because the incremental route fails. An
-  incremental version in the documented order (fillers removed, incremental
-  global route started before the edits, wires destroyed only on nets whose
-  pins changed, incremental global and detailed route) was run on a copy of
-  run r9's routed database and stopped again after 41 minutes with
-  `[ERROR DRT-0206] checkConnectivity error.` on `net7017`, a net the ECO did
-  not touch (at `lanes[1].correction/u_digital_gain/u_sum_i/_2238_/A`). The
-  cause is not found; it is not in the flow.
+  at 8 threads in run r11). The incremental route failed because the ECO
+  session extracts the routed block in memory before it repairs, which
+  changes the routed wires that the router then reads
+  (`[ERROR DRT-0206] checkConnectivity error.` on `net7017`, a net the ECO
+  did not touch). With the extraction in a process of its own, the
+  incremental route on run r9's database had no unreached pin and 405
+  violations at 40% of its first pass, against over a million before; it
+  was stopped there for memory and has not run to its end
+  (`runs/r13_eco_incremental.rst`, change in `runs/r13_eco_incremental.diff`).
+  It is not in the flow of release 1.0.
 - Decoupling: the routed block has no decap cells. A placement of decap cells
   before detailed routing, over at most half of each free gap of 8 sites and
   up, placed 57,097 cells (10,284 um2) on run r9's globally routed database
-  and left 13,582 um2 free for the ECO; it has not been through detailed
-  routing, so it is not in the flow.
+  and left 13,582 um2 free for the ECO. On a window cut from run r9, decaps
+  placed before routing left no routed M1 over decap metal (0 violations),
+  the same decaps added after routing 4 overlaps; the whole block has not
+  been through detailed routing with them, so it is not in the flow. It needs
+  the ECO's fill removal to keep the decap cells (the kit's decaps are
+  spacer cells, like the fillers).
 - The throughput figure (983.03 Msps) clears the 983.0 bar by 0.03, since the
   true input rate is 983.04 Msps.
 - Mutants: one survivor of the default draw and two of the `--seed 2` draw

@@ -24,7 +24,9 @@ synthesis to GDS, the whole `signoff run signoff/rxdfe.toml --record` (both
 modes, SS, TT and FF) and the own checks. The installed sign-off gave
 **SIGNOFF PASS** (28 checks passed; `runs/signoff.csv` is its record), and
 `signoff run signoff/rxdfe.toml --release` on the same database gave the
-verdict quoted in the record. Five of the six own checks pass; the project's
+verdict quoted in the record. Four of the five own checks pass (capture band,
+SLVT share and outline with the starting utilization, scan shift, four-state);
+the project's
 own core_clk skew budget (80 ps) is missed at 150.3 ps at SS and 116.6 ps at
 FF, by one SRAM clock gate that the clock tree stage left near the root
 (cause in the record). That miss stays open in `signoff/pending`, so the

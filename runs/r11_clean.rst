@@ -215,3 +215,17 @@ for its date; the capture band table of the hand-off equals the one above.
 view, as it must. The
 generated tables of the integration notes come from these views
 (``make handoff-doc HANDOFF_RUN=r11``).
+
+Release run
+-----------
+
+``signoff run signoff/rxdfe.toml --release -j 12`` in the same clone (commit
+4daa82e with the run's ``runs/signoff.csv``) on the same final database, after
+the run, 4,877 s beside the hand-off build::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxdfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its equivalence check noted that 3 of 38,603 compare points rest on 20,000
+random cycles rather than a full proof (``lanes[0].correction.u_iq_correct.total_imag[39]``,
+``output_stream.m_axis_tdata[54]``, ``output_stream.skid_data[54]``).

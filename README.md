@@ -23,8 +23,9 @@ build on commit 4daa82e (record `runs/r11_clean.rst`). It ran every stage from
 synthesis to GDS, the whole `signoff run signoff/rxdfe.toml --record` (both
 modes, SS, TT and FF) and the own checks. The installed sign-off gave
 **SIGNOFF PASS** (28 checks passed; `runs/signoff.csv` is its record), and
-`signoff run signoff/rxdfe.toml --release` on the same database gave the
-verdict quoted in the record. Four of the five own checks pass (capture band,
+`signoff run signoff/rxdfe.toml --release` on the same database and commit
+gave **SIGNOFF PASS, 29 passed** (the record compared as well; 4,877 s at
+12 jobs). Four of the five own checks pass (capture band,
 SLVT share and outline with the starting utilization, scan shift, four-state);
 the project's
 own core_clk skew budget (80 ps) is missed at 150.3 ps at SS and 116.6 ps at
@@ -43,7 +44,7 @@ another source.
 
 | target | required | measured | source |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | sign-off run r11 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; `--release`: SIGNOFF PASS, 29 passed | sign-off run r11 and its release run |
 | core_clk setup at SS (func) | >= 0 | +21.4 ps | sign-off run r11 |
 | hold at FF (func, shift) | >= 0 | +13.2 ps | sign-off run r11 |
 | die area | <= 56,500 um2 | 56,280 um2 (222.696 x 252.720 um) | sign-off goals, run r11 |
@@ -141,6 +142,11 @@ own misses under keys without a colon.
   been through detailed routing with them, so it is not in the flow. It needs
   the ECO's fill removal to keep the decap cells (the kit's decaps are
   spacer cells, like the fillers).
+- Equivalence passes, but 3 of its 38,603 compare points rest on 20,000
+  random cycles rather than a full proof
+  (`lanes[0].correction.u_iq_correct.total_imag[39]`,
+  `output_stream.m_axis_tdata[54]`, `output_stream.skid_data[54]`; run r11
+  and its release run).
 - The throughput figure (983.03 Msps) clears the 983.0 bar by 0.03, since the
   true input rate is 983.04 Msps.
 - Mutants: one survivor of the default draw and two of the `--seed 2` draw

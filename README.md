@@ -18,7 +18,7 @@ configuration in `signoff/`, and run records in `runs/`.
 
 ## Status: release 1.0
 
-Release 1.0 is the design built by run r11: one `make signoff` from an empty
+Release 1.0 (git tag `v1.0`) is the design built by run r11: one `make signoff` from an empty
 build on commit 4daa82e (record `runs/r11_clean.rst`). It ran every stage from
 synthesis to GDS, the whole `signoff run signoff/rxdfe.toml --record` (both
 modes, SS, TT and FF) and the own checks. The installed sign-off gave

@@ -118,9 +118,9 @@ BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/f
   WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) RXDFE_OUTLINE=$(RESULTS)/outline.mk DONT_USE_CELLS="$(DONT_USE)"
 LOGS := $(ORFS_WORK)/logs/asap7/rxdfe/base
 REPORTS := $(ORFS_WORK)/reports/asap7/rxdfe/base
-CTS_INPUTS := flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl $(SDC)
+CTS_INPUTS := flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl $(SDC)
 GRT_INPUTS := flow/config.mk flow/backend.mk flow/route_post.tcl flow/report_timing.tcl
-ROUTE_INPUTS := flow/config.mk flow/backend.mk
+ROUTE_INPUTS := flow/config.mk flow/backend.mk flow/decap.tcl flow/fillcell_pre.tcl
 ECO_INPUTS := flow/config.mk flow/backend.mk flow/eco.tcl $(SDC)
 FINAL_INPUTS := flow/config.mk flow/backend.mk flow/final_pre.tcl flow/final_post.tcl flow/report_timing.tcl \
   flow/layout_image.py scripts/clock_tree.tcl \
@@ -140,6 +140,7 @@ cts: place
 	$(BACKEND) do-4_1_cts do-4_cts; \
 	cp $(RESULTS)/4_cts.odb $(BUILD)/cts.odb; \
 	cp $(REPORTS)/4_cts_timing.txt $(BUILD)/cts_timing.txt; \
+	cp $(RESULTS)/scan_chains_cts.txt $(BUILD)/scan_chains.txt; \
 	cat $(BUILD)/cts_timing.txt; \
 	for corner in SS FF; do \
 	  ODB=$(BUILD)/cts.odb CORNER=$$corner $(MEASURE) scripts/clock_tree.tcl > $(BUILD)/cts_clock_$$corner.txt || true; \
@@ -166,6 +167,7 @@ route: grt
 	$(BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; \
 	cp $(RESULTS)/5_route.odb $(BUILD)/route.odb; \
 	grep -E "Number of violations|Total wire length|Total number of vias" $(LOGS)/5_2_route.log | tail -3; \
+	cat $(REPORTS)/5_2_decap.txt; \
 	echo $$key > $(BUILD)/route.stamp
 
 # ECO on the routed database, which repairs and reroutes only if violations remain

@@ -26,6 +26,13 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_GLOBAL_ROUTE_TCL = $(RXDFE_FLOW)/route_post.tcl
 
 # detailed routing
+# Decap cells go in before detailed routing, over about half of the free sites, so that the
+# router sees their M1 and the ECO stage keeps room for its buffers; the fill after routing
+# takes plain filler cells only.
+export PRE_DETAIL_ROUTE_TCL = $(RXDFE_FLOW)/decap.tcl
+export PRE_FILLCELL_TCL = $(RXDFE_FLOW)/fillcell_pre.tcl
+export RXDFE_DECAP_SHARE = 0.5
+export RXDFE_DECAP_MIN_GAP = 8
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # final

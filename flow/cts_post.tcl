@@ -91,12 +91,31 @@ foreach net $order {
 set driver_master [[$block getDataBase] findMaster BUFx12f_ASAP7_75t_SL]
 set gate_drivers [dict create]
 set emptied {}
-foreach pass {1 2 3} {
+# Returns the clock gate of an SRAM clock entry.
+proc rxdfe_sram_gate {block net_name} {
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+}
+# Each SRAM's best choice so far: its distance from the flops' middle and the gate's clock net.
+set best_choice [dict create]
+proc rxdfe_note_choices {block flop_middle} {
+  upvar best_choice best_choice
   foreach entry $::rxdfe_sram_clocks {
     lassign $entry name net_name
-    foreach iterm [[$block findNet $net_name] getITerms] {
-      if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    set gate [rxdfe_sram_gate $block $net_name]
+    set distance [expr {abs([get_property [get_pins $name/clk] arrival_max_rise] - $flop_middle)}]
+    set clock_net [[$gate findITerm CLK] getNet]
+    if {![dict exists $best_choice $name] || $distance < [lindex [dict get $best_choice $name] 0]} {
+      dict set best_choice $name [list $distance [$clock_net getName]]
     }
+  }
+}
+foreach pass {1 2 3 4 5 6} {
+  rxdfe_note_choices $block $flop_middle
+  foreach entry $::rxdfe_sram_clocks {
+    lassign $entry name net_name
+    set gate [rxdfe_sram_gate $block $net_name]
     set gate_arrival [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
     set sram_arrival [get_property [get_pins $name/clk] arrival_max_rise]
     if {$pass > 1 && abs($sram_arrival - $flop_middle) < 10.0} continue
@@ -144,6 +163,35 @@ foreach pass {1 2 3} {
   estimate_parasitics -placement
 }
 
+# The passes can overshoot, and the last one is not seen: each gate goes back to the clock net
+# of its best pass, and the stage fails if an SRAM stays more than 10 ps from the middle.
+rxdfe_note_choices $block $flop_middle
+set restored 0
+foreach entry $::rxdfe_sram_clocks {
+  lassign $entry name net_name
+  set gate [rxdfe_sram_gate $block $net_name]
+  set clock_iterm [$gate findITerm CLK]
+  lassign [dict get $best_choice $name] distance best_net
+  if {[[$clock_iterm getNet] getName] ne $best_net} {
+    lappend emptied [[$clock_iterm getNet] getName]
+    $clock_iterm disconnect
+    $clock_iterm connect [$block findNet $best_net]
+    incr restored
+  }
+}
+estimate_parasitics -placement
+set worst 0.0
+foreach entry $::rxdfe_sram_clocks {
+  lassign $entry name net_name
+  set distance [expr {[get_property [get_pins $name/clk] arrival_max_rise] - $flop_middle}]
+  puts [format "cts: %s clocked %+.1f ps from the flops' middle" $name $distance]
+  set worst [expr {max($worst, abs($distance))}]
+}
+puts [format "cts: %d gates returned to their best net; SRAMs within %.1f ps of the flops' middle" $restored $worst]
+if {$worst > 10.0} {
+  utl::error FLW 731 [format "an SRAM clock lies %.1f ps from the flops' middle (at most 10 ps)" $worst]
+}
+
 # Buffers left without loads are removed from the leaves up.
 set removed 0
 while {[llength $emptied]} {
@@ -187,6 +235,10 @@ foreach entry $::rxdfe_capture_clocks {
   set buffer [$block findInst [lindex $entry 1]]
   [[$buffer findITerm Y] getNet] setDoNotTouch 1
 }
+
+# scan chains, ordered again on the built tree before hold repair
+source $::env(RXDFE_FLOW)/scan_reorder.tcl
+estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement

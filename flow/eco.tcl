@@ -13,7 +13,28 @@ proc rxdfe_extract {spef} {
   }
 }
 
-rxdfe_extract $::env(RESULTS_DIR)/5_4_eco_before.spef
+# Extraction rewrites the routed wires in memory (it orders each net's wire into a tree):
+# on a 20 um window of run r9's block, a detailed route after extract_parasitics, with no
+# other edit, found 64 nets whose pins it could not reach and stopped with DRT-0206, where
+# the same route without extraction ended clean. The routed block is therefore extracted in
+# a separate process before the ECO, and this session reads only the parasitics, so that
+# the wires it keeps, routes around and writes are those of the routed database.
+proc rxdfe_extract_apart {odb spef} {
+  set script $::env(RESULTS_DIR)/5_4_eco_extract.tcl
+  set file [open $script w]
+  puts $file [list read_db $odb]
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+  puts $file [list write_spef $spef]
+  close $file
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : [info nameofexecutable]}]
+  exec $openroad -exit -no_init -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+rxdfe_extract_apart $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco_before.spef
 rxdfe_report_timing eco_before $::env(REPORTS_DIR)/5_4_eco_before.txt
 
 set report [open $::env(REPORTS_DIR)/5_4_eco.txt w]
@@ -23,12 +44,46 @@ set slews [sta::max_slew_violation_count]
 set figures [format "setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d slew violations" $setup $hold $slews]
 # fill
 # Decap cells placed after routing short their inner M1 to routed wires (1,602 shorts in
-# run r9), so the routed block is filled with plain filler cells alone.
+# run r9). They are placed before detailed routing (decap.tcl), named decap_<n> and FIRM,
+# and stay where they are: only the other spacer cells, the plain filler cells, are removed
+# here, and the routed block is filled again with plain filler cells alone. The kit's decap
+# cells are spacer cells (LEF CLASS CORE SPACER), which remove_fillers would take as well.
 set fillers [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
+set block [ord::get_db_block]
+proc rxdfe_decaps {block} {
+  set decaps [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match decap_* [$inst getName]]} {
+      dict set decaps [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $decaps
+}
+proc rxdfe_remove_fillers {block} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER" || [string match decap_* [$inst getName]]} continue
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  return $removed
+}
+set decaps [rxdfe_decaps $block]
+# Decap cells kept in place, or the stage fails.
+proc rxdfe_check_decaps {block decaps report} {
+  set now [rxdfe_decaps $block]
+  if {$now ne $decaps} {
+    puts $report "eco: FAIL, decap cells removed or moved ([dict size $decaps] before, [dict size $now] after)"
+    close $report
+    error "eco: decap cells removed or moved"
+  }
+  puts $report "eco: [dict size $decaps] decap cells kept in place"
+}
 if {$setup >= 0 && $hold >= 0 && $slews == 0} {
-  remove_fillers
+  rxdfe_remove_fillers $block
   filler_placement $fillers
   global_connect
+  rxdfe_check_decaps $block $decaps $report
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   puts $report "eco: not run, routed $figures"
   close $report
@@ -37,7 +92,7 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0} {
 puts $report "eco: run, routed $figures"
 exec cp $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_before_eco.odb
 
-# cells as routed
+# cells and nets as routed
 proc rxdfe_cell_state {inst} {
   set nets [lmap iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -45,19 +100,39 @@ proc rxdfe_cell_state {inst} {
   }]
   list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets
 }
+# A net's pins: the cell, its master, place and orientation, and the pin, for each of them.
+# A net whose pins differ after the repair has lost, gained, moved or resized a pin.
+proc rxdfe_net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+  }]
+  lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+  lsort $pins
+}
 
-set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [rxdfe_cell_state $inst]
 }
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [rxdfe_net_pins $net]
+}
 
 # repair
+# The repair is an engineering change on the routed block: the global router follows every
+# edit from -start_incremental on, and only the nets whose pins changed lose their wires and
+# are routed again (the order of an incremental ECO: fillers removed, incremental global
+# route started, edits, detailed placement, wires of changed nets removed, incremental global
+# route ended, detailed route, fill).
 # Extraction shows slews that the global route's estimate did not (one select net in
 # dc_remove reached 426 ps against 320), so the design rules are repaired before timing.
 # The margin covers the sign-off extraction, which read 324 ps on block_store nets where
 # this one read under 320.
-remove_fillers
+puts $report "eco: [rxdfe_remove_fillers $block] filler cells removed"
+global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
 # constant nets
@@ -123,19 +198,59 @@ foreach inst [$block getInsts] {
   if {![dict exists $before $name] || [dict get $before $name] ne [rxdfe_cell_state $inst]} { incr changed }
 }
 puts $report "eco: $changed cells added, resized, moved or rewired"
+rxdfe_check_decaps $block $decaps $report
 
 # reroute
-# Incremental routing of the repaired block failed twice: the first detailed pass ended with
-# 2.5 million markers and the router then stopped with DRT-0206 on a net that repair had not
-# touched. The placement is kept and every signal net is routed again.
+# Nets whose pins changed lose their wires; new nets have none. Every other net keeps its
+# routing, and the routers take only the nets without it. The incremental route of runs r8
+# and r9 ran in the session that had extracted the block: the first detailed pass ended with
+# 2.5 million markers, over 9,700 nets kept wires that no longer reached their pins, and the
+# router stopped with DRT-0206 on net7017, a tie net that repair had not touched.
+set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [rxdfe_net_pins $net]} continue
+  incr rerouted
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -congestion_iterations 30 -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+puts $report "eco: $rerouted nets with changed pins routed again, incrementally"
+
+# Counts the markers of a detailed route's DRC report; a missing report fails.
+proc rxdfe_drc_markers {path} {
+  set file [open $path]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $markers
+}
+set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+set failure ""
+if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt} message]} {
+  set failure "incremental global route: $message"
+} elseif {[catch {detailed_route {*}$drt_args} message]} {
+  set failure "incremental detailed route: $message"
+} elseif {[set markers [rxdfe_drc_markers $::env(REPORTS_DIR)/5_4_eco_drc.rpt]] > 0} {
+  set failure "incremental detailed route: $markers DRC markers left"
+}
+
+# fallback: full reroute
+# Taken only when the incremental route fails in the tool; the reason goes to the report and
+# the log. Every signal net loses its wires and is routed again (about 40 minutes).
+if {$failure ne ""} {
+  puts "eco: incremental route failed ($failure); every signal net is routed again"
+  puts $report "eco: incremental route failed ($failure); fallback, every signal net routed again"
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -congestion_iterations 30 -verbose
+  detailed_route {*}$drt_args
+  set markers [rxdfe_drc_markers $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+}
+puts $report "eco: detailed route left $markers DRC markers"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $fillers
 global_connect

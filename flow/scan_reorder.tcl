@@ -1,7 +1,3 @@
-# Not sourced by the flow yet: release 1.0 (run r11) was built without it. It goes into the
-# clock tree stage (flow/cts_post.tcl, after the SDC is read again and before
-# repair_timing_helper, followed by estimate_parasitics -placement; the Makefile's CTS_INPUTS
-# and the cts target's copy of scan_chains_cts.txt to build/scan_chains.txt) with the next run.
 # scan chains on the built tree
 # Global placement stitches each chain by location, before any clock buffer exists. In run
 # r9 that left 4,916 of the 12,136 scan links between flops on different leaf nets of the

@@ -350,6 +350,9 @@ handoff-bad:
 	! MODE=func NETLIST=$(HANDOFF)/rxdfe.v SDC=$(HANDOFF_BAD)/rxdfe_func.sdc FLOW_HOME=$(FLOW_HOME) RXDFE_ROOT=$(CURDIR) \
 	  $(STA) -no_init -exit flow/handoff/read_back_sdc.tcl > $(HANDOFF_BAD)/sdc.txt
 	grep "^FAIL: check_setup is not clean" $(HANDOFF_BAD)/sdc.txt
+	! NETLIST=$(HANDOFF)/rxdfe.v CHAINS=$(HANDOFF_BAD)/rxdfe_scan_chains.txt FLOW_HOME=$(FLOW_HOME) RXDFE_ROOT=$(CURDIR) \
+	  $(STA) -no_init -exit flow/handoff/read_back_scan_chains.tcl > $(HANDOFF_BAD)/scan_chains.txt
+	grep "^FAIL: chain 7 position 10: " $(HANDOFF_BAD)/scan_chains.txt
 	@echo "$@: every read-back check failed on its bad view, as it must"
 
 STAGE_ODB ?= place.odb

@@ -47,6 +47,16 @@ is built and put back on the register tree afterwards, because the tree
 builder otherwise gives the SRAMs a tree of their own and clocks them far
 from their flops. Clock gates are placed next to their registers.
 
+Each SRAM's clock comes through its own clock gate. After the tree is built,
+the clock tree stage moves that gate's clock pin to the tree net whose arrival
+leads the flops' middle arrival by the gate's delay, and corrects the choice
+with the arrival seen after each move. It makes six such passes, keeps for
+each gate the net of its best pass (the last move can overshoot), and fails
+(``FLW-0731``) if an SRAM's clock pin stays more than 10 ps from the flops'
+middle. With three passes and the last choice kept, release 1.0 (run r11)
+clocked one SRAM 150 ps before the latest flop; with the best choice kept, the
+SRAMs of run r14 lie within 8.5 ps of the middle after the tree.
+
 =================  =============  ============  ================================
 figure             limit          corner        measured over
 =================  =============  ============  ================================
@@ -292,13 +302,15 @@ chain table with each chain's flops in order.
 
 Stitched before the tree exists, 4,916 of run r9's 12,136 scan links joined
 flops on different leaf nets, and hold repair after the tree added 6,218
-buffers (453.3 um2), nearly all on scan inputs; release 1.0 (run r11) has
-5,888. Ordering each chain again on the built tree, before hold repair, so that
-the flops of one leaf net follow each other (``flow/scan_reorder.tcl``), cut
-the links between leaf nets to 924 and the hold buffers to 4,252 (310.0 um2)
-on run r9's placement, with the shift passing on all chains. Most of the rest
-are links within one leaf that sit under the 16 ps repair margin. The script
-is not yet in the flow; it enters with the next run.
+buffers (453.3 um2), nearly all on scan inputs; release 1.0 (run r11) had
+5,888. The clock tree stage now orders each chain again on the built tree,
+before hold repair, so that the flops of one leaf net follow each other
+(``flow/scan_reorder.tcl``). Each chain keeps its flops, clock, ports and
+enable; only the order changes, and the stage writes the new chain table. In
+run r14 the links between leaf nets fell from 4,921 to 917, and hold repair
+inserted 3,995 buffers (``RSZ-0032``), of which 3,548 cells (258.6 um2) remain
+in the tree stage's database, against 5,510 (401.7 um2) in run r11's. Most of
+the rest are links within one leaf that sit under the 16 ps repair margin.
 
 =======  ==========  ====================================  ==================
 chain    clock       flops                                 length (run r3c)

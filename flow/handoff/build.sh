@@ -31,7 +31,7 @@ step() {
     local started=$SECONDS
     if "$@" > "$LOGS/$name.log" 2>&1; then
         echo "$name: passed in $((SECONDS - started)) s"
-        grep -E "^(pass|FAIL|note|[a-z ]+ read back|tables|fakeram|netlists|model constraints|capture band)" \
+        grep -E "^(pass|FAIL|note|[a-z ]+ read back|tables|fakeram|netlists|model constraints|capture band|scan chains)" \
             "$LOGS/$name.log" | sed 's/^/  /'
         return 0
     fi
@@ -58,10 +58,6 @@ pair() {
         fi
         cat "$LOGS/${names[$job]}.step"
     done
-}
-
-single() {
-    pair "$1" "$2"
 }
 
 need() {
@@ -156,6 +152,11 @@ clock_tree() {
 clock_ss() { clock_tree SS; }
 clock_ff() { clock_tree FF; }
 
+# scan chains in shift order, traced on the database
+scan_chains() {
+    ODB=$ODB OUT=$OUT/rxdfe_scan_chains.txt openroad_run $HERE/write_scan_chains.tcl
+}
+
 # read-back
 back_gds() {
     need "$OUT/rxdfe.gds" "$OUT/work/design.json" || return 1
@@ -198,6 +199,11 @@ back_liberty() {
 back_liberty_ss() { back_liberty SS; }
 back_liberty_ff() { back_liberty FF; }
 
+back_scan_chains() {
+    need "$OUT/rxdfe.v" "$OUT/rxdfe_scan_chains.txt" || return 1
+    NETLIST=$OUT/rxdfe.v CHAINS=$OUT/rxdfe_scan_chains.txt sta_run $HERE/read_back_scan_chains.tcl
+}
+
 tables() {
     "$PYTHON" $HERE/tables.py "$OUT" "${HANDOFF_RUN:-unnamed}"
 }
@@ -209,22 +215,22 @@ main() {
     pair sdc_func sdc_func sdc_shift sdc_shift
     pair liberty_ss liberty_ss liberty_ff liberty_ff
     pair layout layout gds gds
-    single capture_band capture_band
+    pair capture_band capture_band scan_chains scan_chains
     pair clock_ss clock_ss clock_ff clock_ff
     pair back_gds back_gds back_lef back_lef
     pair back_logical back_logical back_physical back_physical
     pair back_spef_ss back_spef_ss back_spef_ff back_spef_ff
     pair back_sdc_func back_sdc_func back_sdc_shift back_sdc_shift
     pair back_liberty_ss back_liberty_ss back_liberty_ff back_liberty_ff
-    single tables tables
+    pair back_scan_chains back_scan_chains tables tables
 
     # summary
     echo
     {
         echo "hand-off views of $ODB"
         for view in rxdfe.gds rxdfe.lef rxdfe_ss.lib rxdfe_ff.lib rxdfe.v rxdfe_physical.v rxdfe_ss.spef \
-            rxdfe_ff.spef rxdfe_func.sdc rxdfe_shift.sdc pins.csv capture_band/capture_band.csv \
-            clock_tree_SS.txt clock_tree_FF.txt; do
+            rxdfe_ff.spef rxdfe_func.sdc rxdfe_shift.sdc rxdfe_scan_chains.txt pins.csv \
+            capture_band/capture_band.csv clock_tree_SS.txt clock_tree_FF.txt; do
             if [ -s "$OUT/$view" ]; then
                 printf "%-32s %12d bytes\n" "$view" "$(stat -c %s "$OUT/$view")"
             else

@@ -3,11 +3,12 @@
 
 Usage: handoff_bad.py HANDOFF_DIR BAD_DIR
 
-  rxdfe.lef        the pin rx1_data[5] left out
-  rxdfe_ss.lib     every clock tree path turned into a combinational arc
-  rxdfe.v          the first tie cell left out, so that its net has no driver
-  rxdfe_ss.spef    the second half of the nets left out
-  rxdfe_func.sdc   the set_max_delay from the register port's inputs left out
+  rxdfe.lef              the pin rx1_data[5] left out
+  rxdfe_ss.lib           every clock tree path turned into a combinational arc
+  rxdfe.v                the first tie cell left out, so that its net has no driver
+  rxdfe_ss.spef          the second half of the nets left out
+  rxdfe_func.sdc         the set_max_delay from the register port's inputs left out
+  rxdfe_scan_chains.txt  the flops at positions 10 and 11 of chain 7 swapped
 """
 import os
 import re
@@ -48,6 +49,13 @@ def main(handoff, bad):
     kept = [statement for statement in statements
             if not (statement.startswith("set_max_delay") and "get_ports {cfg_req}" in statement)]
     write(os.path.join(bad, "rxdfe_func.sdc"), "\n".join(kept), text)
+
+    text = read(os.path.join(handoff, "rxdfe_scan_chains.txt"))
+    first = re.search(r"^flop 7 10 [01] (\S+)$", text, flags=re.M)
+    second = re.search(r"^flop 7 11 [01] (\S+)$", text, flags=re.M)
+    swapped = (text[:first.start(1)] + second.group(1) + text[first.end(1):second.start(1)] + first.group(1)
+               + text[second.end(1):])
+    write(os.path.join(bad, "rxdfe_scan_chains.txt"), swapped, text)
     print(f"bad views written to {bad}")
 
 

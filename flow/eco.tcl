@@ -44,10 +44,10 @@ set slews [sta::max_slew_violation_count]
 set figures [format "setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d slew violations" $setup $hold $slews]
 # fill
 # Decap cells placed after routing short their inner M1 to routed wires (1,602 shorts in
-# run r9). They are placed before detailed routing (decap.tcl), named decap_<n> and FIRM,
-# and stay where they are: only the other spacer cells, the plain filler cells, are removed
-# here, and the routed block is filled again with plain filler cells alone. The kit's decap
-# cells are spacer cells (LEF CLASS CORE SPACER), which remove_fillers would take as well.
+# run r9). They are placed before detailed routing (decap.tcl), named decap_<n> and FIRM.
+# When the block needs no repair they stay where they are: only the plain filler cells are
+# removed, and the routed block is filled again with them. The kit's decap cells are spacer
+# cells (LEF CLASS CORE SPACER), which remove_fillers would take as well.
 set fillers [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
 set block [ord::get_db_block]
 proc rxdfe_decaps {block} {
@@ -63,6 +63,15 @@ proc rxdfe_remove_fillers {block} {
   set removed 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_SPACER" || [string match decap_* [$inst getName]]} continue
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  return $removed
+}
+proc rxdfe_remove_spacers {block} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
     odb::dbInst_destroy $inst
     incr removed
   }
@@ -100,39 +109,21 @@ proc rxdfe_cell_state {inst} {
   }]
   list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets
 }
-# A net's pins: the cell, its master, place and orientation, and the pin, for each of them.
-# A net whose pins differ after the repair has lost, gained, moved or resized a pin.
-proc rxdfe_net_pins {net} {
-  set pins [lmap iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
-  }]
-  lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
-  lsort $pins
-}
-
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [rxdfe_cell_state $inst]
 }
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set pins_before [$net getName] [rxdfe_net_pins $net]
-}
 
 # repair
-# The repair is an engineering change on the routed block: the global router follows every
-# edit from -start_incremental on, and only the nets whose pins changed lose their wires and
-# are routed again (the order of an incremental ECO: fillers removed, incremental global
-# route started, edits, detailed placement, wires of changed nets removed, incremental global
-# route ended, detailed route, fill).
 # Extraction shows slews that the global route's estimate did not (one select net in
 # dc_remove reached 426 ps against 320), so the design rules are repaired before timing.
 # The margin covers the sign-off extraction, which read 324 ps on block_store nets where
 # this one read under 320.
-puts $report "eco: [rxdfe_remove_fillers $block] filler cells removed"
-global_route -start_incremental
+# The decap cells go with the fillers and are placed again after the repair. In run r14 the
+# repair's new hold buffers went into the gaps that the decap cells had left, and the
+# detailed route left 182 markers there (137 shorts on M1 to M3), all at or beside new cells,
+# both incrementally and with every net routed again.
+puts $report "eco: [rxdfe_remove_spacers $block] filler and decap cells removed"
 set_dont_use $::env(DONT_USE_CELLS)
 
 # constant nets
@@ -198,24 +189,27 @@ foreach inst [$block getInsts] {
   if {![dict exists $before $name] || [dict get $before $name] ne [rxdfe_cell_state $inst]} { incr changed }
 }
 puts $report "eco: $changed cells added, resized, moved or rewired"
-rxdfe_check_decaps $block $decaps $report
 
 # reroute
-# Nets whose pins changed lose their wires; new nets have none. Every other net keeps its
-# routing, and the routers take only the nets without it. The incremental route of runs r8
-# and r9 ran in the session that had extracted the block: the first detailed pass ended with
-# 2.5 million markers, over 9,700 nets kept wires that no longer reached their pins, and the
-# router stopped with DRT-0206 on net7017, a tie net that repair had not touched.
-set rerouted 0
+# Every signal net is routed again around the new placement and its decap cells. An
+# incremental route of the changed nets alone stopped with DRT-1231 (a pin without an access
+# point, on lanes[1].correction/u_power_detect/u_squares/_2742_/B) in run r14, and new decap
+# cells would short the wires that it keeps.
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [rxdfe_net_pins $net]} continue
-  incr rerouted
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts $report "eco: $rerouted nets with changed pins routed again, incrementally"
+
+# decap cells again
+set route_decaps $::env(REPORTS_DIR)/5_2_decap.txt
+file copy -force $route_decaps $route_decaps.route
+source $::env(RXDFE_FLOW)/decap.tcl
+file rename -force $route_decaps $::env(REPORTS_DIR)/5_4_eco_decap.txt
+file rename -force $route_decaps.route $route_decaps
+set file [open $::env(REPORTS_DIR)/5_4_eco_decap.txt]
+puts $report [string trim [read $file]]
+close $file
 
 # Counts the markers of a detailed route's DRC report; a missing report fails.
 proc rxdfe_drc_markers {path} {
@@ -224,32 +218,10 @@ proc rxdfe_drc_markers {path} {
   close $file
   return $markers
 }
-set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-set failure ""
-if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt} message]} {
-  set failure "incremental global route: $message"
-} elseif {[catch {detailed_route {*}$drt_args} message]} {
-  set failure "incremental detailed route: $message"
-} elseif {[set markers [rxdfe_drc_markers $::env(REPORTS_DIR)/5_4_eco_drc.rpt]] > 0} {
-  set failure "incremental detailed route: $markers DRC markers left"
-}
-
-# fallback: full reroute
-# Taken only when the incremental route fails in the tool; the reason goes to the report and
-# the log. Every signal net loses its wires and is routed again (about 40 minutes).
-if {$failure ne ""} {
-  puts "eco: incremental route failed ($failure); every signal net is routed again"
-  puts $report "eco: incremental route failed ($failure); fallback, every signal net routed again"
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -congestion_iterations 30 -verbose
-  detailed_route {*}$drt_args
-  set markers [rxdfe_drc_markers $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-}
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -congestion_iterations 30 -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+set markers [rxdfe_drc_markers $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
 puts $report "eco: detailed route left $markers DRC markers"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $fillers
@@ -264,3 +236,6 @@ set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 set slews [sta::max_slew_violation_count]
 puts $report [format "eco: after repair, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d slew violations" $setup $hold $slews]
 close $report
+if {$markers > 0} {
+  utl::error FLW 742 "eco: the detailed route left $markers DRC markers ($::env(REPORTS_DIR)/5_4_eco_drc.rpt)"
+}

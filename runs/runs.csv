@@ -19,3 +19,4 @@ r10,2026-12-24,da9e7a3,second ECO on r9's routed database (tie cells; filler cel
 r11,2026-12-24,4daa82e,clean make signoff: every stage to GDS (ECO with full reroute) and full sign-off PASS (28); own core_clk skew FAIL,0.0214,0,0.0132,0,0,17414,129150
 r12,2026-12-24,4daa82e+runs/r12_cts_gate_lead.diff,clock tree stage only on r11's placement (SRAM gate search: six passes and best net kept); core_clk skew 42.1 ps SS,0.0242,0,0.0154,,,,
 r13,2026-12-24,4daa82e+runs/r13_eco_incremental.diff,ECO with separate extraction on r9's routed copy; incremental route stopped at 40% of its first pass (405 violations) for memory,,,,,,,
+r14,2026-12-24,61caea3,clean make signoff from an empty build: flow to GDS; ECO route left 182 DRC markers at new cells beside decaps (incremental DRT-1231 then full reroute); sign-off stopped,0.0232,0,0.0085,0,182,,

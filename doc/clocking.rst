@@ -308,9 +308,11 @@ before hold repair, so that the flops of one leaf net follow each other
 (``flow/scan_reorder.tcl``). Each chain keeps its flops, clock, ports and
 enable; only the order changes, and the stage writes the new chain table. In
 run r14 the links between leaf nets fell from 4,921 to 917, and hold repair
-inserted 3,995 buffers (``RSZ-0032``), of which 3,548 cells (258.6 um2) remain
-in the tree stage's database, against 5,510 (401.7 um2) in run r11's. Most of
-the rest are links within one leaf that sit under the 16 ps repair margin.
+inserted 3,995 buffers (``RSZ-0032``). The tree stage's database holds 4,092
+hold buffers of all stages (301.1 um2) against 5,985 (439.1 um2) in run r11's,
+and the final database 4,833 (355.2 um2, run r15) against 6,654 (487.9 um2,
+run r11). Most of the rest are links within one leaf that sit under the 16 ps
+repair margin.
 
 =======  ==========  ====================================  ==================
 chain    clock       flops                                 length (run r3c)

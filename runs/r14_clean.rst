@@ -26,8 +26,8 @@ stage                  figures (tool lines)
 clock tree             ``cts: SRAMs within 8.5 ps of the flops' middle``;
                        ``scan: links between leaf nets 4921 before the reorder, 917 after``;
                        ``[INFO RSZ-0032] Inserted 3995 hold buffers.`` (r11: 5888);
-                       3,548 ``hold*`` cells, 258.6 um2, in the stage's database (r11:
-                       5,510, 401.7 um2); setup 24.2 ps SS, hold 15.6 ps FF; core_clk
+                       4,092 hold buffers of all stages, 301.1 um2, in the stage's
+                       database (r11: 5,985, 439.1 um2); setup 24.2 ps SS, hold 15.6 ps FF; core_clk
                        insertion 323.0 ps, skew 42.1 ps SS, 41.7 ps FF
 global route           ``Total 7093276 856574 12.08% 0 / 0 / 0`` (no overflow),
                        ``Total wirelength: 684634 um`` (r11: 690,037); setup 1.4 ps SS,

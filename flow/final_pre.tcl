@@ -15,7 +15,14 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
   incr removed
 }
-filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
+# FILL_CELLS is not set in this stage: the filler masters are those of the libraries read
+set fillers {}
+foreach library [[$block getDataBase] getLibs] {
+  foreach master [$library getMasters] {
+    if {[string match FILLER* [$master getName]]} { lappend fillers [$master getName] }
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 puts "final: $removed filler cells placed again"

@@ -341,5 +341,9 @@ the default set again and passed it with the same single survivor, mutant 6.
 Gate-level simulation (24 of 24), equivalence, coverage and every own script
 above ran in run r11, the clean ``make signoff`` of commit 4daa82e
 (``runs/r11_clean.rst``). All passed but the own core_clk skew check
-(150.3 ps at SS, 116.6 ps at FF against 80 ps), which stays open. Results are in
-the run records and in the README's table.
+(150.3 ps at SS, 116.6 ps at FF against 80 ps). Run r15 (``runs/r15_signoff.rst``)
+ran the whole sign-off and every own script again on the final database of
+commit ac1b885, with the scan chains ordered on the built tree: SIGNOFF PASS,
+gate-level simulation 24 of 24, the default mutant draw with the same single
+survivor, and every own check passing, the core_clk skew included (36.1 ps at
+SS, 37.8 ps at FF). Results are in the run records and in the README's table.

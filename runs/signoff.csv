@@ -1,16 +1,16 @@
 name,figure,value
 rxdfe,bench_agc_latency_cycles,16
 rxdfe,bench_throughput_msps,983.032
-rxdfe,cell_area_um2,17413.7
+rxdfe,cell_area_um2,17282
 rxdfe,core_area_um2,54673.8
 rxdfe,die_area_um2,56279.7
 rxdfe,excepted_endpoints,2766
 rxdfe,exceptions,27
-rxdfe,hold_slack_ns,0.013229
+rxdfe,hold_slack_ns,0.010353
 rxdfe,max_delays_ns,1
 rxdfe,period_ns,1
-rxdfe,power_mw,76.8094
-rxdfe,setup_slack_ns,0.021376
+rxdfe,power_mw,76.7548
+rxdfe,setup_slack_ns,0.021832
 rxdfe,synth_cells,129150
 rxdfe,timed_endpoints,51247
-rxdfe,wire_length_um,499964
+rxdfe,wire_length_um,494603

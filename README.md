@@ -9,67 +9,67 @@ as 512-sample block-floating-point blocks on a 64-bit AXI4-Stream. The block
 is one flat level, `rxdfe`, in ASAP7 with OpenROAD-flow-scripts, with two
 correction lanes and sixteen `fakeram_256x64` macros.
 
-![routed block, run r11 (release 1.0): M2 blue, M3 red, M4 green](doc/layout.png)
+![routed block, run r15: M2 blue, M3 red, M4 green](doc/layout.png)
 
 The specification is in `doc/` (start at `doc/index.rst`), the RTL in `rtl/`,
 the reference model in `model/`, the testbench in `tb/`, constraints by mode
 in `constraints/`, the flow in `flow/` and the `Makefile`, sign-off
 configuration in `signoff/`, and run records in `runs/`.
 
-## Status: release 1.0
+## Status: run r15
 
-Release 1.0 (git tag `v1.0`) is the design built by run r11: one `make signoff` from an empty
-build on commit 4daa82e (record `runs/r11_clean.rst`). It ran every stage from
-synthesis to GDS, the whole `signoff run signoff/rxdfe.toml --record` (both
-modes, SS, TT and FF) and the own checks. The installed sign-off gave
-**SIGNOFF PASS** (28 checks passed; `runs/signoff.csv` is its record), and
-`signoff run signoff/rxdfe.toml --release` on the same database and commit
-gave **SIGNOFF PASS, 29 passed** (the record compared as well; 4,877 s at
-12 jobs). Four of the five own checks pass (capture band,
-SLVT share and outline with the starting utilization, scan shift, four-state);
-the project's
-own core_clk skew budget (80 ps) is missed at 150.3 ps at SS and 116.6 ps at
-FF, by one SRAM clock gate that the clock tree stage left near the root
-(cause in the record). That miss stays open in `signoff/pending`, so the
-release is signed off by the sign-off tool but not against every target of
-the specification. Every input of the flow's stages, the constraints, the RTL and the sign-off
-configuration of this commit are those of 4daa82e; since then only records,
-documents, the hand-off scripts, `signoff/pending` (the own skew row) and
-scripts kept out of the flow until the next run (`flow/scan_reorder.tcl`,
-`flow/decap.tcl`, `flow/fillcell_pre.tcl`) were added. The RTL is frozen at the sources of commit
-e9148b7 (the specification's RTL freeze section).
+Run r15 is the design built by this commit's flow. Run r14 (`runs/r14_clean.rst`)
+was one `make signoff NUM_CORES=12` from an empty build on commit 61caea3:
+it ran synthesis, floorplan, placement, the clock tree and global and
+detailed routing, and its ECO left 182 DRC markers at new cells beside the
+decap cells. With the ECO fixed (a1581a4) and the final stage placing the
+fillers again (174fb97, ac1b885; the first final database had fillers over
+the decap cells and failed sign-off's placement and drc checks),
+`make signoff NUM_CORES=12` ran again in the same build on commit ac1b885.
+It reran the ECO and the final stage, then the whole
+`signoff run signoff/rxdfe.toml --record` (both modes, SS, TT and FF) and the
+own checks (record `runs/r15_signoff.rst`). The stages up to detailed routing
+are run r14's, since their inputs did not change.
 
-Every figure below is from run r11 (commit 4daa82e) unless the row names
-another source.
+The installed sign-off gave **SIGNOFF PASS** (28 checks passed;
+`runs/signoff.csv` is its record), and every own check passed, the core_clk
+skew budget included (36.1 ps at SS, 37.8 ps at FF against 80 ps). A `signoff run --release` on run r15 had not ended when this was written,
+so release 1.0 (git tag `v1.0`, run r11) stays the tagged release.
+The RTL is frozen at the sources of commit e9148b7 (the specification's RTL
+freeze section).
+
+Every figure below is from run r15 unless the row names another source.
 
 | target | required | measured | source |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; `--release`: SIGNOFF PASS, 29 passed | sign-off run r11 and its release run |
-| core_clk setup at SS (func) | >= 0 | +21.4 ps | sign-off run r11 |
-| hold at FF (func, shift) | >= 0 | +13.2 ps | sign-off run r11 |
-| die area | <= 56,500 um2 | 56,280 um2 (222.696 x 252.720 um) | sign-off goals, run r11 |
-| throughput | >= 983.0 Msps | 983.03 Msps | bench run workload, sign-off run r11 |
-| gain-control latency | <= 20 cycles | 16 cycles | bench run agc_latency, sign-off run r11 |
-| RTL coverage | 90% lines and branches | passed (3 of 3 items) | sign-off run r11 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (default draw); 28 of 30, 20 of 20 (`--seed 2`, commit 4daa82e) | sign-off run r11; survivors proved unreachable in `doc/verification.rst` |
-| equivalence with the synthesized netlist and the RTL | proved | passed | sign-off run r11 |
-| gate-level simulation | 24 items | 24 of 24 | sign-off run r11 |
-| power on the workload | reported | 76.8 mW (the SRAMs' share an estimate) | sign-off run r11 |
-| static IR drop | 3% a rail | VDD 1.89%, VSS 1.26% | sign-off run r11 |
-| DRC, LVS, routing | clean (ASAP7: no marker beyond a stock block's) | passed | sign-off run r11 |
-| slew, capacitance | Liberty's limits | met | sign-off run r11 |
-| crossings, exceptions | every crossing bounded by the source period | passed | sign-off run r11 |
-| core_clk insertion at SS | <= 350 ps | 289.2 ps | `scripts/clock_tree.tcl`, run r11 |
-| core_clk skew at SS, FF | <= 80 ps | **150.3 ps, 116.6 ps: FAIL** (open, `signoff/pending`) | `scripts/clock_tree.tcl`, run r11 |
-| rxclk skew at SS | reported | 15.8 to 20.3 ps | `scripts/clock_tree.tcl`, run r11 |
-| capture band, 52 lanes | <= 50 ps a port | at most 0.3 ps at SS and FF (per lane: `runs/r11_capture_band_SS.csv`, `_FF.csv`) | `scripts/capture_band.py`, run r11 |
-| SLVT share of cells | <= 35% | 0.9% | `scripts/vt_share.tcl`, run r11 |
-| aspect ratio | <= 1.3, rectangular | 1.129 | `scripts/vt_share.tcl`, run r11 |
-| starting utilization | 53% | 52.992% (rounding allows 0.013 points below) | `scripts/vt_share.tcl`, run r11 |
-| scan shift, 16 chains | every bit through | passed, 16 chains | `scripts/scan_shift.py`, run r11 |
-| four-state outputs after reset | none unknown | passed in every case | `scripts/four_state.py`, run r11 |
-| hand-off views | built and read back | 22 of 22 steps passed | `make handoff`, run r11's database |
-| cell count | about 50,000 planned (locked limit 100,000, at most 1.5 times) | 129,150 cells after synthesis, NUM_LANES = 2 | sign-off size check, run r11 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | sign-off run r15 |
+| core_clk setup at SS (func) | >= 0 | +21.8 ps | sign-off run r15 |
+| hold at FF (func, shift) | >= 0 | +10.4 ps | sign-off run r15 |
+| die area | <= 56,500 um2 | 56,280 um2 (222.696 x 252.720 um) | sign-off goals, run r15 |
+| throughput | >= 983.0 Msps | 983.03 Msps | bench run workload, sign-off run r15 |
+| gain-control latency | <= 20 cycles | 16 cycles | bench run agc_latency, sign-off run r15 |
+| RTL coverage | 90% lines and branches | passed (3 of 3 items) | sign-off run r15 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (default draw); 28 of 30, 20 of 20 (`--seed 2`, commit 4daa82e) | sign-off run r15; survivors proved unreachable in `doc/verification.rst` |
+| equivalence with the synthesized netlist and the RTL | proved | passed | sign-off run r15 |
+| gate-level simulation | 24 items | 24 of 24 | sign-off run r15 |
+| power on the workload | reported | 76.8 mW (the SRAMs' share an estimate) | sign-off run r15 |
+| static IR drop | 3% a rail | VDD 1.89%, VSS 1.31% | sign-off run r15 |
+| DRC, LVS, routing | clean (ASAP7: no marker beyond a stock block's) | passed | sign-off run r15 |
+| slew, capacitance | Liberty's limits | met | sign-off run r15 |
+| crossings, exceptions | every crossing bounded by the source period | passed | sign-off run r15 |
+| core_clk insertion at SS | <= 350 ps | 286.7 ps | `scripts/clock_tree.tcl`, run r15 |
+| core_clk skew at SS, FF | <= 80 ps | 36.1 ps, 37.8 ps | `scripts/clock_tree.tcl`, run r15 |
+| rxclk skew at SS | reported | 15.9 to 19.9 ps | `scripts/clock_tree.tcl`, run r15 |
+| capture band, 52 lanes | <= 50 ps a port | at most 0.3 ps at SS and FF (per lane: `runs/r15_capture_band_SS.csv`, `_FF.csv`) | `scripts/capture_band.py`, run r15 |
+| SLVT share of cells | <= 35% | 0.9% | `scripts/vt_share.tcl`, run r15 |
+| aspect ratio | <= 1.3, rectangular | 1.129 | `scripts/vt_share.tcl`, run r15 |
+| starting utilization | 53% | 52.992% (rounding allows 0.013 points below; the floorplan is r11's) | `scripts/vt_share.tcl`, run r15 |
+| scan shift, 16 chains | every bit through | passed, 16 chains | `scripts/scan_shift.py`, run r15 |
+| four-state outputs after reset | none unknown | passed in every case | `scripts/four_state.py`, run r15 |
+| hold buffers | reported | 4,833 (355.2 um2) in the final database, r11: 6,654 (487.9 um2) | run r15's final database |
+| decap cells | before detailed routing | 58,362 cells, 10,628.6 um2 | ECO stage, run r15 |
+| hand-off views | built and read back | 24 of 24 steps passed; `make handoff-bad` fails every read-back | `make handoff`, run r15's database |
+| cell count | about 50,000 planned (locked limit 100,000, at most 1.5 times) | 129,150 cells after synthesis, NUM_LANES = 2 | sign-off size check, run r15 |
 
 The synthesized design is over twice the planned instance count at the
 smallest accepted lane count (two), so `NUM_LANES` stays at 2. The lane
@@ -107,52 +107,45 @@ final database. The hand-off views are built, never committed.
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure, and the project's
-own misses under keys without a colon.
+own misses under keys without a colon. It holds no row after run r15.
 
-- core_clk skew (own): 150.3 ps at SS and 116.6 ps at FF against 80 ps in
-  run r11. The clock tree stage's search for each SRAM clock gate's tree net
-  ended its third pass on a net 45 ps from the root for lane 1's stream 1
-  pair 1, clocking that SRAM at 138.9 ps against the flops' 289.2 ps. With
-  six passes, each gate kept on its best net and the stage failing beyond
-  10 ps, the clock tree stage on run r11's placement gave 42.1 ps at SS and
-  41.7 ps at FF (`runs/r12_cts_gate_lead.rst`, change in
-  `runs/r12_cts_gate_lead.diff`). It is not in the flow of release 1.0 and
-  needs a run from the clock tree on.
-- Scan hold buffers: 5,888 after the tree in run r11. Ordering the chains
-  again on the built tree (`flow/scan_reorder.tcl`) cut run r9's 6,218 to
-  4,252 on the same placement with the shift passing; it is not yet in the
-  flow and enters with the next run (`doc/clocking.rst`, Scan).
-- ECO: the ECO stage still routes every signal net again (about an hour
-  at 8 threads in run r11). The incremental route failed because the ECO
-  session extracts the routed block in memory before it repairs, which
-  changes the routed wires that the router then reads
-  (`[ERROR DRT-0206] checkConnectivity error.` on `net7017`, a net the ECO
-  did not touch). With the extraction in a process of its own, the
-  incremental route on run r9's database had no unreached pin and 405
-  violations at 40% of its first pass, against over a million before; it
-  was stopped there for memory and has not run to its end
-  (`runs/r13_eco_incremental.rst`, change in `runs/r13_eco_incremental.diff`).
-  It is not in the flow of release 1.0.
-- Decoupling: the routed block has no decap cells. A placement of decap cells
-  before detailed routing, over at most half of each free gap of 8 sites and
-  up, placed 57,097 cells (10,284 um2) on run r9's globally routed database
-  and left 13,582 um2 free for the ECO. On a window cut from run r9, decaps
-  placed before routing left no routed M1 over decap metal (0 violations),
-  the same decaps added after routing 4 overlaps; the whole block has not
-  been through detailed routing with them, so it is not in the flow. It needs
-  the ECO's fill removal to keep the decap cells (the kit's decaps are
-  spacer cells, like the fillers).
+- One `make signoff` from an empty build has not run on this commit. Run r14
+  ran from empty on commit 61caea3 up to a final database whose ECO left 182
+  DRC markers; the ECO fix (a1581a4) and the final stage's filler fix
+  (174fb97, ac1b885) were then run in the same build as run r15. The stages
+  up to detailed routing did not rerun because their inputs are unchanged, so
+  a run from empty on this commit should give the same databases, but it was
+  not made.
+- ECO incremental route: not used. With its extraction in a process of its
+  own, the incremental route reached no unreached pin (run r13), but in run
+  r14 it stopped with `DRT-1231` (a pin without an access point) and left
+  markers at the new cells beside the decap cells. The ECO now removes the
+  decap cells with the fillers, repairs, places the decap cells again and
+  routes every signal net again (about 25 minutes of detailed route at 12
+  threads), and fails if any marker is left (`runs/r14_clean.rst`).
+- The ECO's own filler placement still overlaps the decap cells that it has
+  just placed; the final stage removes the fillers and places them again in
+  a session of its own. The ECO's output database (`build/rxdfe/eco.odb`) is
+  therefore not legal on its own; the fix belongs in the ECO's session and
+  needs an ECO run.
+- Hold buffers: 4,833 (355.2 um2) in run r15's final database against 6,654
+  in release 1.0. Most of those left sit on scan links within one leaf net
+  under the 16 ps repair margin.
+- `signoff run --release` on run r15 had not ended when this was written.
 - Equivalence passes, but 3 of its 38,603 compare points rest on 20,000
   random cycles rather than a full proof
   (`lanes[0].correction.u_iq_correct.total_imag[39]`,
-  `output_stream.m_axis_tdata[54]`, `output_stream.skid_data[54]`; run r11
-  and its release run).
+  `output_stream.m_axis_tdata[54]`, `output_stream.skid_data[54]`; runs r11
+  and r15).
 - The throughput figure (983.03 Msps) clears the 983.0 bar by 0.03, since the
   true input rate is 983.04 Msps.
 - Mutants: one survivor of the default draw and two of the `--seed 2` draw
   are proved unreachable under the interface's rules, with the arithmetic,
   in `doc/verification.rst`; the tool's own proofs do not finish on the flat
   design.
+- SRAM paths, the SRAM hold at the worst hold endpoint (10.4 ps, run r15)
+  and the SRAMs' share of power rest on the typical-only `fakeram_256x64`
+  views and are estimates.
 - The hand-off LEF has no M8 supply pins (the grid's only supply pins are the
   M9 straps), the Liberty models' setup and hold are single values, and the
   SS and FF SPEF are equal, since the kit's extraction rules have one model

@@ -234,5 +234,12 @@ as the flow's chain table.
 Release run
 -----------
 
-``signoff run signoff/rxdfe.toml --release -j 12`` on run r15's database had not
-ended when this record was written.
+``signoff run signoff/rxdfe.toml --release -j 12`` in the same clone (commit
+ac1b885 with the run's ``runs/signoff.csv``) on the same final database, from
+21:05 beside the last own checks, 1,899 s to its last check::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxdfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its equivalence check noted, as in run r11, that 3 of 38,603 compare points
+rest on 20,000 random cycles rather than a full proof.

@@ -16,7 +16,7 @@ the reference model in `model/`, the testbench in `tb/`, constraints by mode
 in `constraints/`, the flow in `flow/` and the `Makefile`, sign-off
 configuration in `signoff/`, and run records in `runs/`.
 
-## Status: run r15
+## Status: release 1.1 (run r15)
 
 Run r15 is the design built by this commit's flow. Run r14 (`runs/r14_clean.rst`)
 was one `make signoff NUM_CORES=12` from an empty build on commit 61caea3:
@@ -33,8 +33,13 @@ are run r14's, since their inputs did not change.
 
 The installed sign-off gave **SIGNOFF PASS** (28 checks passed;
 `runs/signoff.csv` is its record), and every own check passed, the core_clk
-skew budget included (36.1 ps at SS, 37.8 ps at FF against 80 ps). A `signoff run --release` on run r15 had not ended when this was written,
-so release 1.0 (git tag `v1.0`, run r11) stays the tagged release.
+skew budget included (36.1 ps at SS, 37.8 ps at FF against 80 ps). `signoff run signoff/rxdfe.toml --release` on the same database and commit
+gave **SIGNOFF PASS, 29 passed** (the record compared as well; 1,899 s at 12
+jobs). This is release 1.1 (git tag `v1.1`); release 1.0 (tag `v1.0`, run
+r11) missed the own skew budget. Since commit ac1b885 only records,
+documents, the layout picture and the removal of the own skew row from
+`signoff/pending` were committed, so every input of the flow's stages and the
+sign-off configuration are those of that commit.
 The RTL is frozen at the sources of commit e9148b7 (the specification's RTL
 freeze section).
 
@@ -42,7 +47,7 @@ Every figure below is from run r15 unless the row names another source.
 
 | target | required | measured | source |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | sign-off run r15 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; `--release`: SIGNOFF PASS, 29 passed | sign-off run r15 and its release run |
 | core_clk setup at SS (func) | >= 0 | +21.8 ps | sign-off run r15 |
 | hold at FF (func, shift) | >= 0 | +10.4 ps | sign-off run r15 |
 | die area | <= 56,500 um2 | 56,280 um2 (222.696 x 252.720 um) | sign-off goals, run r15 |
@@ -131,7 +136,6 @@ own misses under keys without a colon. It holds no row after run r15.
 - Hold buffers: 4,833 (355.2 um2) in run r15's final database against 6,654
   in release 1.0. Most of those left sit on scan links within one leaf net
   under the 16 ps repair margin.
-- `signoff run --release` on run r15 had not ended when this was written.
 - Equivalence passes, but 3 of its 38,603 compare points rest on 20,000
   random cycles rather than a full proof
   (`lanes[0].correction.u_iq_correct.total_imag[39]`,

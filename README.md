@@ -111,8 +111,9 @@ final database. The hand-off views are built, never committed.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure, and the project's
-own misses under keys without a colon. It holds no row after run r15.
+A missed target would stand in `signoff/pending` with its figure (the
+project's own misses under keys without a colon). Run r15 misses none, so the
+file is gone; the items below are what is not done or rests on estimates.
 
 - One `make signoff` from an empty build has not run on this commit. Run r14
   ran from empty on commit 61caea3 up to a final database whose ECO left 182

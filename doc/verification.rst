@@ -88,7 +88,18 @@ run                checks
                    second set of words, with ``AGC_TARGET`` at 144 and a hysteresis of 10, puts
                    the pair totals of antennas 0 and 3 on the first total of 134 (352, leading
                    one at bit 8) and those of antennas 1 and 2 on the last total of 154 (863,
-                   bit 9), so a total one lower or one higher issues a gain word.
+                   bit 9), so a total one lower or one higher issues a gain word. A last part
+                   restarts the block with ``RF_RESET`` at 0 and gain control off, so that
+                   every antenna keeps the digital gain of index 0 (25844), and with IQ
+                   estimation over 16 samples at ``IQ_MU`` 8. In words that the bench makes,
+                   each carrier has one I-only sample of 2047 and one of -2048 in every 32,
+                   among Q-only samples of magnitude 2047. The 15 Q-only samples of every IQ
+                   block outweigh the I-only one even when it is tripled (15 x 2047^2 >
+                   6144^2), so ``wr`` goes to its positive rail in the first block and stays
+                   there, ``wi`` stays 0, and IQ correction triples the I-only samples (6140
+                   and -6144). The I output of the digital gain saturates both ways on every
+                   stream, and every block takes exponent 4, the only exponent whose
+                   mantissas keep the sign bit of the gain stage's values.
 =================  ==========================================================================
 
 Sign-off
@@ -126,19 +137,24 @@ command and the scripts below.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Figures of this section come from two runs of signoff 1.6d on the sources of
-commit 4daa82e: ``signoff run signoff/rxdfe.toml --only mutants -j 2`` (run
+Figures of this section come from runs of signoff 1.6d. Two ran on the sources
+of commit 4daa82e: ``signoff run signoff/rxdfe.toml --only mutants -j 2`` (run
 folder ``m1``, 428 s) and the same command with ``--seed 2`` (run folder
 ``m2``, 386 s). In the default draw the bench catches 29 of 30 mutants over all
 modules and 20 of 20 in control logic; one more is proved equivalent by the
 tool (a carry-save ``majority`` bit in ``iq_correct``). In the ``--seed 2`` draw
 it catches 28 of 30 and 20 of 20; the tool proves one equivalent (a carry-save
 bit in ``nco_derotate``) and sets one of each set aside as idle SRAM enables.
-Three mutants survive: one of the default draw and two of the second. No input
-within the rules of :doc:`interface` reaches any of them, as shown below. The
-tool's own proofs do not finish on the flat design. They would also range over
-every input sequence, while the proofs of mutants 6 and 23 below rely on the
-minimum reset lengths of the interface.
+A third draw ran on this commit's testbench with ``--seed 3 -j 3`` (run folder
+``sat_m3``, 200 s). There the bench catches 30 of 30 and 20 of 20, and the tool
+sets one aside (a clock gate's test pin, which only scan mode raises). The
+default and ``--seed 2`` draws, run again on this testbench with ``-j 3`` (run
+folders ``sat_m1``, 227 s, and ``sat_m2``, 252 s), give the same counts
+and survivors as above. Three mutants survive: one of the default draw, two of
+the second and none of the third. No input within the rules of :doc:`interface`
+reaches any of them, as shown below. The tool's own proofs do not finish on the
+flat design. They would also range over every input sequence, while the proofs
+of mutants 6 and 23 below rely on the minimum reset lengths of the interface.
 
 Earlier survivors and the runs that catch them
 """"""""""""""""""""""""""""""""""""""""""""""
@@ -150,10 +166,19 @@ mutant 5. Both benches were run again on the same RTL for these figures (run
 folders ``old0_m1``, 710 s, and ``old_m1``, 479 s). The ``--seed 2`` draw left
 mutants 4, 7 and 12 (run folder ``tb_mutants_seed2``) until the FIFO overflow
 model, the gain-control band edges and the port release before an I0 word were
-added. Each of them is caught now. The last column lists every run that fails
-on the mutant alone, repeated from the benches of run folders ``m1`` and ``m2``
-with ``+signoff_mutant=NUMBER``; every other run passes on it, and every run
-passes with no mutant on.
+added. The ``--seed 3`` draw on the testbench of commit 9fc146e (run folder
+``m3``, 248 s, with ``-j 4``) left mutants 3 and 6. Mutant 3 shows only when an
+I value of lane 1 overflows upwards in the digital gain. Mutant 6 sets the sign
+bit of the second Q value of every word read from streams 2 and 3 (and inverts
+it for one of their SRAMs), and a mantissa keeps that bit only at exponent 4,
+which needs a gain-stage value of magnitude 2^14 or more. The runs of that
+testbench lower the RF index only for tones of at most 1900, and even the gain
+of index 0 (25844 / 4096 = 6.31) keeps such tones well below 2^14. The last
+part of ``boundaries``, at RF index 0 with IQ correction tripling single
+samples, reaches both. Each of them is caught now. The last column lists every
+run that fails on the mutant alone, repeated from the benches of run folders
+``m1``, ``m2`` and ``sat_m3`` with ``+signoff_mutant=NUMBER``; every other run
+passes on it, and every run passes with no mutant on.
 
 =====  =========  =========================================================  ==========================
 draw   mutant     change                                                     caught by
@@ -172,11 +197,16 @@ draw   mutant     change                                                     cau
                   the log2 of ``agc``
 2      7          the first stage of port 3's ``reset_sync`` never reset     ``port_reset``
 2      12         ``full`` of the port 1 FIFO stuck at 0                     ``boundaries``
+3      3          ``value > 18'sd32767`` in ``saturate16`` stuck at 0 for    ``boundaries``
+                  the I output of lane 1's digital gain, so that a
+                  positive overflow wraps
+3      6          bit 63 of the read term of stream 3's second SRAM          ``boundaries``
+                  inverted in the channel data of lane 0's block readout
 =====  =========  =========================================================  ==========================
 
-Draw 1 is the default draw and draw 2 the ``--seed 2`` draw. Mutants 103, 104
-and 106 are the control mutants of draw 1; the rest are in the draw over all
-modules.
+Draw 1 is the default draw, draw 2 the ``--seed 2`` draw and draw 3 the
+``--seed 3`` draw. Mutants 103, 104 and 106 are the control mutants of draw 1;
+the rest are in the draw over all modules.
 
 DC accumulator negative saturation (default draw, mutant 6)
 """""""""""""""""""""""""""""""""""""""""""""""""""""""""""
@@ -336,8 +366,9 @@ What has been run
 
 The testbench, coverage and mutant checks run on the RTL in CI. The mutant
 figures above are from ``signoff run --only mutants`` on the sources of commit
-4daa82e (default draw and ``--seed 2``); the full sign-off run of run r11 drew
-the default set again and passed it with the same single survivor, mutant 6.
+4daa82e (default draw and ``--seed 2``) and on this commit's testbench (all
+three draws); the full sign-off run of run r11 drew the default set again and
+passed it with the same single survivor, mutant 6.
 Gate-level simulation (24 of 24), equivalence, coverage and every own script
 above ran in run r11, the clean ``make signoff`` of commit 4daa82e
 (``runs/r11_clean.rst``). All passed but the own core_clk skew check
@@ -347,3 +378,10 @@ commit ac1b885, with the scan chains ordered on the built tree: SIGNOFF PASS,
 gate-level simulation 24 of 24, the default mutant draw with the same single
 survivor, and every own check passing, the core_clk skew included (36.1 ps at
 SS, 37.8 ps at FF). Results are in the run records and in the README's table.
+
+On this commit's testbench, whose ``boundaries`` run ends with the part at RF
+index 0, ``signoff run signoff/rxdfe.toml --only bench,coverage -j 3`` passes
+(run folder ``sat_bench``, 69 s): all twelve runs, with the goals at
+983.03 Msps and 16 cycles as in run r15, and coverage at 1066 of 1069 lines and
+591 of 593 branches. That part has not yet run on the netlists, because the
+gate-level simulations of runs r11 and r15 predate it.

@@ -559,6 +559,8 @@ module rxdfe_tb;
   int st_block_q [8][512];
   int st_sequence [8] = '{default: 0};
   int st_samples [8] = '{default: 0};
+  int gain_clipped_i [8] = '{default: 0};
+  int exponent_four [8] = '{default: 0};
 
   word_t exp_words [4][$];
   word_t dut_words [4][$];
@@ -660,6 +662,7 @@ module rxdfe_tb;
       if (mq > peak) peak = mq;
     end
     exponent = block_exponent(peak);
+    if (exponent == 4) exponent_four[s]++;
     for (int k = 0; k < 256; k++)
       exp_store[s][slot][k] = pack_beat(st_block_i[s][2*k], st_block_q[s][2*k], st_block_i[s][2*k+1],
                                         st_block_q[s][2*k+1], exponent, s, k == 0, st_sequence[s]);
@@ -875,8 +878,11 @@ module rxdfe_tb;
     v_q = saturate((u_q + (1 << 14)) >>> 15, 15);
     st_phase[s] = (st_phase[s] + st_freq[s]) & 32'hFFFFFF;
 
-    o_i = saturate((v_i * gain_table[rf_index] + (1 << 11)) >>> 12, 16);
-    o_q = saturate((v_q * gain_table[rf_index] + (1 << 11)) >>> 12, 16);
+    o_i = (v_i * gain_table[rf_index] + (1 << 11)) >>> 12;
+    o_q = (v_q * gain_table[rf_index] + (1 << 11)) >>> 12;
+    if (o_i > 32767) gain_clipped_i[s]++;
+    o_i = saturate(o_i, 16);
+    o_q = saturate(o_q, 16);
 
     st_block_i[s][st_block_count[s]] = int'(o_i);
     st_block_q[s][st_block_count[s]] = int'(o_q);

@@ -722,6 +722,59 @@
     check_status_registers();
   endtask
 
+  // Each carrier has one I-only sample of 2047 and one of -2048, sixteen frames apart, among Q-only
+  // samples of 2047 whose sign changes every second frame, so both signs fall on both halves of a word.
+  function automatic void saturation_pattern();
+    for (int p = 0; p < 4; p++)
+      for (int frame = 0; frame < pattern_frames; frame++)
+        for (int c = 0; c < 2; c++) begin
+          int k = (frame + 32 - 5 * p - 9 * c) % 32;
+          int i = k == 0 ? 2047 : (k == 16 ? -2048 : 0);
+          int q = k % 16 == 0 ? 0 : (((k >> 1) & 1) ? -2047 : 2047);
+          pattern_words[(p * pattern_frames + frame) * 4 + 2 * c] = 12'(i);
+          pattern_words[(p * pattern_frames + frame) * 4 + 2 * c + 1] = 12'(q);
+        end
+  endfunction
+
+  // A restart with RF_RESET at 0 and gain control off holds every antenna at the digital gain of
+  // index 0 (25844). IQ estimation over 16 samples with IQ_MU at 8 takes wr to its positive rail in
+  // the first block, since Q-only samples outweigh the I-only one in every block, and wi stays 0.
+  // IQ correction then triples an I-only sample (6140 or -6144), which saturates the I output of the
+  // digital gain both ways, and every block takes exponent 4, the only one whose mantissas keep the
+  // sign bit of the 16-bit values.
+  task automatic gain_saturation();
+    int clipped_before [8];
+    int four_before [8];
+    string counts = "";
+    arbiter_exact = 1'b0;
+    for (int a = 0; a < 4; a++) designed_total[a] = 0;
+    for (int s = 0; s < 8; s++) begin
+      clipped_before[s] = gain_clipped_i[s];
+      four_before[s] = exponent_four[s];
+    end
+    saturation_pattern();
+    for (int p = 0; p < 4; p++) assert_port_reset(p);
+    for (int p = 0; p < 4; p++) rx_running[p] = 1'b1;
+    core_reset_pulse(30.0);
+    wait_cycles(12);
+    cfg_write_register(8'h01, 32'h2);
+    cfg_write_register(8'h04, 32'h0804);
+    cfg_write_register(8'h07, 0);
+    release_ports(4'hF, 2);
+    wait_all_live(4'hF);
+    wait_ns(5200.0);
+    finish_run(2500.0, 1'b0);
+    check_status_registers();
+    for (int s = 0; s < 8; s++) begin
+      checks++;
+      if (gain_clipped_i[s] == clipped_before[s] || exponent_four[s] == four_before[s])
+        fail($sformatf("stream %0d: %0d saturated I outputs and %0d blocks of exponent 4 at RF index 0", s,
+                       gain_clipped_i[s] - clipped_before[s], exponent_four[s] - four_before[s]));
+    end
+    for (int s = 0; s < 8; s++) counts = {counts, $sformatf(" %0d", gain_clipped_i[s] - clipped_before[s])};
+    $display("boundaries: saturated I outputs at RF index 0:%s", counts);
+  endtask
+
   // contested arbiter edges, FIFO backlog and overflow with exact strobe samples, detector totals
   // on the edges of a log2 step and of a hysteresis band, and the loop filter at negative saturation
   bit [39:0] boundary_totals [0:4];
@@ -857,4 +910,5 @@
              designed_pairs[2], designed_pairs[3]);
     $display("boundaries: samples dropped by full FIFOs %0d %0d %0d %0d", fifo_drops[0], fifo_drops[1],
              fifo_drops[2], fifo_drops[3]);
+    gain_saturation();
   endtask

@@ -21,3 +21,4 @@ r12,2026-12-24,4daa82e+runs/r12_cts_gate_lead.diff,clock tree stage only on r11'
 r13,2026-12-24,4daa82e+runs/r13_eco_incremental.diff,ECO with separate extraction on r9's routed copy; incremental route stopped at 40% of its first pass (405 violations) for memory,,,,,,,
 r14,2026-12-24,61caea3,clean make signoff from an empty build: flow to GDS; ECO route left 182 DRC markers at new cells beside decaps (incremental DRT-1231 then full reroute); sign-off stopped,0.0232,0,0.0085,0,182,,
 r15,2026-12-24,ac1b885,r14 build: ECO again (decaps placed again; full reroute 0 markers); final stage refills fillers; full sign-off PASS (28); every own check passes,0.0218,0,0.0104,0,0,17282,129150
+r16,2026-12-24,9fc146e,clean make signoff from an empty build (release 1.1): every database equal to r14/r15; full sign-off PASS (28); every own check passes,0.0218,0,0.0104,0,0,17282,129150

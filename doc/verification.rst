@@ -145,7 +145,7 @@ modules and 20 of 20 in control logic; one more is proved equivalent by the
 tool (a carry-save ``majority`` bit in ``iq_correct``). In the ``--seed 2`` draw
 it catches 28 of 30 and 20 of 20; the tool proves one equivalent (a carry-save
 bit in ``nco_derotate``) and sets one of each set aside as idle SRAM enables.
-A third draw ran on this commit's testbench with ``--seed 3 -j 3`` (run folder
+A third draw ran on the testbench of commit c70a2c6 with ``--seed 3 -j 3`` (run folder
 ``sat_m3``, 200 s). There the bench catches 30 of 30 and 20 of 20, and the tool
 sets one aside (a clock gate's test pin, which only scan mode raises). The
 default and ``--seed 2`` draws, run again on this testbench with ``-j 3`` (run
@@ -366,8 +366,8 @@ What has been run
 
 The testbench, coverage and mutant checks run on the RTL in CI. The mutant
 figures above are from ``signoff run --only mutants`` on the sources of commit
-4daa82e (default draw and ``--seed 2``) and on this commit's testbench (all
-three draws); the full sign-off run of run r11 drew the default set again and
+4daa82e (default draw and ``--seed 2``) and on the testbench of commit c70a2c6
+(all three draws); the full sign-off run of run r11 drew the default set again and
 passed it with the same single survivor, mutant 6.
 Gate-level simulation (24 of 24), equivalence, coverage and every own script
 above ran in run r11, the clean ``make signoff`` of commit 4daa82e
@@ -379,9 +379,17 @@ gate-level simulation 24 of 24, the default mutant draw with the same single
 survivor, and every own check passing, the core_clk skew included (36.1 ps at
 SS, 37.8 ps at FF). Results are in the run records and in the README's table.
 
-On this commit's testbench, whose ``boundaries`` run ends with the part at RF
-index 0, ``signoff run signoff/rxdfe.toml --only bench,coverage -j 3`` passes
-(run folder ``sat_bench``, 69 s): all twelve runs, with the goals at
-983.03 Msps and 16 cycles as in run r15, and coverage at 1066 of 1069 lines and
-591 of 593 branches. That part has not yet run on the netlists, because the
-gate-level simulations of runs r11 and r15 predate it.
+Run r16 (``runs/r16_clean.rst``), one clean ``make signoff`` from an empty
+build on commit 9fc146e, gave the same databases and the same results as run
+r15, the same single survivor of the default draw included.
+
+On the testbench of commit c70a2c6, whose ``boundaries`` run ends with the
+part at RF index 0, ``signoff run signoff/rxdfe.toml --only bench,coverage -j 3``
+passes (run folder ``sat_bench``, 69 s): all twelve runs, with the goals at
+983.03 Msps and 16 cycles as in runs r15 and r16, and coverage at 1066 of 1069
+lines and 591 of 593 branches. ``signoff run --only gatesim -j 2`` on run r15's
+final database passed 24 of 24 with it (run folder ``gs``, 542 s), and the
+release run of commit c70a2c6 on run r16's final database passed every check,
+gate-level simulation 24 of 24 included, with the new part's line in the
+gate-level logs of ``boundaries`` on both netlists (``runs/r16_clean.rst``,
+Release run).

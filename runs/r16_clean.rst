@@ -198,5 +198,18 @@ it must``.
 Release run
 -----------
 
-See the section added below once the release run on the next commit has
-ended.
+Commit c70a2c6 extended the testbench only (the last part of the
+``boundaries`` run, which catches two survivors of a ``--seed 3`` mutant draw;
+the verification notes, Surviving mutants). ``signoff run signoff/rxdfe.toml
+--release -j 12`` in a clone of that commit, on this run's final database, from
+01:03 to 01:41 (2,285 s)::
+
+    PASS  bench        19 of 19 items passed, 93 s
+    PASS  mutants      2 of 2 items passed, 280 s
+    PASS  gatesim      24 of 24 items passed, 391 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxdfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed as in the verdict above. The gate-level logs of
+``boundaries`` on both netlists print the new part's line ``boundaries:
+saturated I outputs at RF index 0: 20 19 20 19 19 20 19 20``.

@@ -9,72 +9,72 @@ as 512-sample block-floating-point blocks on a 64-bit AXI4-Stream. The block
 is one flat level, `rxdfe`, in ASAP7 with OpenROAD-flow-scripts, with two
 correction lanes and sixteen `fakeram_256x64` macros.
 
-![routed block, run r15: M2 blue, M3 red, M4 green](doc/layout.png)
+![routed block, run r16 (equal to run r15's): M2 blue, M3 red, M4 green](doc/layout.png)
 
 The specification is in `doc/` (start at `doc/index.rst`), the RTL in `rtl/`,
 the reference model in `model/`, the testbench in `tb/`, constraints by mode
 in `constraints/`, the flow in `flow/` and the `Makefile`, sign-off
 configuration in `signoff/`, and run records in `runs/`.
 
-## Status: release 1.1 (run r15)
+## Status: release 1.2 (run r16)
 
-Run r15 is the design built by this commit's flow. Run r14 (`runs/r14_clean.rst`)
-was one `make signoff NUM_CORES=12` from an empty build on commit 61caea3:
-it ran synthesis, floorplan, placement, the clock tree and global and
-detailed routing, and its ECO left 182 DRC markers at new cells beside the
-decap cells. With the ECO fixed (a1581a4) and the final stage placing the
-fillers again (174fb97, ac1b885; the first final database had fillers over
-the decap cells and failed sign-off's placement and drc checks),
-`make signoff NUM_CORES=12` ran again in the same build on commit ac1b885.
-It reran the ECO and the final stage, then the whole
-`signoff run signoff/rxdfe.toml --record` (both modes, SS, TT and FF) and the
-own checks (record `runs/r15_signoff.rst`). The stages up to detailed routing
-are run r14's, since their inputs did not change.
+Run r16 (`runs/r16_clean.rst`) is one `make signoff NUM_CORES=12` from an
+empty build on commit 9fc146e (tag `v1.1`): synthesis, floorplan, placement,
+the clock tree, global and detailed routing, the ECO, the final stage, the
+whole `signoff run signoff/rxdfe.toml --record` (both modes, SS, TT and FF)
+and the own checks, in 2 h 57 min. The installed sign-off gave
+**SIGNOFF PASS** (28 checks passed; `runs/signoff.csv` is its record) and
+every own check passed, the core_clk skew budget included (36.1 ps at SS,
+37.8 ps at FF against 80 ps). Every stage's database equals, byte for byte,
+that of runs r14 and r15 (`runs/r15_signoff.rst`), which built the same
+flow in steps; the SPEF and GDS differ only in their dates, and the run's
+`runs/signoff.csv` and layout picture equal r15's. So each figure below is
+run r16's and also run r15's.
 
-The installed sign-off gave **SIGNOFF PASS** (28 checks passed;
-`runs/signoff.csv` is its record), and every own check passed, the core_clk
-skew budget included (36.1 ps at SS, 37.8 ps at FF against 80 ps). `signoff run signoff/rxdfe.toml --release` on the same database and commit
-gave **SIGNOFF PASS, 29 passed** (the record compared as well; 1,899 s at 12
-jobs). This is release 1.1 (git tag `v1.1`); release 1.0 (tag `v1.0`, run
-r11) missed the own skew budget. Since commit ac1b885 only records,
-documents, the layout picture and the removal of the own skew row from
-`signoff/pending` were committed, so every input of the flow's stages and the
-sign-off configuration are those of that commit.
+Commit c70a2c6 then extended the testbench (the last part of the
+`boundaries` run, for two survivors of a third mutant draw); no input of the
+flow's stages or of the sign-off configuration changed.
+`signoff run signoff/rxdfe.toml --release -j 12` on commit c70a2c6 with run
+r16's final database gave **SIGNOFF PASS, 29 passed** (the record compared
+as well; 2,285 s), with the gate-level simulations of the extended bench on
+both netlists. This is release 1.2 (git tag `v1.2`). Since commit c70a2c6
+only records and documents were committed.
 The RTL is frozen at the sources of commit e9148b7 (the specification's RTL
-freeze section).
+freeze section). Release 1.1 (tag `v1.1`) is run r15 with the earlier
+testbench; release 1.0 (tag `v1.0`, run r11) missed the own skew budget.
 
-Every figure below is from run r15 unless the row names another source.
+Every figure below is from run r16 unless the row names another source.
 
 | target | required | measured | source |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; `--release`: SIGNOFF PASS, 29 passed | sign-off run r15 and its release run |
-| core_clk setup at SS (func) | >= 0 | +21.8 ps | sign-off run r15 |
-| hold at FF (func, shift) | >= 0 | +10.4 ps | sign-off run r15 |
-| die area | <= 56,500 um2 | 56,280 um2 (222.696 x 252.720 um) | sign-off goals, run r15 |
-| throughput | >= 983.0 Msps | 983.03 Msps | bench run workload, sign-off run r15 |
-| gain-control latency | <= 20 cycles | 16 cycles | bench run agc_latency, sign-off run r15 |
-| RTL coverage | 90% lines and branches | passed (3 of 3 items) | sign-off run r15 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (default draw); 28 of 30, 20 of 20 (`--seed 2`, commit 4daa82e) | sign-off run r15; survivors proved unreachable in `doc/verification.rst` |
-| equivalence with the synthesized netlist and the RTL | proved | passed | sign-off run r15 |
-| gate-level simulation | 24 items | 24 of 24 | sign-off run r15 |
-| power on the workload | reported | 76.8 mW (the SRAMs' share an estimate) | sign-off run r15 |
-| static IR drop | 3% a rail | VDD 1.89%, VSS 1.31% | sign-off run r15 |
-| DRC, LVS, routing | clean (ASAP7: no marker beyond a stock block's) | passed | sign-off run r15 |
-| slew, capacitance | Liberty's limits | met | sign-off run r15 |
-| crossings, exceptions | every crossing bounded by the source period | passed | sign-off run r15 |
-| core_clk insertion at SS | <= 350 ps | 286.7 ps | `scripts/clock_tree.tcl`, run r15 |
-| core_clk skew at SS, FF | <= 80 ps | 36.1 ps, 37.8 ps | `scripts/clock_tree.tcl`, run r15 |
-| rxclk skew at SS | reported | 15.9 to 19.9 ps | `scripts/clock_tree.tcl`, run r15 |
-| capture band, 52 lanes | <= 50 ps a port | at most 0.3 ps at SS and FF (per lane: `runs/r15_capture_band_SS.csv`, `_FF.csv`) | `scripts/capture_band.py`, run r15 |
-| SLVT share of cells | <= 35% | 0.9% | `scripts/vt_share.tcl`, run r15 |
-| aspect ratio | <= 1.3, rectangular | 1.129 | `scripts/vt_share.tcl`, run r15 |
-| starting utilization | 53% | 52.992% (rounding allows 0.013 points below; the floorplan is r11's) | `scripts/vt_share.tcl`, run r15 |
-| scan shift, 16 chains | every bit through | passed, 16 chains | `scripts/scan_shift.py`, run r15 |
-| four-state outputs after reset | none unknown | passed in every case | `scripts/four_state.py`, run r15 |
-| hold buffers | reported | 4,833 (355.2 um2) in the final database, r11: 6,654 (487.9 um2) | run r15's final database |
-| decap cells | before detailed routing | 58,362 cells, 10,628.6 um2 | ECO stage, run r15 |
-| hand-off views | built and read back | 24 of 24 steps passed; `make handoff-bad` fails every read-back | `make handoff`, run r15's database |
-| cell count | about 50,000 planned (locked limit 100,000, at most 1.5 times) | 129,150 cells after synthesis, NUM_LANES = 2 | sign-off size check, run r15 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; `--release`: SIGNOFF PASS, 29 passed | sign-off run r16 and its release run on commit c70a2c6 |
+| core_clk setup at SS (func) | >= 0 | +21.8 ps | sign-off run r16 |
+| hold at FF (func, shift) | >= 0 | +10.4 ps | sign-off run r16 |
+| die area | <= 56,500 um2 | 56,280 um2 (222.696 x 252.720 um) | sign-off goals, run r16 |
+| throughput | >= 983.0 Msps | 983.03 Msps | bench run workload, sign-off run r16 |
+| gain-control latency | <= 20 cycles | 16 cycles | bench run agc_latency, sign-off run r16 |
+| RTL coverage | 90% lines and branches | passed (3 of 3 items) | sign-off run r16 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (default draw); 28 of 30, 20 of 20 (`--seed 2`); 30 of 30, 20 of 20 (`--seed 3`, commit c70a2c6's testbench) | sign-off run r16 (default draw); `--only mutants` runs in `doc/verification.rst`, which proves the survivors unreachable |
+| equivalence with the synthesized netlist and the RTL | proved | passed | sign-off run r16 |
+| gate-level simulation | 24 items | 24 of 24 | sign-off run r16 |
+| power on the workload | reported | 76.8 mW (the SRAMs' share an estimate) | sign-off run r16 |
+| static IR drop | 3% a rail | VDD 1.89%, VSS 1.31% | sign-off run r16 |
+| DRC, LVS, routing | clean (ASAP7: no marker beyond a stock block's) | passed | sign-off run r16 |
+| slew, capacitance | Liberty's limits | met | sign-off run r16 |
+| crossings, exceptions | every crossing bounded by the source period | passed | sign-off run r16 |
+| core_clk insertion at SS | <= 350 ps | 286.7 ps | `scripts/clock_tree.tcl`, run r16 |
+| core_clk skew at SS, FF | <= 80 ps | 36.1 ps, 37.8 ps | `scripts/clock_tree.tcl`, run r16 |
+| rxclk skew at SS | reported | 15.9 to 19.9 ps | `scripts/clock_tree.tcl`, run r16 |
+| capture band, 52 lanes | <= 50 ps a port | at most 0.3 ps at SS and FF (per lane: `runs/r15_capture_band_SS.csv`, `_FF.csv`, equal in run r16) | `scripts/capture_band.py`, run r16 |
+| SLVT share of cells | <= 35% | 0.9% | `scripts/vt_share.tcl`, run r16 |
+| aspect ratio | <= 1.3, rectangular | 1.129 | `scripts/vt_share.tcl`, run r16 |
+| starting utilization | 53% | 52.992% (rounding allows 0.013 points below) | `scripts/vt_share.tcl`, run r16 |
+| scan shift, 16 chains | every bit through | passed, 16 chains | `scripts/scan_shift.py`, run r16 |
+| four-state outputs after reset | none unknown | passed in every case | `scripts/four_state.py`, run r16 |
+| hold buffers | reported | 4,833 (355.2 um2) in the final database, r11: 6,654 (487.9 um2) | run r16's final database |
+| decap cells | before detailed routing | 58,362 cells, 10,628.6 um2 | ECO stage, run r16 |
+| hand-off views | built and read back | 24 of 24 steps passed; `make handoff-bad` fails every read-back | `make handoff`, run r16's database |
+| cell count | about 50,000 planned (locked limit 100,000, at most 1.5 times) | 129,150 cells after synthesis, NUM_LANES = 2 | sign-off size check, run r16 |
 
 The synthesized design is over twice the planned instance count at the
 smallest accepted lane count (two), so `NUM_LANES` stays at 2. The lane
@@ -112,16 +112,9 @@ final database. The hand-off views are built, never committed.
 ## Open items
 
 A missed target would stand in `signoff/pending` with its figure (the
-project's own misses under keys without a colon). Run r15 misses none, so the
+project's own misses under keys without a colon). Run r16 misses none, so the
 file is gone; the items below are what is not done or rests on estimates.
 
-- One `make signoff` from an empty build has not run on this commit. Run r14
-  ran from empty on commit 61caea3 up to a final database whose ECO left 182
-  DRC markers; the ECO fix (a1581a4) and the final stage's filler fix
-  (174fb97, ac1b885) were then run in the same build as run r15. The stages
-  up to detailed routing did not rerun because their inputs are unchanged, so
-  a run from empty on this commit should give the same databases, but it was
-  not made.
 - ECO incremental route: not used. With its extraction in a process of its
   own, the incremental route reached no unreached pin (run r13), but in run
   r14 it stopped with `DRT-1231` (a pin without an access point) and left
@@ -134,21 +127,24 @@ file is gone; the items below are what is not done or rests on estimates.
   a session of its own. The ECO's output database (`build/rxdfe/eco.odb`) is
   therefore not legal on its own; the fix belongs in the ECO's session and
   needs an ECO run.
-- Hold buffers: 4,833 (355.2 um2) in run r15's final database against 6,654
+- Hold buffers: 4,833 (355.2 um2) in run r16's final database against 6,654
   in release 1.0. Most of those left sit on scan links within one leaf net
   under the 16 ps repair margin.
 - Equivalence passes, but 3 of its 38,603 compare points rest on 20,000
   random cycles rather than a full proof
   (`lanes[0].correction.u_iq_correct.total_imag[39]`,
-  `output_stream.m_axis_tdata[54]`, `output_stream.skid_data[54]`; runs r11
-  and r15).
+  `output_stream.m_axis_tdata[54]`, `output_stream.skid_data[54]`; runs r11,
+  r15 and r16).
 - The throughput figure (983.03 Msps) clears the 983.0 bar by 0.03, since the
   true input rate is 983.04 Msps.
 - Mutants: one survivor of the default draw and two of the `--seed 2` draw
   are proved unreachable under the interface's rules, with the arithmetic,
   in `doc/verification.rst`; the tool's own proofs do not finish on the flat
-  design.
-- SRAM paths, the SRAM hold at the worst hold endpoint (10.4 ps, run r15)
+  design. A third draw (`--seed 3`) left two survivors on the testbench of
+  run r16 (positive I saturation of lane 1's digital gain, and bit 63 of one
+  SRAM read term); the last part of the `boundaries` run (commit c70a2c6)
+  catches both, and only three draws have been run.
+- SRAM paths, the SRAM hold at the worst hold endpoint (10.4 ps, run r16)
   and the SRAMs' share of power rest on the typical-only `fakeram_256x64`
   views and are estimates.
 - The hand-off LEF has no M8 supply pins (the grid's only supply pins are the

@@ -127,10 +127,10 @@ address    name                 type  reset                       fields
 0x10+s     ``FREQ_OFFSET[s]``   RW    0                           23:0 signed
 0x18+s     ``ERR_REPORT[s]``    RW    0                           15:0 signed error report
 0x20+s     ``STROBE_INDEX[s]``  RO    0                           15:0 index of the last strobe sample, 16 valid
-0x28+s     ``OVERFLOW[s]``      RO    0                           15:0 dropped blocks, wraps
+0x28+s     ``OVERFLOW[s]``      RW    0                           15:0 dropped blocks, stops at 0xFFFF
 0x30+s     ``IQ_COEF[s]``       RO    0                           15:0 ``wr``, 31:16 ``wi``
 0x38+s     ``FREQ_INT[s]``      RO    0                           23:0 loop integrator ``fi``
-0x40+p     ``DEFRAME[p]``       RO    0                           15:0 deframing errors of port p, wraps
+0x40+p     ``DEFRAME[p]``       RW    0                           15:0 deframing errors of port p, stops at 0xFFFF
 0x44       ``GAIN_APPLIED``     RO    0x84210                     5 bits per antenna at 5a, applied at the lane
 0x45       ``GAIN_COMMANDED``   RO    0x84210                     5 bits per antenna at 5a, last issued by ``agc``
 =========  ===================  ====  ==========================  ================================================
@@ -146,6 +146,27 @@ meant to be written while no stream is live. A change takes effect at the next
 sample that uses it, and the reference model assumes them constant through a
 run.
 
+Event counters
+~~~~~~~~~~~~~~
+
+``OVERFLOW[s]`` and ``DEFRAME[p]`` are the twelve event counters. Each adds
+one for every event (a dropped block of stream ``s``, a popped sample of port
+``p`` with its ``deframe`` bit set) and stops at 0xFFFF, where further events
+leave it. A write loads ``cfg_wdata[15:0]`` at the edge that performs the
+access, so writing 0 clears the counter. An event at that edge is counted on
+top of the written value and saturates as usual: writing 0 gives 1, and
+writing 0xFFFF gives 0xFFFF. A write therefore never loses an event, and no
+event is counted twice. A read returns the count and never changes it.
+
+A driver that reads a counter and then writes 0 to it loses the events that
+fall between the two accesses. To count without loss it reads once a slot and
+takes the difference from the previous read, which holds as long as the
+counter has not reached 0xFFFF.
+
+In release 1.2 and earlier the counters were read-only, wrapped at 16 bits
+and ignored writes. Release 1.3 changes them as the specification's ECO 1
+section describes.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -159,6 +180,13 @@ two ``ERR_REPORT[s]`` writes in one slot          the later value is used; one f
 strobe with no new report                         ``ep = 0``; ``fi`` holds and ``f = FREQ_OFFSET + fi``
 ``FREQ_OFFSET[s]`` write at the strobe edge       the strobe uses the old value
 read of a counter as it increments                either value; the order is free
+counter write at an event edge                    the event counts on top of the written value, saturating
+read in the first access after a counter write    the written value with every event from the writing edge on
+counter event while the count is 0xFFFF           the count stays 0xFFFF
+``OVERFLOW[s]`` write while its port is in reset  the port reset wins and the counter stays 0; ``cfg_ack``
+                                                  rises as usual
+``DEFRAME[p]`` write while its port is in reset   loaded as outside a reset, since a port reset keeps
+                                                  ``DEFRAME[p]``
 read of ``STROBE_INDEX`` as it is updated         either value; the order is free
 gain word against a port reset                    no word for the antenna while in reset; a decision in
                                                   flight is dropped; a restating word follows the reset
@@ -166,7 +194,7 @@ gain word against a core reset                    no word while in reset; restat
                                                   follow
 two antennas' pairs complete in one cycle         lower antenna decided first, the other one cycle later
 ``m_axis_tready`` low with the skid buffer full   the block stalls; no SRAM read is issued until it drains
-block closes while its other SRAM is unread       the new block is dropped and ``OVERFLOW[s]`` increments
+block closes while its other SRAM is unread       the new block is dropped and ``OVERFLOW[s]`` counts it
 ================================================  ===========================================================
 
 Resets

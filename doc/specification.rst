@@ -501,3 +501,48 @@ pass (run r9) took from synthesis to GDS. That pass called for no RTL
 change. From the freeze on, a change to the RTL needs a reason from a
 report, a review or a failing test, and the run record that follows it
 names that reason. Coverage of 90% of lines and branches is part of CI.
+
+ECO 1: settable, saturating event counters
+------------------------------------------
+
+Release 1.2 is the frozen design. Its RTL, testbench, flow and database stay
+as they are, and ``make signoff`` still rebuilds them. Release 1.3 is release
+1.2 with this change, made as a functional ECO on release 1.2's final
+database.
+
+In release 1.2 ``OVERFLOW[s]`` and ``DEFRAME[p]`` were read-only 16-bit
+counters that wrapped and cleared only on a reset. A driver that reads them
+once a slot cannot tell a wrapped count from a small one, and cannot restart
+a count without a core reset. From release 1.3 each counter stops at 0xFFFF
+and is loaded by a register write, with the outcomes that the interface page
+gives (Interface, Event counters and Requests that meet). Resets act on the
+counters as before.
+
+The counters stay where they are (``deframe_count`` in each ``lane``,
+``overflow`` in each ``bfp``), keep their register names and gain no flops.
+``cfg_port`` decodes twelve write lines from ``write_access``, which is the
+access strobe qualified by ``cfg_write``, and from ``cfg_addr``. A decode
+from the access strobe alone would clear a counter on every read. The write
+lines and ``cfg_wdata[15:0]`` reach the counters without a register, unlike
+the other fields of the register port, so that a write takes effect at the
+edge that performs the access. The next state of a counter is
+
+.. code-block:: text
+
+   base = write ? cfg_wdata[15:0] : count
+   next = base + (event & (base != 0xFFFF))
+
+taken at every edge with a write or an event. Only the next-state logic of
+the 192 counter flops and the decode change. No port, pin, macro, clock gate
+or clock tree sink changes.
+
+The farthest counter (lane 0's ``bfp``) lies about 335 um from ``cfg_port``
+and 435 um from the ``cfg_addr`` pins. At about 0.84 ps/um the path from the
+held ``cfg_addr`` takes about 620 ps of its 1000 ps bound, and the path from
+``write_access`` about 670 ps with skew and OCV, so both fit in one cycle.
+
+The RTL and testbench changes are the patches in ``eco/counters``, which
+``make`` applies to copies in ``build/eco_counters``. The sources in ``rtl``
+and ``tb`` are release 1.2's. The ECO's own sign-off configuration is
+``signoff/rxdfe_eco_counters.toml``, and its layout work is described in the
+integration notes and the run record of the ECO.

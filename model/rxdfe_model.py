@@ -161,6 +161,29 @@ class FreqLoop:
             self.word[s] = 0
 
 
+class EventCounter:
+    """OVERFLOW[s] or DEFRAME[p] from release 1.3: saturating, loaded by a write."""
+
+    LIMIT = 0xFFFF
+
+    def __init__(self):
+        self.count = 0
+
+    def reset(self):
+        self.count = 0
+
+    def edge(self, event=False, write=None, reset=False):
+        """One core edge; write is the cfg_wdata value of a write performed at it."""
+        if reset:
+            self.count = 0
+            return self.count
+        base = self.count if write is None else write & 0xFFFF
+        if event and base != self.LIMIT:
+            base += 1
+        self.count = base
+        return self.count
+
+
 class Stream:
     """DC removal, detector, IQ correction, NCO and block store of one stream."""
 

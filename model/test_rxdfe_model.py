@@ -174,5 +174,36 @@ class Control(unittest.TestCase):
         self.assertEqual(loop.integrator[3], -1)
 
 
+class EventCounters(unittest.TestCase):
+    def test_counts_and_stops_at_all_ones(self):
+        counter = m.EventCounter()
+        counter.edge(write=0xFFFE)
+        self.assertEqual(counter.edge(event=True), 0xFFFF)
+        self.assertEqual(counter.edge(event=True), 0xFFFF)
+
+    def test_write_loads_and_clears(self):
+        counter = m.EventCounter()
+        for _ in range(5):
+            counter.edge(event=True)
+        self.assertEqual(counter.edge(write=0x1234), 0x1234)
+        self.assertEqual(counter.edge(write=0), 0)
+        self.assertEqual(counter.edge(), 0)
+
+    def test_event_at_the_writing_edge_counts_once(self):
+        counter = m.EventCounter()
+        self.assertEqual(counter.edge(event=True, write=0), 1)
+        self.assertEqual(counter.edge(event=True, write=0xFFFF), 0xFFFF)
+        self.assertEqual(counter.edge(event=True, write=0xFFFE), 0xFFFF)
+
+    def test_reset_wins_over_a_write(self):
+        counter = m.EventCounter()
+        counter.edge(write=7)
+        self.assertEqual(counter.edge(event=True, write=9, reset=True), 0)
+
+    def test_write_keeps_the_low_sixteen_bits(self):
+        counter = m.EventCounter()
+        self.assertEqual(counter.edge(write=0xAB1234), 0x1234)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -158,3 +158,64 @@ testbench run, sign-off check or project script that covers it, as listed in
        whose last index lies before the previous word's landing, and the lane
        queues two words per antenna.
      - ``restate``, ``agc_latency``
+
+ECO 1: settable, saturating event counters
+------------------------------------------
+
+The plan's ECO 1 section (the specification's section of the same name) was
+reviewed against the requirements, the interface page and the RTL that the
+change touches, in the same way. Rows E1 to E4 are its findings, and the plan
+takes each fix. The write paths were worked at the plan's distances (up to
+335 um from ``cfg_port`` and 435 um from the ``cfg_addr`` pins) and fit one
+cycle. Ports, pins, pin order, outline and clock tree are not altered by the
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 36 18
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Release 1.2's core has no free sites. Keeping the decap cells and
+       putting new cells beside them repeats run r14, where the incremental
+       route stopped with ``DRT-1231`` and even a full reroute left 182 markers
+       at the new cells. Removing every decap cell and rerouting every net, as
+       the released ECO stage does, breaks the frozen placement and any reroute
+       goal drawn from the cones.
+     - serious
+     - New cells go into filler runs only and keep a clearance from every
+       decap cell, found from the r14 failure and shown on a copy of release
+       1.2's database (:doc:`integration`, ECO 1). Only the filler cells under
+       new cells are removed. The full reroute stays a recorded fallback.
+     - the ECO run's route report (no ``DRT-1231``, no marker) and the
+       ``frozen`` check
+   * - E2
+     - No run could reach saturation. ``OVERFLOW[s]`` needs 65,535 dropped
+       blocks at least 2,048 cycles apart (about 134 ms) and ``DEFRAME[p]``
+       about 262 us of deframing errors, against an 80 us watchdog. With
+       writes that only clear, stopping at 0xFFFF, events while saturated and
+       a write while saturated are never simulated, and mutants of the
+       all-ones detect survive.
+     - serious
+     - A write loads ``cfg_wdata[15:0]`` (0 clears), and an event at the
+       writing edge counts on top of the written value, saturating.
+     - ``counters`` (each counter preset to 0xFFFE through the register
+       port)
+   * - E3
+     - The cell budget counted only new logic. Gate names do not match, so
+       every gate of the 192 flops' new cones is added, the old cones are
+       removed, and the 192 output nets are routed again.
+     - minor
+     - The ECO's goals come from the patched netlist's cones.
+     - the ``frozen`` check's figures against the goals
+   * - E4
+     - ``access`` in ``cfg_port`` is high for reads as well as writes, so a
+       clear decoded from it zeroes the counter that a once-a-slot read
+       returns.
+     - minor
+     - The write lines are decoded from ``write_access``.
+     - ``counters`` (a counter read twice with events between accumulates)

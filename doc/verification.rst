@@ -22,7 +22,8 @@ Testbench runs
 --------------
 
 Each run is selected by ``+test=NAME``. All twelve together must finish in
-under 40 seconds. A run passes when every beat, gain word and register read
+under 40 seconds (the ``registers`` run of the patched testbench takes about
+a second more for its counter part). A run passes when every beat, gain word and register read
 matches the model and its own checks hold.
 
 =================  ==========================================================================
@@ -101,6 +102,85 @@ run                checks
                    stream, and every block takes exponent 4, the only exponent whose
                    mantissas keep the sign bit of the gain stage's values.
 =================  ==========================================================================
+
+Event counter checks (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The event counter checks are the second part of the ``registers`` run of the
+patched testbench (``eco/counters/tb.patch``), which runs on the patched RTL. They
+check the twelve event counters of release 1.3 against :doc:`interface` (Event
+counters, Requests that meet and Resets). Once the release 1.2 register checks
+have finished, the core and every port are put in reset and every rxclk is
+restarted at exactly twice the core period, so that a trial that is started at
+the same point of a frame or a block meets the same clock phase each time and
+the edge at which an event reaches its counter does not move between trials.
+The run ends after about 83 us of simulated time, and its watchdog is set to
+140 us. Each access of a sweep is placed on a chosen core edge (the request
+rises a quarter cycle before an edge, and the edge that raises ``cfg_ack`` is
+compared with the plan). Events are made at the pins only: a missed frame
+pulse gives one deframing error, and ``m_axis_tready`` held low makes every
+block that closes while another waits a dropped block. The checks do not look
+inside the design, so they run unchanged on the netlists.
+
+=========================================  ==================================================================
+case                                       judgement
+=========================================  ==================================================================
+write, read back and clear                 each counter written with its own random value (bits 31:16 set
+                                           as well) reads ``cfg_wdata[15:0]`` in the next access and again
+                                           after all twelve are written. 0xFFFF reads 0xFFFF, and 0 reads 0.
+                                           No event occurs in this part, so every value is exact.
+reads accumulate                           ``DEFRAME[2]`` cleared, three missed pulses, read (3), two more,
+                                           read again (5). ``OVERFLOW[3]`` cleared under backpressure and read
+                                           after one and after two dropped blocks, whose number is taken from
+                                           the reference's block closes, with every access at least 300 ns
+                                           from a close. Were a read to clear the counter, the second
+                                           reads would give 2 and 1.
+read at the event                          a read of ``DEFRAME[p]`` (ports 0 and 3) is swept one edge at a
+                                           time across one deframing error, and a read of ``OVERFLOW[s]``
+                                           (streams 0 and 5) across one dropped block, coarsely and then by
+                                           halving. Each read gives the preset value or one more, the change
+                                           happens once, and a read well after the event gives exactly one
+                                           more. The sweep must contain the change. Its edge is called the
+                                           step below.
+write at the event                         writes at the edges around the step (four for ``DEFRAME``, three
+                                           for ``OVERFLOW``). A read at the event's own edge may return either
+                                           count, so the event reaches the counter at the edge before the step
+                                           or at the step itself, and the writes cover both. A write before the
+                                           step must count the event (written 0 reads 1, 0xFFFF reads 0xFFFF,
+                                           0xFFFE over a count of 0xFFFF reads 0xFFFF), a write after the step
+                                           must not, and a write at the step may do either. Any other value
+                                           fails, such as a lost event, a double count or a wrapped count.
+saturation by events                       ``OVERFLOW`` of the six streams that do not sweep preset to 0xFFFE,
+                                           read 0xFFFF after two dropped blocks and again after four.
+                                           ``DEFRAME[p]`` and ``OVERFLOW`` of streams 0 and 5 reach 0xFFFF from
+                                           0xFFFE, or from a write of 0xFFFE at the event, in the sweeps, and
+                                           the two streams read 0xFFFF after one more dropped block.
+core reset                                 every counter written, then cleared by the core reset. In the first
+                                           cycle after three core resets: a read of ``OVERFLOW[0]`` (0), and a
+                                           write of ``DEFRAME[3]`` and of ``OVERFLOW[4]``, each read back.
+port reset                                 ``OVERFLOW[2p]`` of ports 1 to 3 reads 0 during the port reset, and
+                                           writes to both streams of the port leave 0. ``DEFRAME[p]`` keeps its
+                                           value and loads a write during the reset. In the first cycle after
+                                           the release: a read of ``OVERFLOW`` (0), a write of ``DEFRAME``
+                                           (read back), and a write of ``OVERFLOW``, which may give 0 or the
+                                           written value because the core side leaves the port reset a few
+                                           edges after the pin. A write 40 cycles later must load.
+end of run                                 every counter compared with the testbench's model: the last written
+                                           value plus the events after it, stopping at 0xFFFF. An event timed at
+                                           the pins within 40 ns (``DEFRAME``) or 120 ns (``OVERFLOW``) before a
+                                           writing edge may fall on either side of it.
+=========================================  ==================================================================
+
+The other runs read the counters through the same model, and with no
+counter write it reduces to the release 1.2 expectation, saturating instead
+of wrapping. In the first part of ``registers`` every port is in reset while
+every address is written, so ``OVERFLOW`` reads 0 afterwards and ``DEFRAME``
+reads the written value.
+
+A lost event at the writing edge is caught only when a read at the event's
+own edge returns the old count, as the registered read of ``cfg_port`` does.
+Were it to return the new count, a design that lost the event would look like
+one whose event arrives an edge later.
 
 Sign-off
 --------

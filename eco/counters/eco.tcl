@@ -292,7 +292,9 @@ foreach register $registers {
 estimate_parasitics -placement
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-repair_design
+# The routed wires of run r21's new nets gave slews up to 366 ps against 320 ps where the
+# placement estimate had met the limit, so slew and capacitance are repaired with a margin.
+repair_design -slew_margin 25 -cap_margin 20
 slack_note "before repair"
 repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 16

@@ -157,3 +157,32 @@ mode = "func"
 # each pad; the two lines below are written by scripts/power_sources.tcl from the final database
 sources.VDD = [["M9", 20.496, 19.0], ["M9", 20.496, 23.0], ["M9", 20.496, 27.0], ["M9", 20.496, 31.0], ["M9", 20.496, 69.0], ["M9", 20.496, 73.0], ["M9", 20.496, 77.0], ["M9", 20.496, 81.0], ["M9", 20.496, 119.0], ["M9", 20.496, 123.0], ["M9", 20.496, 127.0], ["M9", 20.496, 131.0], ["M9", 20.496, 169.0], ["M9", 20.496, 173.0], ["M9", 20.496, 177.0], ["M9", 20.496, 181.0], ["M9", 20.496, 219.0], ["M9", 20.496, 223.0], ["M9", 20.496, 227.0], ["M9", 20.496, 231.0], ["M9", 71.696, 19.0], ["M9", 71.696, 23.0], ["M9", 71.696, 27.0], ["M9", 71.696, 31.0], ["M9", 71.696, 69.0], ["M9", 71.696, 73.0], ["M9", 71.696, 77.0], ["M9", 71.696, 81.0], ["M9", 71.696, 119.0], ["M9", 71.696, 123.0], ["M9", 71.696, 127.0], ["M9", 71.696, 131.0], ["M9", 71.696, 169.0], ["M9", 71.696, 173.0], ["M9", 71.696, 177.0], ["M9", 71.696, 181.0], ["M9", 71.696, 219.0], ["M9", 71.696, 223.0], ["M9", 71.696, 227.0], ["M9", 71.696, 231.0], ["M9", 122.896, 19.0], ["M9", 122.896, 23.0], ["M9", 122.896, 27.0], ["M9", 122.896, 31.0], ["M9", 122.896, 69.0], ["M9", 122.896, 73.0], ["M9", 122.896, 77.0], ["M9", 122.896, 81.0], ["M9", 122.896, 119.0], ["M9", 122.896, 123.0], ["M9", 122.896, 127.0], ["M9", 122.896, 131.0], ["M9", 122.896, 169.0], ["M9", 122.896, 173.0], ["M9", 122.896, 177.0], ["M9", 122.896, 181.0], ["M9", 122.896, 219.0], ["M9", 122.896, 223.0], ["M9", 122.896, 227.0], ["M9", 122.896, 231.0], ["M9", 174.096, 19.0], ["M9", 174.096, 23.0], ["M9", 174.096, 27.0], ["M9", 174.096, 31.0], ["M9", 174.096, 69.0], ["M9", 174.096, 73.0], ["M9", 174.096, 77.0], ["M9", 174.096, 81.0], ["M9", 174.096, 119.0], ["M9", 174.096, 123.0], ["M9", 174.096, 127.0], ["M9", 174.096, 131.0], ["M9", 174.096, 169.0], ["M9", 174.096, 173.0], ["M9", 174.096, 177.0], ["M9", 174.096, 181.0], ["M9", 174.096, 219.0], ["M9", 174.096, 223.0], ["M9", 174.096, 227.0], ["M9", 174.096, 231.0]]
 sources.VSS = [["M9", 55.696, 19.0], ["M9", 55.696, 23.0], ["M9", 55.696, 27.0], ["M9", 55.696, 31.0], ["M9", 42.896, 19.0], ["M9", 42.896, 23.0], ["M9", 42.896, 27.0], ["M9", 42.896, 31.0], ["M9", 55.696, 69.0], ["M9", 55.696, 73.0], ["M9", 55.696, 77.0], ["M9", 55.696, 81.0], ["M9", 42.896, 69.0], ["M9", 42.896, 73.0], ["M9", 42.896, 77.0], ["M9", 42.896, 81.0], ["M9", 55.696, 119.0], ["M9", 55.696, 123.0], ["M9", 55.696, 127.0], ["M9", 55.696, 131.0], ["M9", 42.896, 119.0], ["M9", 42.896, 123.0], ["M9", 42.896, 127.0], ["M9", 42.896, 131.0], ["M9", 55.696, 169.0], ["M9", 55.696, 173.0], ["M9", 55.696, 177.0], ["M9", 55.696, 181.0], ["M9", 42.896, 169.0], ["M9", 42.896, 173.0], ["M9", 42.896, 177.0], ["M9", 42.896, 181.0], ["M9", 55.696, 219.0], ["M9", 55.696, 223.0], ["M9", 55.696, 227.0], ["M9", 55.696, 231.0], ["M9", 42.896, 219.0], ["M9", 42.896, 223.0], ["M9", 42.896, 227.0], ["M9", 42.896, 231.0], ["M9", 106.896, 19.0], ["M9", 106.896, 23.0], ["M9", 106.896, 27.0], ["M9", 106.896, 31.0], ["M9", 94.096, 19.0], ["M9", 94.096, 23.0], ["M9", 94.096, 27.0], ["M9", 94.096, 31.0], ["M9", 106.896, 69.0], ["M9", 106.896, 73.0], ["M9", 106.896, 77.0], ["M9", 106.896, 81.0], ["M9", 94.096, 69.0], ["M9", 94.096, 73.0], ["M9", 94.096, 77.0], ["M9", 94.096, 81.0], ["M9", 106.896, 119.0], ["M9", 106.896, 123.0], ["M9", 106.896, 127.0], ["M9", 106.896, 131.0], ["M9", 94.096, 119.0], ["M9", 94.096, 123.0], ["M9", 94.096, 127.0], ["M9", 94.096, 131.0], ["M9", 106.896, 169.0], ["M9", 106.896, 173.0], ["M9", 106.896, 177.0], ["M9", 106.896, 181.0], ["M9", 94.096, 169.0], ["M9", 94.096, 173.0], ["M9", 94.096, 177.0], ["M9", 94.096, 181.0], ["M9", 106.896, 219.0], ["M9", 106.896, 223.0], ["M9", 106.896, 227.0], ["M9", 106.896, 231.0], ["M9", 94.096, 219.0], ["M9", 94.096, 223.0], ["M9", 94.096, 227.0], ["M9", 94.096, 231.0], ["M9", 145.296, 19.0], ["M9", 145.296, 23.0], ["M9", 145.296, 27.0], ["M9", 145.296, 31.0], ["M9", 145.296, 69.0], ["M9", 145.296, 73.0], ["M9", 145.296, 77.0], ["M9", 145.296, 81.0], ["M9", 145.296, 119.0], ["M9", 145.296, 123.0], ["M9", 145.296, 127.0], ["M9", 145.296, 131.0], ["M9", 145.296, 169.0], ["M9", 145.296, 173.0], ["M9", 145.296, 177.0], ["M9", 145.296, 181.0], ["M9", 145.296, 219.0], ["M9", 145.296, 223.0], ["M9", 145.296, 227.0], ["M9", 145.296, 231.0], ["M9", 196.496, 19.0], ["M9", 196.496, 23.0], ["M9", 196.496, 27.0], ["M9", 196.496, 31.0], ["M9", 196.496, 69.0], ["M9", 196.496, 73.0], ["M9", 196.496, 77.0], ["M9", 196.496, 81.0], ["M9", 196.496, 119.0], ["M9", 196.496, 123.0], ["M9", 196.496, 127.0], ["M9", 196.496, 131.0], ["M9", 196.496, 169.0], ["M9", 196.496, 173.0], ["M9", 196.496, 177.0], ["M9", 196.496, 181.0], ["M9", 196.496, 219.0], ["M9", 196.496, 223.0], ["M9", 196.496, 227.0], ["M9", 196.496, 231.0]]
+
+# ECO goals, derived from the patched netlist's cones (runs/r22_eco_counters.rst): every cone
+# gate is added (1,836); at most one buffer for each register pin or port that the cones read
+# (318) and repair of a quarter of the cone (459) come on top. At most the release netlist's
+# cone gates (774) and one buffer on each changed register's next-state pin (192) are removed.
+# No cell of release 1.2 moves or changes size. Each added cell drives a new net (2,613), the nets
+# of release 1.2 whose pins change are the pins and ports read (318) and the next-state nets
+# (192), the port nets near new cells are routed again (265), and the detailed route rewires
+# kept nets beside the new wires (about 770 in run r20, allowed 1,000).
+[[goal]]
+figure = "cells_added"
+min = 1836
+max = 2613
+
+[[goal]]
+figure = "cells_removed"
+max = 966
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4388

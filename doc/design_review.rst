@@ -187,12 +187,15 @@ change.
        the released ECO stage does, breaks the frozen placement and any reroute
        goal drawn from the cones.
      - serious
-     - New cells go into filler runs only and keep a clearance from every
-       decap cell, found from the r14 failure and shown on a copy of release
-       1.2's database (:doc:`integration`, ECO 1). Only the filler cells under
-       new cells are removed. The full reroute stays a recorded fallback.
-     - the ECO run's route report (no ``DRT-1231``, no marker) and the
-       ``frozen`` check
+     - New cells go into filler runs only, one site from every cell of
+       release 1.2, and only the filler cells under them are removed. A probe
+       on a copy of release 1.2's database (run r17) found that a decap cell
+       needs no clearance and that r14's markers came from kept wires over the
+       freed sites. A route that stops on a kept net (``DRT-1231``,
+       ``DRT-0206``) runs again in a new session with that net's wires removed
+       (runs r18 to r20). No full reroute was needed.
+     - the ECO's route report (run r22: one new session, then 0 markers) and
+       the ``frozen`` check
    * - E2
      - No run could reach saturation. ``OVERFLOW[s]`` needs 65,535 dropped
        blocks at least 2,048 cycles apart (about 134 ms) and ``DEFRAME[p]``

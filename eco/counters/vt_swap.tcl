@@ -54,8 +54,34 @@ for {set round 0} {$round < 10} {incr round} {
   }
   if {!$found} break
 }
-set line [format "timing: %d new cells swapped to SLVT; setup at SS %.1f ps before, %.1f ps after; hold at FF %.1f ps" \
-  $swapped $before [worst slow max] [worst fast min]]
+# Repair skips nets that case analysis holds constant, such as the test-mode select of the
+# reset mux, so a new driver of such a net can miss the slew limit (341 ps in run r22). It
+# takes the SLVT cell too.
+proc slew_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  return [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text]
+}
+set slew_swapped 0
+for {set round 0} {$round < 3} {incr round} {
+  set found 0
+  foreach {line name} [slew_violators] {
+    set pin [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]]
+    if {$pin eq "NULL"} continue
+    foreach iterm [[$pin getNet] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $old_cells [$inst getName]]} continue
+      set master_name [[$inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_(L|R)$} $master_name _ASAP7_75t_SL faster]} continue
+      replace_cell [get_cells [$inst getName]] $faster
+      incr slew_swapped
+      incr found
+    }
+  }
+  if {!$found} break
+}
+set line [format "timing: %d new cells swapped to SLVT for setup and %d for slew, %d slew violations left; setup at SS %.1f ps before, %.1f ps after; hold at FF %.1f ps" \
+  $swapped $slew_swapped [expr {[llength [slew_violators]] / 2}] $before [worst slow max] [worst fast min]]
 puts "eco_counters: $line"
 puts $report $line
 close $report

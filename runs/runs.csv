@@ -22,3 +22,9 @@ r13,2026-12-24,4daa82e+runs/r13_eco_incremental.diff,ECO with separate extractio
 r14,2026-12-24,61caea3,clean make signoff from an empty build: flow to GDS; ECO route left 182 DRC markers at new cells beside decaps (incremental DRT-1231 then full reroute); sign-off stopped,0.0232,0,0.0085,0,182,,
 r15,2026-12-24,ac1b885,r14 build: ECO again (decaps placed again; full reroute 0 markers); final stage refills fillers; full sign-off PASS (28); every own check passes,0.0218,0,0.0104,0,0,17282,129150
 r16,2026-12-24,9fc146e,clean make signoff from an empty build (release 1.1): every database equal to r14/r15; full sign-off PASS (28); every own check passes,0.0218,0,0.0104,0,0,17282,129150
+r17,2026-12-25,33c63b5+eco/counters/clearance.tcl,clearance probe on a 50 um window of release 1.2's database: no pin without access beside decap cells at 0 to 2 sites; window routes to 0 violations,,,,,0,,
+r18,2026-12-25,e6b3c60+ECO scripts,ECO 1 on release 1.2: DRT-1231 on a kept scan link; route run again in the same session kept 2025 markers; stopped,,,,,2025,,
+r19,2026-12-25,e6b3c60+ECO scripts,ECO 1: one site from every old cell and a new session after DRT-1231; second session stopped with DRT-0206 on two port nets,,,,,,,
+r20,2026-12-25,e6b3c60+ECO scripts,ECO 1: port nets near new cells rerouted; routed with 0 markers; A: release 1.2 path through entry_port at -31.9 ps; B: timing met but three new nets without parasitics,0.0066,0,0.0078,,0,,
+r21,2026-12-25,e188b5b (names),trial sign-off of r20 B: 27 passed; frozen (filler names) and electrical (26 slews up to 366 ps) failed; rebuild with new names stopped for the slew fix,0.0066,0,0.0078,,0,17436,130056
+r22,2026-12-25,e188b5b+46559c8,ECO 1 to GDS: 2230 cells added; 582 removed; 3675 nets rerouted; one new route session; 0 markers; frozen and goals pass; every own check passes; release 1.3,0.0058,0,0.0082,0,0,17444,130056

@@ -16,7 +16,62 @@ the reference model in `model/`, the testbench in `tb/`, constraints by mode
 in `constraints/`, the flow in `flow/` and the `Makefile`, sign-off
 configuration in `signoff/`, and run records in `runs/`.
 
-## Status: release 1.2 (run r16)
+## Status: release 1.3 (release 1.2 with ECO 1, run r22)
+
+Release 1.3 is release 1.2 with one functional change, made as an ECO on
+release 1.2's final database: the twelve event counters `OVERFLOW[s]` and
+`DEFRAME[p]` can be written (a write of 0 clears them) and stop at 0xFFFF
+(the specification's ECO 1 section, `doc/interface.rst`). The RTL and
+testbench changes are the patches in `eco/counters`; `rtl/` and `tb/` stay as
+released, and `make signoff` still rebuilds release 1.2 unchanged before it
+builds the ECO. Run r22 (`runs/r22_eco_counters.rst`) is the ECO that this
+release takes, on commit 46559c8 (ECO scripts of commit e188b5b, timing stage of
+46559c8).
+
+`make signoff-eco` on run r22's database gave SIGNOFF FAIL on two slews of
+a new net (341 ps against 320 ps) and passed every other check, the frozen
+comparison and the ECO's goals included; the timing stage now swaps the
+driver of such a net to its SLVT cell, and `signoff run
+signoff/rxdfe_eco_counters.toml --release -j 12` on the database so finished
+gave **SIGNOFF PASS, 30 passed** (release bars, the record compared, 1,886 s; the frozen check and every ECO goal passed). Every own check passed on it
+(capture band within 0.3 ps, core_clk insertion 290.3 ps and skew 36.2 ps at SS, 37.8 ps at FF, SLVT 0.9%, start utilization 52.992%, scan shift through 16 chains, four-state on the patched RTL). This is release 1.3.
+
+| figure | release 1.2 (run r16) | release 1.3 (run r22) | source |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS (`--release`: 29 passed) | SIGNOFF PASS (`--release`: 30 passed) | `signoff/rxdfe.toml`, `signoff/rxdfe_eco_counters.toml` |
+| core_clk setup at SS (func, shift) | +21.8 ps | +5.8 ps (new path; shift +81.0 ps) | sign-off slack check |
+| hold at FF (func, shift) | +10.4 ps | +8.2 ps (SRAM address input) | sign-off slack check |
+| static IR drop, VDD and VSS | 1.89%, 1.31% | 1.89%, 1.31% | sign-off ir check |
+| power on the workload | 76.75 mW | 76.87 mW | sign-off power check (SRAM share an estimate) |
+| cell area | 17,282 um2 | 17,444 um2 | sign-off figures |
+| synthesized cells | 129,150 | 130,056 (patched RTL) | sign-off size check |
+| routed wire | 494,603 um | 542,000 um | sign-off routing check |
+| DRC, LVS, routing | passed, 0 markers | passed, 0 markers | sign-off drc, lvs and routing checks |
+| hold buffers | 4,833 (355.2 um2) | 4,833 (355.2 um2), none added or removed | count of `hold*` cells in each final database |
+| SLVT cells | 0.9% | 0.9% (1,205 cells) | `scripts/vt_share.tcl` |
+| die, pins, clock tree, placement of release 1.2's cells | 56,280 um2 | unchanged | sign-off frozen check |
+
+| ECO figure (frozen check) | goal (derived from the cones) | run r22 |
+|---|---|---|
+| cells added | 1,836 to 2,613 | 2,230 (1,836 cone gates, 128 buffers for pins read, 266 repair buffers) |
+| cells removed | at most 966 | 582 (gates left without a load) |
+| cells of release 1.2 moved or resized | 0 | 0 |
+| nets rerouted | at most 4,388 | 3,675 |
+
+The plan expected 600 to 1,000 cells added and 400 to 600 nets rerouted;
+the cones are larger (about 9.5 gates a counter flop) and the new nets, the
+port nets near new cells and the nets that the route rewires come on top
+(`runs/r22_eco_counters.rst` derives the goals). The LEF's 265 pins equal
+release 1.2's (`make eco-lef-pins`), and the hand-off views of release 1.3
+passed 24 of 24 read-back steps. Runs r17 to r21 are the clearance probe and
+the ECO runs that led to r22.
+
+The changed cells on the layout (new cells red, removed cells blue, each
+drawn 1.5 um square; SRAMs grey), from run r22:
+
+![cells changed by ECO 1, run r22](doc/eco_counters.png)
+
+## Release 1.2 (run r16)
 
 Run r16 (`runs/r16_clean.rst`) is one `make signoff NUM_CORES=12` from an
 empty build on commit 9fc146e (tag `v1.1`): synthesis, floorplan, placement,
@@ -94,9 +149,13 @@ platform, Yosys with read_slang, Verilator 5, Icarus Verilog and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and its failing case, `signoff run --early` on the placed database, and the four-state run |
-| `make signoff` | every stage to GDS, the whole `signoff run signoff/rxdfe.toml --record` and the own checks, each counted; fails unless the verdict is PASS or OPEN and every own check passes |
-| `make handoff` | the hand-off views from the final database into `build/rxdfe/handoff`, each read back in a fresh session (`doc/integration.rst`, Hand-off views) |
+| `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and its failing case, `signoff run --early` on the placed database, the four-state run, and the patched bench of ECO 1 on the patched RTL (`--only design,bench` of `signoff/rxdfe_eco_counters.toml`) |
+| `make signoff` | release 1.2: every stage to GDS, the whole `signoff run signoff/rxdfe.toml --record` and the own checks; then release 1.3: `make signoff-eco`; each step counted, and the run fails unless both verdicts are PASS or OPEN and every own check passes |
+| `make signoff-eco` | release 1.3: the ECO stages below, `signoff run signoff/rxdfe_eco_counters.toml --record` and every own check on the ECO's database, the four-state run on the patched RTL |
+| `make eco-sources`, `eco-synth`, `eco-cones`, `eco-counters`, `eco-timing`, `eco-final` | ECO 1 on release 1.2's final database, each step rerun only when its inputs' content changes (`doc/integration.rst`, Release 1.3) |
+| `make eco-frozen-list`, `make eco-clearance` | the `[frozen]` exceptions of the ECO's configuration from its removed cells; the clearance probe of run r17 |
+| `make handoff` | the hand-off views from the final database into `build/rxdfe/handoff`, each read back in a fresh session (`doc/integration.rst`, Hand-off views); `HANDOFF_SOURCE=build/eco_counters` takes release 1.3's database |
+| `make eco-lef-pins`, `make eco-lef-pins-bad` | release 1.3's LEF pins against release 1.2's, which must be equal; the same against the faulty LEF of `make handoff-bad`, which must differ |
 | `make handoff-bad`, `make handoff-doc HANDOFF_RUN=NAME` | each read-back check on a view with one fault; the generated tables of the integration notes |
 | `make place` | synthesis, floorplan and placement with timing repair at SS and FF |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | the back end to GDS, each stage rerun only when its inputs' content changes |
@@ -105,15 +164,54 @@ platform, Yosys with read_slang, Verilator 5, Icarus Verilog and Python 3.
 | `make four-state`, `make scan-shift`, `make capture-band`, `make clock-tree`, `make vt-share` | one own check each |
 
 `build/` holds every result and may be a link to a cache folder. `make`
-rebuilds everything from the committed files. The feed points in
+rebuilds everything from the committed files.
+
+To rebuild release 1.2 alone, check out tag `v1.2` (or this commit) and run
+`make final`, then `make own-checks` and `signoff run signoff/rxdfe.toml`;
+its stage databases come out as in run r16, whose input keys the stages of
+this commit still have. Release 1.3 needs release 1.2's final database and
+is built on it by `make eco-final` (or `make signoff-eco` with its
+sign-off); `make signoff` builds and signs off both. The feed points in
 `signoff/rxdfe.toml` are written by `scripts/power_sources.tcl` from the
 final database. The hand-off views are built, never committed.
 
 ## Open items
 
 A missed target would stand in `signoff/pending` with its figure (the
-project's own misses under keys without a colon). Run r16 misses none, so the
-file is gone; the items below are what is not done or rests on estimates.
+project's own misses under keys without a colon). Runs r16 and r22 miss none,
+so the file is gone; the items below are what is not done or rests on
+estimates.
+
+Release 1.3 (ECO 1):
+
+- Setup at SS is +5.8 ps against release 1.2's +21.8 ps: the worst path is
+  new (lane 0's `write_address[24]` to `overflow[52]`), and 18 new cells on
+  failing paths and one slew driver are SLVT cells after the route.
+- In every ECO run the first route session stops with `DRT-1231` on one
+  scan link of release 1.2 (`lanes[1].correction/u_dc_remove/_0285_`), which
+  the route rips up beside a new wire without access points for its pin; a
+  second session from the saved database, with that net's wires removed,
+  ends with 0 markers. Port nets within 60 um of a new cell (213 of 265) are
+  routed again by rule, after two were left unconnected in run r19, so 3,675
+  nets were rerouted where the plan expected 400 to 600; the ECO's goals are
+  derived from the cones in `runs/r22_eco_counters.rst`.
+- The clearance probe (run r17) found no need for a gap beside decap cells and
+  did not reproduce run r14's failure; the ECO keeps one site from every cell
+  of release 1.2 as a margin, which removes no cell.
+- `runs/signoff.csv`'s rows for `rxdfe-eco_counters` come from the
+  `--record` run on run r22's database before the one slew swap; the release
+  run on the finished database compared its figures with them.
+- Mutants of the patched design ran in the default draw only (29 of 30, 20 of
+  20; the survivor is the unreachable DC accumulator saturation below). The
+  counter checks' own weaknesses are listed in `doc/verification.rst` (Event
+  counter checks).
+- The generated tables of `doc/integration.rst` are release 1.2's (run r16);
+  release 1.3's views passed their read-back but the tables were not written
+  again from them.
+- RTL comparison: 2 of 38,603 compare points rest on random cycles (release
+  1.2: 3).
+
+Release 1.2:
 
 - ECO incremental route: not used. With its extraction in a process of its
   own, the incremental route reached no unreached pin (run r13), but in run

@@ -212,11 +212,9 @@ final: eco
 SIGNOFF_JOBS ?= $(NUM_CORES)
 SIGNOFF_OUT ?= build/signoff/rxdfe
 
-# ECO 1 follows on release 1.2's final database, with its own sign-off and checks.
 signoff:
 	$(CHECK_ENV) NUM_CORES=$(NUM_CORES) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
 	  SIGNOFF_OUT=$(SIGNOFF_OUT) bash scripts/own_checks.sh final signoff $(OWN_CHECKS)
-	$(MAKE) --no-print-directory signoff-eco NUM_CORES=$(NUM_CORES)
 
 clean:
 	rm -rf $(BUILD)
@@ -309,8 +307,6 @@ four-state-bad:
 # session of the tool that an integrator uses; a view that is missing, empty or unreadable
 # fails the target. HANDOFF_ODB, HANDOFF_GDS and HANDOFF_SPEF pick another database, and
 # HANDOFF_RUN names its run in the generated tables.
-# HANDOFF_SOURCE picks the build whose final database is handed off: build/rxdfe for
-# release 1.2, build/eco_counters for release 1.3.
 HANDOFF_SOURCE ?= $(BUILD)
 HANDOFF ?= $(HANDOFF_SOURCE)/handoff
 HANDOFF_ODB ?= $(HANDOFF_SOURCE)/6_final.odb
@@ -367,173 +363,3 @@ LAYOUT_PNG ?= doc/placement.png
 layout-image:
 	echo 'read_db $(BUILD)/$(STAGE_ODB); write_def $(BUILD)/layout_image.def' | $(OPENROAD) -exit -no_init
 	DEF=$(BUILD)/layout_image.def PNG=$(LAYOUT_PNG) FLOW_HOME=$(FLOW_HOME) $${PYTHON_EXE:-python3} scripts/layout_image.py
-
-# ECO 1: settable, saturating event counters
-# Release 1.2 stays as built above. The ECO patches a copy of the RTL and the testbench in
-# ECO_BUILD, synthesises the copy with the base's settings and edits release 1.2's final
-# database (the specification's ECO 1 section). Each step reruns when its inputs' content
-# changes.
-ECO_BUILD ?= build/eco_counters
-ECO_DIR := eco/counters
-ECO_RESULTS := $(abspath $(ECO_BUILD))/orfs/results/asap7/rxdfe/base
-ECO_RTL := $(addprefix $(ECO_BUILD)/,$(RTL))
-ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(abspath $(ECO_BUILD))/orfs NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(ECO_RTL))"
-
-.PHONY: eco-sources eco-synth
-
-$(ECO_BUILD):
-	mkdir -p $(ECO_BUILD)
-
-# patched copies of the RTL and the testbench
-eco-sources: | $(ECO_BUILD)
-	@key=$$($(call hash,$(RTL) $(wildcard tb/*.sv tb/*.svh tb/models/*.v) $(wildcard $(ECO_DIR)/*.patch) \
-	  scripts/four_state.py tests/four_state_tb.sv,,)); \
-	if $(call fresh,$(ECO_BUILD)/sources.stamp,$$key); then echo "eco-sources: up to date"; exit 0; fi; \
-	rm -rf $(ECO_BUILD)/sources.stamp $(ECO_BUILD)/rtl $(ECO_BUILD)/tb $(ECO_BUILD)/scripts $(ECO_BUILD)/tests; \
-	cp -r rtl tb $(ECO_BUILD)/; \
-	mkdir -p $(ECO_BUILD)/scripts $(ECO_BUILD)/tests; \
-	cp scripts/four_state.py $(ECO_BUILD)/scripts/; \
-	cp tests/four_state_tb.sv $(ECO_BUILD)/tests/; \
-	for patch in $(wildcard $(ECO_DIR)/*.patch); do \
-	  patch -d $(ECO_BUILD) -p0 --no-backup-if-mismatch --quiet < $$patch; \
-	done; \
-	echo $$key > $(ECO_BUILD)/sources.stamp
-
-# synthesis of the patched RTL with the base's settings
-eco-synth: eco-sources
-	@key=$$($(call hash,$(ECO_RTL) $(SDC) flow/config.mk,$(SYNTH_DONT_USE),)); \
-	if $(call fresh,$(ECO_BUILD)/synth.stamp,$$key); then echo "eco-synth: up to date"; exit 0; fi; \
-	rm -f $(ECO_BUILD)/synth.stamp; \
-	$(ECO_ORFS) clean_synth; \
-	$(ECO_ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth; \
-	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_BUILD)/synth.v; \
-	cp $(abspath $(ECO_BUILD))/orfs/reports/asap7/rxdfe/base/synth_stat.txt $(ECO_BUILD)/synth_stat.txt; \
-	echo $$key > $(ECO_BUILD)/synth.stamp
-
-# fan-in cones of the changed registers in the patched netlist
-ECO_REGISTERS := lanes\[*\].correction/deframe_count* lanes\[*\].block_store/overflow*
-ECO_REGISTER_COUNT := 192
-
-.PHONY: eco-cones eco-counters eco-timing eco-final
-
-eco-cones: eco-synth
-	@key=$$($(call hash,$(ECO_DIR)/cones.tcl,$(ECO_REGISTERS) $(ECO_REGISTER_COUNT),$(ECO_BUILD)/synth.stamp)); \
-	if $(call fresh,$(ECO_BUILD)/cones.stamp,$$key); then echo "eco-cones: up to date"; exit 0; fi; \
-	rm -f $(ECO_BUILD)/cones.stamp; \
-	NETLIST=$(ECO_BUILD)/synth.v OUT=$(ECO_BUILD)/cones.txt REGISTERS='$(ECO_REGISTERS)' REGISTER_COUNT=$(ECO_REGISTER_COUNT) \
-	  $(MEASURE) -threads 1 $(ECO_DIR)/cones.tcl | tee $(ECO_BUILD)/cones.log | grep "^cones"; \
-	echo $$key > $(ECO_BUILD)/cones.stamp
-
-# the ECO on release 1.2's final database, to a routed database of its own
-# ECO_CLEARANCE is the distance in sites that a new cell keeps from every cell of release 1.2
-# (runs/r18_eco_counters.rst).
-ECO_CLEARANCE ?= 1
-ECO_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/backend.mk \
-  WORK_HOME=$(abspath $(ECO_BUILD))/orfs NUM_CORES=$(NUM_CORES) RXDFE_OUTLINE=$(RESULTS)/outline.mk DONT_USE_CELLS="$(DONT_USE)"
-ECO_LOGS := $(abspath $(ECO_BUILD))/orfs/logs/asap7/rxdfe/base
-ECO_REPORTS := $(abspath $(ECO_BUILD))/orfs/reports/asap7/rxdfe/base
-
-eco-counters: final eco-cones
-	@key=$$($(call hash,$(ECO_DIR)/eco.tcl $(ECO_DIR)/route.tcl flow/config.mk flow/backend.mk $(SDC),$(DONT_USE) $(ECO_CLEARANCE),$(BUILD)/final.stamp $(ECO_BUILD)/cones.stamp)); \
-	if $(call fresh,$(ECO_BUILD)/eco.stamp,$$key); then echo "eco-counters: up to date"; exit 0; fi; \
-	rm -f $(ECO_BUILD)/eco.stamp $(ECO_BUILD)/final.stamp; \
-	mkdir -p $(ECO_RESULTS); \
-	cp $(BUILD)/6_final.odb $(ECO_RESULTS)/release_1_2.odb; \
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/release_1_2.sdc; \
-	cp $(BUILD)/6_final.spef $(ECO_RESULTS)/release_1_2.spef; \
-	rm -f $(ECO_RESULTS)/5_route.odb; \
-	$(ECO_BACKEND) run RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_counters \
-	  CONES=$(abspath $(ECO_BUILD))/cones.txt CLEARANCE=$(ECO_CLEARANCE) ECO_ROUTE=$(CURDIR)/$(ECO_DIR)/route.tcl \
-	  ECO_LOG=$(ECO_LOGS)/5_5_eco_counters.log || true; \
-	for attempt in 2 3 4; do \
-	  if [ -f $(ECO_RESULTS)/5_route.odb ] || [ ! -s $(ECO_RESULTS)/eco_counters_reroute.txt ]; then break; fi; \
-	  $(ECO_BACKEND) run RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/route.tcl RUN_LOG_NAME_STEM=5_6_eco_route_$$attempt \
-	    ECO_LOG=$(ECO_LOGS)/5_6_eco_route_$$attempt.log || true; \
-	done; \
-	cat $(ECO_REPORTS)/eco_counters.txt; \
-	[ -f $(ECO_RESULTS)/5_route.odb ] || { echo "eco-counters: no routed database"; exit 1; }; \
-	cp $(ECO_RESULTS)/5_route.odb $(ECO_BUILD)/eco.odb; \
-	echo $$key > $(ECO_BUILD)/eco.stamp
-
-# last setup fix on the routed ECO: new cells on failing paths take SLVT cells of the same
-# footprint, which needs no new routing
-eco-timing: eco-counters
-	@key=$$($(call hash,$(ECO_DIR)/vt_swap.tcl,$(DONT_USE),$(ECO_BUILD)/eco.stamp)); \
-	if $(call fresh,$(ECO_BUILD)/timing.stamp,$$key); then echo "eco-timing: up to date"; exit 0; fi; \
-	rm -f $(ECO_BUILD)/timing.stamp; \
-	cp $(ECO_BUILD)/eco.odb $(ECO_RESULTS)/5_route.odb; \
-	$(ECO_BACKEND) run RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/vt_swap.tcl RUN_LOG_NAME_STEM=5_7_eco_timing; \
-	cp $(ECO_RESULTS)/5_route.odb $(ECO_BUILD)/eco_timing.odb; \
-	tail -1 $(ECO_REPORTS)/eco_counters.txt; \
-	echo $$key > $(ECO_BUILD)/timing.stamp
-
-# fill, extraction in a session of its own, final report and GDS, as for release 1.2
-eco-final: eco-timing
-	@key=$$($(call hash,$(FINAL_INPUTS),$(DONT_USE),$(ECO_BUILD)/timing.stamp)); \
-	if $(call fresh,$(ECO_BUILD)/final.stamp,$$key); then echo "eco-final: up to date"; exit 0; fi; \
-	rm -f $(ECO_BUILD)/final.stamp; \
-	$(ECO_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds; \
-	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef $(ECO_BUILD)/; \
-	cp $(ECO_REPORTS)/6_final_timing.txt $(ECO_BUILD)/final_timing.txt; \
-	cat $(ECO_BUILD)/final_timing.txt; \
-	START=$(BUILD)/6_final.odb ODB=$(ECO_BUILD)/6_final.odb OUT=$(ECO_BUILD) $(MEASURE) -threads 1 $(ECO_DIR)/changes.tcl \
-	  | grep "^changes"; \
-	$(PYTHON_EXE) $(ECO_DIR)/changed_cells.py $(ECO_BUILD) doc/eco_counters.png; \
-	echo $$key > $(ECO_BUILD)/final.stamp
-
-# sign-off of the ECO with its own configuration, and every own check on its database
-# The four-state run reads the patched RTL through the copy of its script in ECO_BUILD.
-ECO_SIGNOFF_CONFIG ?= signoff/rxdfe_eco_counters.toml
-ECO_SIGNOFF_OUT ?= build/signoff/rxdfe_eco_counters
-ECO_CHECK_ENV = BUILD=$(ECO_BUILD) CHECKS=$(ECO_BUILD)/checks CHECK_ODB=$(ECO_BUILD)/6_final.odb \
-  CHECK_SPEF=$(ECO_BUILD)/6_final.spef FLOORPLAN_ODB=$(BUILD)/floorplan.odb FLOW_HOME=$(FLOW_HOME) \
-  OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) THREADS=$(THREADS)
-
-.PHONY: signoff-eco eco-own-checks eco-frozen-list eco-clearance
-
-signoff-eco: eco-final
-	status=0; \
-	$(ECO_CHECK_ENV) NUM_CORES=$(NUM_CORES) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
-	  SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) bash scripts/own_checks.sh signoff $(filter-out four_state,$(OWN_CHECKS)) || status=1; \
-	THREADS=$(THREADS) $(PYTHON) $(ECO_BUILD)/scripts/four_state.py $(ECO_BUILD)/checks/four_state || status=1; \
-	exit $$status
-
-eco-own-checks: eco-final
-	status=0; \
-	$(ECO_CHECK_ENV) bash scripts/own_checks.sh $(filter-out four_state,$(OWN_CHECKS)) || status=1; \
-	THREADS=$(THREADS) $(PYTHON) $(ECO_BUILD)/scripts/four_state.py $(ECO_BUILD)/checks/four_state || status=1; \
-	exit $$status
-
-# The [frozen] exceptions of the ECO's configuration, written from the cells that its run
-# removed. The file is committed, so that the frozen check holds each rebuild to that run.
-eco-frozen-list: eco-final
-	$(PYTHON) $(ECO_DIR)/frozen_list.py $(ECO_BUILD)/changed_cells.txt signoff/rxdfe_eco_counters_frozen.toml
-
-# the clearance probe on a window of release 1.2's database (runs/r17_eco_clearance.rst)
-ECO_PROBE := $(ECO_BUILD)/clearance
-eco-clearance: final
-	mkdir -p $(ECO_PROBE)/kept $(ECO_PROBE)/rerouted
-	cp $(BUILD)/6_final.odb $(ECO_PROBE)/release_1_2.odb
-	for mode in kept rerouted; do \
-	  CLEARANCE_ODB=$(ECO_PROBE)/release_1_2.odb CLEARANCE_OUT=$(ECO_PROBE)/$$mode CLEARANCE_MODE=route \
-	    CLEARANCE_KEEP_WIRES=$$([ $$mode = kept ] && echo 1 || echo 0) CLEARANCE_ITERATIONS=20 \
-	    $(OPENROAD) -no_init -exit -threads $(NUM_CORES) $(ECO_DIR)/clearance.tcl > $(ECO_PROBE)/$$mode/log 2>&1 || exit 1; \
-	  grep -E "stdCellPinNoAp|Number of violations|DRT-1231" $(ECO_PROBE)/$$mode/log; \
-	done
-
-# the LEF pins of release 1.3's hand-off against release 1.2's, which must be equal
-.PHONY: eco-lef-pins eco-lef-pins-bad
-lef_pins = awk '/^ *PIN /,/^ *END [^ ]+$$/' $(1)
-eco-lef-pins:
-	$(call lef_pins,$(BUILD)/handoff/rxdfe.lef) > $(ECO_BUILD)/lef_pins_release_1_2.txt
-	$(call lef_pins,$(ECO_BUILD)/handoff/rxdfe.lef) > $(ECO_BUILD)/lef_pins_release_1_3.txt
-	[ -s $(ECO_BUILD)/lef_pins_release_1_2.txt ]
-	diff $(ECO_BUILD)/lef_pins_release_1_2.txt $(ECO_BUILD)/lef_pins_release_1_3.txt
-	@echo "eco-lef-pins: $$(grep -c '^ *PIN ' $(ECO_BUILD)/lef_pins_release_1_3.txt) pins equal release 1.2's"
-
-# The same comparison against the hand-off's faulty LEF (make handoff-bad), where it must fail.
-eco-lef-pins-bad:
-	$(call lef_pins,$(BUILD)/handoff/bad/rxdfe.lef) > $(ECO_BUILD)/lef_pins_bad.txt
-	! diff -q $(ECO_BUILD)/lef_pins_release_1_2.txt $(ECO_BUILD)/lef_pins_bad.txt
-	@echo "eco-lef-pins-bad: the faulty LEF's pins differ, as they must"

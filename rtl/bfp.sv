@@ -17,7 +17,9 @@ module bfp #(
   output logic [63:0]              beat_data,
   output logic                     beat_last,
   input  logic                     beat_ready,
-  output logic [STREAMS-1:0][15:0] overflow
+  output logic [STREAMS-1:0][15:0] overflow,
+  input  logic [STREAMS-1:0]       overflow_write,
+  input  logic [15:0]              counter_data
 );
 
   // Bit k is set when the magnitude reaches 2^(11 + k). A negative value
@@ -142,13 +144,40 @@ module bfp #(
         write_address[st] <= 8'd0;
         block_range[st] <= 4'd0;
         stream_sequence[st] <= 8'd0;
-        overflow[st] <= 16'd0;
       end else if (hit[st]) begin
         half[st] <= !half[st];
         write_address[st] <= write_address[st] + {7'd0, half[st]};
         block_range[st] <= close[st] ? 4'd0 : block_range[st] | sample_range;
         stream_sequence[st] <= stream_sequence[st] + {7'd0, close[st]};
-        overflow[st] <= overflow[st] + {15'd0, close[st] & full[st]};
+      end
+    end
+  end
+
+  // dropped blocks
+  // A drop at the writing edge counts on top of the written value, and the count stops at
+  // 0xFFFF. Both sums are formed ahead of the write select, which arrives late from the
+  // register port. A port reset wins over a write.
+  logic [STREAMS-1:0]       drop;
+  logic [15:0]              counter_data_plus;
+  logic [STREAMS-1:0][15:0] overflow_written;
+  logic [STREAMS-1:0][15:0] overflow_counted;
+
+  assign counter_data_plus = counter_data + {15'd0, !(&counter_data)};
+
+  always_comb begin
+    for (int st = 0; st < STREAMS; st++) begin
+      drop[st] = close[st] & full[st];
+      overflow_written[st] = drop[st] ? counter_data_plus : counter_data;
+      overflow_counted[st] = drop[st] ? overflow[st] + {15'd0, !(&overflow[st])} : overflow[st];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int st = 0; st < STREAMS; st++) begin
+      if (stream_reset[st]) begin
+        overflow[st] <= 16'd0;
+      end else if (overflow_write[st] | drop[st]) begin
+        overflow[st] <= overflow_write[st] ? overflow_written[st] : overflow_counted[st];
       end
     end
   end

@@ -30,7 +30,9 @@ module cfg_port (
   output logic [7:0][23:0] freq_offset,
   output logic             err_valid,
   output logic [2:0]       err_stream,
-  output logic [15:0]      err_value
+  output logic [15:0]      err_value,
+  output logic [7:0]       overflow_write,
+  output logic [3:0]       deframe_write
 );
 
   // request synchronizer and handshake
@@ -71,6 +73,18 @@ module cfg_port (
     if (access) begin
       err_stream <= cfg_addr[2:0];
       err_value <= cfg_wdata[15:0];
+    end
+  end
+
+  // counter writes
+  // These reach the counters without a register, so a counter loads cfg_wdata at the edge
+  // that performs the access, like every other register.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      overflow_write[s] = write_access & (cfg_addr == 8'h28 + 8'(s));
+    end
+    for (int p = 0; p < 4; p++) begin
+      deframe_write[p] = write_access & (cfg_addr == 8'h40 + 8'(p));
     end
   end
 

@@ -36,7 +36,9 @@ module lane #(
   output logic [2*PORTS-1:0][16:0] strobe_index,
   output logic [2*PORTS-1:0][31:0] iq_coef,
   output logic [PORTS-1:0][4:0] gain_applied,
-  output logic [PORTS-1:0][15:0] deframe_count
+  output logic [PORTS-1:0][15:0] deframe_count,
+  input  logic [PORTS-1:0] deframe_write,
+  input  logic [15:0] counter_data
 );
 
   localparam int STREAMS = 2 * PORTS;
@@ -232,12 +234,29 @@ module lane #(
   end
 
   // deframing errors of every popped entry
+  // An error at the writing edge counts on top of the written value, and the count stops at
+  // 0xFFFF. Both sums are formed ahead of the write select, which arrives late from the
+  // register port.
+  logic [15:0] counter_data_plus;
+
+  assign counter_data_plus = counter_data + {15'd0, !(&counter_data)};
+
   for (genvar p = 0; p < PORTS; p++) begin : g_deframe
+    logic        deframe_event;
+    logic [15:0] deframe_plus;
+    logic [15:0] deframe_written;
+    logic [15:0] deframe_counted;
+
+    assign deframe_event = entry_valid & entry_deframe & (entry_port == PORT_BITS'(p));
+    assign deframe_plus = deframe_count[p] + {15'd0, !(&deframe_count[p])};
+    assign deframe_written = deframe_event ? counter_data_plus : counter_data;
+    assign deframe_counted = deframe_event ? deframe_plus : deframe_count[p];
+
     always_ff @(posedge clk) begin
       if (core_reset) begin
         deframe_count[p] <= '0;
-      end else if (entry_valid & entry_deframe & (entry_port == PORT_BITS'(p))) begin
-        deframe_count[p] <= deframe_count[p] + 16'd1;
+      end else if (deframe_write[p] | deframe_event) begin
+        deframe_count[p] <= deframe_write[p] ? deframe_written : deframe_counted;
       end
     end
   end

@@ -182,6 +182,8 @@ module rxdfe #(
   logic [3:0][15:0] deframe_count;
   logic [3:0][4:0]  gain_applied;
   logic [3:0][4:0]  gain_commanded;
+  logic [7:0]       overflow_write;
+  logic [3:0]       deframe_write;
 
   cfg_port registers (
     .clk             (core_clk),
@@ -215,7 +217,9 @@ module rxdfe #(
     .freq_offset     (freq_offset),
     .err_valid       (err_valid),
     .err_stream      (err_stream),
-    .err_value       (err_value)
+    .err_value       (err_value),
+    .overflow_write  (overflow_write),
+    .deframe_write   (deframe_write)
   );
 
   // frequency loop
@@ -292,7 +296,9 @@ module rxdfe #(
       .strobe_index   (strobe_index[STREAMS * l +: STREAMS]),
       .iq_coef        (iq_coef[STREAMS * l +: STREAMS]),
       .gain_applied   (gain_applied[PORTS * l +: PORTS]),
-      .deframe_count  (deframe_count[PORTS * l +: PORTS])
+      .deframe_count  (deframe_count[PORTS * l +: PORTS]),
+      .deframe_write  (deframe_write[PORTS * l +: PORTS]),
+      .counter_data   (cfg_wdata[15:0])
     );
 
     bfp #(.LANE(l), .NUM_LANES(NUM_LANES)) block_store (
@@ -308,7 +314,9 @@ module rxdfe #(
       .beat_data  (beat_data[l]),
       .beat_last  (beat_last[l]),
       .beat_ready (beat_ready[l]),
-      .overflow   (overflow[STREAMS * l +: STREAMS])
+      .overflow       (overflow[STREAMS * l +: STREAMS]),
+      .overflow_write (overflow_write[STREAMS * l +: STREAMS]),
+      .counter_data   (cfg_wdata[15:0])
     );
   end
 

@@ -38,13 +38,6 @@ step floorplan_bad make check-floorplan-bad
 step early make early
 step four_state make four-state
 
-# ECO 1: the patched bench on the patched RTL
-eco_function() {
-    make --no-print-directory eco-sources &&
-        signoff run signoff/rxdfe_eco_counters.toml --only design,bench -j 4 --out build/signoff/ci_eco
-}
-step eco_bench eco_function
-
 started=$SECONDS
 if wait $function_job; then
     passed=$((passed + 1))

@@ -119,6 +119,7 @@ module rxdfe_tb;
   bit setup_done = 1'b0;
   longint rx_period_fs [4] = '{2034500, 2034500, 2034500, 2034500};
   longint rx_start_fs [4] = '{300000, 800000, 1300000, 1700000};
+  longint rx_restart_fs [4] = '{default: 137000};
   longint rx_next_fs [4];
   bit rx_running [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
   int rx_edges [4] = '{0, 0, 0, 0};
@@ -131,7 +132,7 @@ module rxdfe_tb;
       forever begin
         if (!rx_running[p]) begin
           wait (rx_running[p]);
-          rx_next_fs[p] = longint'($realtime * 1.0e6) + 137000;
+          rx_next_fs[p] = longint'($realtime * 1.0e6) + rx_restart_fs[p];
         end
         #(real'(rx_next_fs[p]) / 1.0e6 - $realtime);
         rxclk[p] = 1'b1;
@@ -153,6 +154,14 @@ module rxdfe_tb;
   int core_resets = 0;
   real core_release_time = 0.0;
   real core_assert_time = -1.0;
+
+  // event counters 0 to 7 are OVERFLOW[s], 8 to 11 DEFRAME[p]
+  bit counter_loaded [12] = '{default: 0};
+  int counter_preset [12];
+  real counter_write_time [12];
+  real counter_events [12][$];
+  int block_closes [8] = '{default: 0};
+  real last_close_time [8] = '{default: -1.0e9};
 
   // port word generator
   typedef struct {
@@ -312,6 +321,7 @@ module rxdfe_tb;
     if (smp.deframe && rst_n) begin
       deframe_formed[p]++;
       last_flag_time[p] = $realtime;
+      counter_events[8 + p].push_back($realtime);
     end
     if (p == watch_antenna && smp.carrier == watch_carrier && smp.index == watch_index
         && smp.epoch == watch_epoch) begin
@@ -634,6 +644,7 @@ module rxdfe_tb;
     st_samples[s] = 0;
     drops_since_reset[s] = 0;
     last_block_end[s] = -1.0e9;
+    counter_clear(s);
   endfunction
 
   function automatic void antenna_reset(int a, bit core);
@@ -678,6 +689,8 @@ module rxdfe_tb;
     end
     exp_blocks[s].push_back('{epoch: eng_epoch[a], seq_number: st_sequence[s], t_close: eng_last_t[a], slot: slot});
     exp_slot[s] = (slot + 1) % 32;
+    block_closes[s]++;
+    last_close_time[s] = eng_last_t[a];
     st_sequence[s] = (st_sequence[s] + 1) & 255;
     if (exp_blocks[s].size() > 30) fail($sformatf("stream %0d: more than 30 expected blocks not sent", s));
     match_blocks(s);
@@ -728,6 +741,7 @@ module rxdfe_tb;
                          s, e.seq_number, last_block_end[s], e.t_close));
         blocks_dropped[s]++;
         drops_since_reset[s]++;
+        counter_events[s].push_back(e.t_close);
         void'(exp_blocks[s].pop_front());
       end else begin
         fail($sformatf("stream %0d: block seq %0d sent after seq %0d was expected", s, d.seq_number, e.seq_number));
@@ -1078,7 +1092,14 @@ module rxdfe_tb;
   function automatic void drop_sample(int p, int serial);
     for (int n = ant_samples[p].size() - 1; n >= 0; n--)
       if (ant_samples[p][n].serial == serial) begin
-        if (ant_samples[p][n].deframe && rst_n) deframe_formed[p]--;
+        if (ant_samples[p][n].deframe && rst_n) begin
+          deframe_formed[p]--;
+          foreach (counter_events[8 + p][k])
+            if (counter_events[8 + p][k] == ant_samples[p][n].t_q) begin
+              counter_events[8 + p].delete(k);
+              break;
+            end
+        end
         ant_samples[p].delete(n);
         fifo_drops[p]++;
         return;
@@ -1310,11 +1331,53 @@ module rxdfe_tb;
     previous_last = m_axis_tlast;
   endfunction
 
+  function automatic int counter_number(int address);
+    if (address >= 8'h28 && address < 8'h30) return address - 8'h28;
+    if (address >= 8'h40 && address < 8'h44) return address - 8'h40 + 8;
+    return -1;
+  endfunction
+
+  function automatic int counter_address(int n);
+    return n < 8 ? 8'h28 + n : 8'h40 + n - 8;
+  endfunction
+
+  function automatic int saturate_count(longint value);
+    return value > 32'hFFFF ? 32'hFFFF : int'(value);
+  endfunction
+
+  function automatic void counter_clear(int n);
+    counter_loaded[n] = 1'b0;
+    counter_events[n].delete();
+  endfunction
+
+  // the port reset wins over an OVERFLOW write, and DEFRAME loads during a port reset
+  function automatic void counter_write(int n, int unsigned data, int performed);
+    if (n < 8 && !rx_rst_n[n >> 1]) return;
+    counter_loaded[n] = 1'b1;
+    counter_preset[n] = data & 32'hFFFF;
+    counter_write_time[n] = edge_time(performed);
+  endfunction
+
+  // Events are timed at the pins: a deframing error when its sample is formed, a dropped block
+  // when its last sample is. One that falls within the latency window before the writing edge
+  // can reach the counter on either side of it, so the count is a range.
+  function automatic void counter_range(int n, output int low, output int high);
+    real window = n < 8 ? 120.0 : 40.0;
+    int sure = 0;
+    int maybe = 0;
+    foreach (counter_events[n][k])
+      if (counter_events[n][k] > counter_write_time[n]) sure++;
+      else if (counter_events[n][k] > counter_write_time[n] - window) maybe++;
+    low = saturate_count(longint'(counter_preset[n]) + sure);
+    high = saturate_count(longint'(counter_preset[n]) + sure + maybe);
+  endfunction
+
   // register port
   bit cfg_busy = 1'b0;
   bit cfg_hold_ack = 1'b0;
 
   function automatic void shadow_write(int address, int unsigned data, int performed);
+    if (counter_number(address) >= 0) counter_write(counter_number(address), data, performed);
     if (!reg_writable[address]) return;
     reg_shadow[address] = data & reg_mask[address];
     // a report written while its port is in reset sets no flag, because the loop state is held reset
@@ -1587,6 +1650,7 @@ module rxdfe_tb;
       commanded_from_reset[a] = 1'b1;
       deframe_core_base[a] = deframe_formed[a];
     end
+    for (int n = 0; n < 12; n++) counter_clear(n);
     shadow_reset();
     loop_reset();
     for (int a = 0; a < 4; a++) epoch_after(a, ant_epoch[a], t);
@@ -1779,6 +1843,7 @@ module rxdfe_tb;
         if (allow_drops && last_block_end[s] > e.t_close) begin
           blocks_dropped[s]++;
           drops_since_reset[s]++;
+          counter_events[s].push_back(e.t_close);
           continue;
         end
         fail($sformatf("stream %0d: block seq %0d closed at %0.1f ns was never sent", s, e.seq_number, e.t_close));
@@ -1811,7 +1876,8 @@ module rxdfe_tb;
       int a = s >> 1;
       int unsigned value;
       if (!port_used[a] || !eng_live[a]) continue;
-      check_register(8'h28 + s, drops_since_reset[s] & 16'hFFFF, $sformatf("OVERFLOW[%0d]", s));
+      if (counter_loaded[s]) check_counter(s, $sformatf("OVERFLOW[%0d]", s));
+      else check_register(8'h28 + s, saturate_count(drops_since_reset[s]), $sformatf("OVERFLOW[%0d]", s));
       cfg_read_register(8'h30 + s, value);
       checks++;
       if (value != {16'(st_wi[s]), 16'(st_wr[s])}
@@ -1828,13 +1894,28 @@ module rxdfe_tb;
     end
   endtask
 
+  task automatic check_counter(int n, string what);
+    int unsigned value;
+    int low, high;
+    cfg_read_register(counter_address(n), value);
+    counter_range(n, low, high);
+    checks++;
+    if (value < low || value > high)
+      fail($sformatf("%s reads 0x%08h, expected 0x%04h to 0x%04h after writing 0x%04h", what, value, low, high,
+                     counter_preset[n]));
+  endtask
+
   task automatic check_deframe_counts();
     for (int p = 0; p < 4; p++) begin
       int unsigned value;
+      if (counter_loaded[8 + p]) begin
+        check_counter(8 + p, $sformatf("DEFRAME[%0d]", p));
+        continue;
+      end
       cfg_read_register(8'h40 + p, value);
       checks++;
-      if (value != ((deframe_formed[p] - deframe_core_base[p]) & 16'hFFFF)
-          && value != ((deframe_formed[p] - deframe_port_base[p]) & 16'hFFFF))
+      if (value != saturate_count(deframe_formed[p] - deframe_core_base[p])
+          && value != saturate_count(deframe_formed[p] - deframe_port_base[p]))
         fail($sformatf("DEFRAME[%0d] reads %0d, expected %0d", p, value, deframe_formed[p] - deframe_core_base[p]));
     end
   endtask
@@ -1844,6 +1925,7 @@ module rxdfe_tb;
   // run selection
   initial begin
     #(80000.0);
+    if (test_name == "registers") #(60000.0);
     fail("watchdog expired");
     $display("BENCH FAIL watchdog");
     $finish;
@@ -1864,7 +1946,10 @@ module rxdfe_tb;
       "workload": test_workload();
       "agc_latency": test_agc_latency();
       "backpressure": test_backpressure();
-      "registers": test_registers();
+      "registers": begin
+        test_registers();
+        test_counters();
+      end
       "deframe": test_deframe();
       "core_reset": test_core_reset();
       "port_reset": test_port_reset();

@@ -74,6 +74,25 @@ sinks. A gate's clock pin leads its registers by the gate's own delay
 cell), which is part of their insertion and not skew. The gates are judged by
 the timing of their enables.
 
+Register clock gates
+--------------------
+
+From release 2.0 most registers with an enable are clocked through a
+``clock_gate`` of their own group (Specification, Register clock gating). A
+gate drives its 8 to 24 flops directly. Left as the tree builder places it, a
+gate adds its delay to its flops' insertion (about 98 ps for
+``ICGx1_ASAP7_75t_R`` driving 16 flops at SS), which breaks the insertion and
+skew limits and leaves direct paths into gated flops short of hold at FF.
+The clock tree stage therefore treats every register gate as it treats the
+SRAM gates. Each gate is sized for its load with an LVT cell (about 41 ps at
+SS for 16 flops) and its clock pin is moved to the tree net that leads its
+flops by the gate's delay. Skew is judged at SS and at FF, because the tree
+and the gates scale differently between the corners, and insertion at SS.
+
+A gate's enable path ends at the gate, which is clocked earlier than the
+flops by the lead. The enable logic is budgeted for the lead and the gate's
+setup, about 65 ps of the cycle.
+
 The rxclk trees and the capture band
 ------------------------------------
 

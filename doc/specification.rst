@@ -541,8 +541,86 @@ and 435 um from the ``cfg_addr`` pins. At about 0.84 ps/um the path from the
 held ``cfg_addr`` takes about 620 ps of its 1000 ps bound, and the path from
 ``write_access`` about 670 ps with skew and OCV, so both fit in one cycle.
 
-The RTL and testbench changes are the patches in ``eco/counters``, which
-``make`` applies to copies in ``build/eco_counters``. The sources in ``rtl``
-and ``tb`` are release 1.2's. The ECO's own sign-off configuration is
-``signoff/rxdfe_eco_counters.toml``, and its layout work is described in the
-integration notes and the run record of the ECO.
+Release 1.3 kept the RTL and testbench changes as patches, applied by
+``make`` to copies of release 1.2's sources, with a sign-off configuration of
+its own. Release 2.0 merges both patches into the sources. The ECO flow stays
+at release 1.3's commit (24e238c).
+
+Release 2.0: area and power recovery
+------------------------------------
+
+Release 2.0 is built from RTL again. Its function, ports, registers, clocks,
+modes and budgets are release 1.3's, and the reference model does not change.
+Only the implementation and the outline change, each at a cause measured on
+release 1.3's final database (run r22):
+
+=====================================  =============================  =========================================
+cause in release 1.3                   share                          change
+=====================================  =============================  =========================================
+unrecoded multipliers of M+2 rows      6,313 of 17,444 um2 of cells   radix-4 Booth rows, folded squarers
+no register clock gating               15.5 mW of registers, 12.7 mW  gated register groups, enable muxes
+                                       of clock network on the        removed
+                                       workload
+constants at kept module ports         7,187 tie cells, 314 um2       constants propagated, ties shared
+one flop driving lane 0's IQ weights   131 ps buffer stage            flop duplicated
+hold repair margin of 16 ps            4,833 hold buffers             12 ps margin, chains on the built tree
+port pins off the routing grid         ``DRT-0421``, ``DRT-0422``     pin centres on tracks
+outline sized for 17,737 um2           core 54,674 um2                outline derived from the new cell area
+=====================================  =============================  =========================================
+
+The goals of the release are at most 15,350 um2 of cells at sign-off, at most
+69.2 mW on the workload and at most 2,400 hold buffers, with every other
+target unchanged.
+
+Multipliers
+~~~~~~~~~~~
+
+Every product of the lanes (IQ correction, its circularity terms, the NCO
+derotation and the digital gain) is formed as rows of partial products that a
+carry-save tree reduces to two or three rows, which are added in the next
+cycle. Release 2.0 forms the rows by radix-4 Booth recoding of the multiplier.
+With the multiplier ``b`` of M bits sign-extended by one bit and
+``b[-1] = 0``, digit ``i`` (i = 0 .. ceil(M/2) - 1) is
+
+.. code-block:: text
+
+   d[i] = b[2i-1] + b[2i] - 2*b[2i+1]        in {-2, -1, 0, 1, 2}
+
+and its row is ``d[i] * a * 4^i``, written with an inverted sign bit and no
+sign extension. The constant that this takes off every row, the ones that
+complete the negative rows' two's complement, the product's ``ADDEND`` and
+the negation of a negated product all go into one row. A product of M
+multiplier bits then takes ceil(M/2) + 1 rows in place of M + 2. The sum of
+the rows modulo 2^WIDTH equals release 1.3's for every operand value, so the
+registered results are unchanged bit for bit.
+
+The power detector's squares fold their symmetric terms: of the products
+``x[i]*x[j]`` and ``x[j]*x[i]`` one is kept at twice the weight, and
+``x[i]*x[i]`` is ``x[i]``, which halves the partial product bits of each
+square.
+
+Constants are no longer fed through module ports. The multipliers' rows and
+carry-save trees are synthesized within the unit that uses them, so synthesis
+propagates each constant bit into the adders and no tie cell remains for it.
+
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Registers that load together in groups of at least 8 flops are clocked
+through the ``clock_gate`` wrapper, at most about 24 flops a gate, and lose
+their hold muxes. A gate's enable is the group's whole load condition,
+including the core reset, the port reset of its streams (``stream_reset``) and
+register-port writes, so every reset still clears what it cleared in release
+1.3. The gate's test enable is ``scan_en``, so every flop is clocked in scan
+shift and the functional enable applies in capture. The groups, their gates
+and the clock-tree stage's treatment of the gates are given in
+:doc:`clocking` (Register clock gates).
+
+Critical fanout
+~~~~~~~~~~~~~~~
+
+The carrier bit of each lane's granted entry (``entry[40]``) selects the
+stream of the IQ weights and of the per-stream state of every unit. It is
+held in two flops with equal inputs, one for the IQ weights and one for the
+rest. Both carry a keep attribute, because synthesis merges equal registers,
+and the netlist check of the run record shows both.

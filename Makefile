@@ -363,3 +363,12 @@ LAYOUT_PNG ?= doc/placement.png
 layout-image:
 	echo 'read_db $(BUILD)/$(STAGE_ODB); write_def $(BUILD)/layout_image.def' | $(OPENROAD) -exit -no_init
 	DEF=$(BUILD)/layout_image.def PNG=$(LAYOUT_PNG) FLOW_HOME=$(FLOW_HOME) $${PYTHON_EXE:-python3} scripts/layout_image.py
+
+# area by unit and power by group of a final database, the power from the sign-off run on it
+BREAKDOWN_ODB ?= $(BUILD)/6_final.odb
+BREAKDOWN_POWER ?= $(SIGNOFF_OUT)/power
+.PHONY: breakdown
+breakdown:
+	mkdir -p $(CHECKS)
+	ODB=$(BREAKDOWN_ODB) OUT=$(abspath $(CHECKS))/cells.tsv $(OPENROAD) -exit -no_init -threads 1 scripts/breakdown.tcl
+	$(PYTHON) scripts/breakdown.py $(CHECKS)/cells.tsv $(BREAKDOWN_POWER) | tee $(CHECKS)/breakdown.txt

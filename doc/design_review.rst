@@ -222,3 +222,79 @@ change.
      - minor
      - The write lines are decoded from ``write_access``.
      - ``counters`` (a counter read twice with events between accumulates)
+
+Release 2.0: area and power recovery
+------------------------------------
+
+The plan's release 2.0 changes (the specification's section of the same name)
+were reviewed against the requirements, the released RTL, constraints and
+clock-tree scripts, and the records of runs r16 and r22. Rows A1 to A5 are the
+findings, and the plan takes each fix. The rows saved by Booth recoding at the
+operand widths used, the tie and hold-buffer areas, the outline at 53% with
+both banks, the power split against the SRAMs' fixed share and the enable
+paths through led gates were worked again and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 36 18
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - A 16-flop group behind the wrapper's ``ICGx1_ASAP7_75t_R`` on a leaf
+       net (about 11.5 fF) adds about 98 ps at SS, so its flops arrive at
+       about 388 ps against 350 ps, with about 134 ps of skew to the ungated
+       pipeline. A 32-flop word reaches about 440 ps, and an 80-flop
+       statistic group exceeds the gate's 46 fF load and the 64-sink leaf
+       rule. The tree builder leaves gated branches a gate delay late, and
+       only the SRAM gates are led. At FF, unled gates leave direct paths into
+       gated flops short of hold.
+     - serious
+     - At most about 24 flops a gate. Each register gate is sized for its
+       load (LVT, about 41 ps at SS) and led from the tree net that precedes
+       its flops by its delay, as the SRAM gates are. Skew is judged at SS and
+       FF. Enable paths are budgeted for the lead and the gate's setup (about
+       65 ps). Models of the gate cells that the flow chooses stand beside the
+       testbench's models.
+     - the clock tree check at SS and FF, insertion at SS, and hold at FF in
+       sign-off
+   * - A2
+     - A gate enable that carries only the core reset fails when port 1 is
+       reset alone in mid-traffic. The arbiter grants no port 1 entry, so the
+       gates of streams 2 and 3 never open, and their NCO phase, DC
+       accumulators, windows and statistics keep old values after the
+       release.
+     - minor
+     - Each enable is the group's full load condition, including
+       ``stream_reset`` and register-port writes.
+     - ``port_reset``, ``core_reset`` and ``registers`` on the RTL and both
+       netlists
+   * - A3
+     - The duplicated ``entry[40]`` flop has the same D and enable as the
+       original, so synthesis merges the two and the 131 ps ``BUFx6f`` stage
+       stays.
+     - minor
+     - Both flops carry a keep attribute, and the netlist is checked to hold
+       both.
+     - the netlist check and the worst-path excerpt in the run record
+   * - A4
+     - The budget's lines added to 3,100 um2 against the 2,094 um2 needed. The
+       enable muxes of about 4,400 flops are about 450 um2, not 700, and the
+       gates' own area is a cost. The multipliers' share is 41% of 17,444 um2,
+       not 44%.
+     - minor
+     - The budget is restated (about 2,800 um2 saved, 700 um2 above the
+       goal).
+     - the area breakdown by unit before and after, in the run record
+   * - A5
+     - The 16 ps hold repair margin was read as a second uncertainty. It
+       covers the 11 ps that routing and extraction took off the FF hold
+       slack, on top of the 10 ps uncertainty in the constraints. A margin of
+       0 would push repairs into the routed ECO.
+     - minor
+     - 12 ps, since links within a clock-tree leaf start at about 12.5 ps.
+     - hold buffers per stage and the FF hold slack after routing, in the run
+       record

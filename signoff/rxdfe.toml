@@ -147,6 +147,15 @@ name = ["slot_strobe"]
 modes = ["shift"]
 input_ns = [0.0, 0.40]
 
+# release 2.0 goals (Specification, Release 2.0)
+[[goal]]
+figure = "cell_area_um2"
+max = 15350
+
+[[goal]]
+figure = "power_mw"
+max = 69.2
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]

@@ -283,7 +283,10 @@ vt-share-bad:
 	ODB=$(BUILD)/floorplan.odb BAD=$(BAD)/floorplan_ties.odb $(BAD_EDIT) tests/cases/floorplan_ties_bad.tcl
 	! ODB=$(CHECK_ODB) FLOORPLAN_ODB=$(BAD)/floorplan_ties.odb $(BAD_EDIT) scripts/vt_share.tcl | tee $(BAD)/floorplan_ties.txt
 	grep -q "^FAIL: starting utilization" $(BAD)/floorplan_ties.txt
-	@echo "$@: the SLVT share and the starting utilization missed on their bad databases, as they must"
+	ODB=$(CHECK_ODB) BAD=$(BAD)/hold_buffers.odb $(BAD_EDIT) tests/cases/hold_buffers_bad.tcl
+	! ODB=$(BAD)/hold_buffers.odb FLOORPLAN_ODB=$(BUILD)/floorplan.odb $(BAD_EDIT) scripts/vt_share.tcl | tee $(BAD)/hold_buffers.txt
+	grep -q "^FAIL: hold buffers" $(BAD)/hold_buffers.txt
+	@echo "$@: the SLVT share, the starting utilization and the hold buffer count missed on their bad databases, as they must"
 
 scan-shift-bad:
 	mkdir -p $(BAD)

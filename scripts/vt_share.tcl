@@ -1,6 +1,7 @@
 set slvt_limit 35.0
 set aspect_limit 1.3
 set start_utilization 53.0
+set hold_buffer_limit 2400
 set misses 0
 
 proc judge {condition message} {
@@ -54,6 +55,14 @@ set count [llength $masters]
 set share [expr {100.0 * [dict get $flavors SL] / $count}]
 puts [format "cells: %d, LVT %d, RVT %d, SLVT %d" $count [dict get $flavors L] [dict get $flavors R] [dict get $flavors SL]]
 judge {$share <= $slvt_limit} [format "SLVT share %.1f%% of cells (at most %.0f%%)" $share $slvt_limit]
+
+# hold buffers
+# Hold repair names its buffers hold<N> in every stage that repairs hold.
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} { incr hold_buffers }
+}
+judge {$hold_buffers <= $hold_buffer_limit} [format "hold buffers %d (at most %d)" $hold_buffers $hold_buffer_limit]
 
 # outline
 judge {[[$block getDieAreaPolygon] isRect]} "die outline rectangular"

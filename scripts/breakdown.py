@@ -22,6 +22,8 @@ MULTIPLIER = re.compile(
 
 def unit_of(name):
     """The unit an instance belongs to: its hierarchy with lane and antenna numbers folded."""
+    if re.search(r"(^|/)hold\d+$", name):
+        return "hold buffers"
     if "/" not in name:
         prefix = re.sub(r"_?\d+$", "", name)
         if prefix.startswith("hold"):
@@ -87,7 +89,7 @@ def main():
     for group, value in group_area.most_common():
         print("%-58s %10.1f %5.1f%%" % (group, value, 100 * value / total))
     ties = sum(1 for kind, master in kind_of.values() if master.startswith("TIE"))
-    holds = sum(1 for name in kind_of if "/" not in name and name.startswith("hold"))
+    holds = sum(1 for name in kind_of if re.search(r"(^|/)hold\d+$", name))
     print("\ntie cells %d, hold buffers %d, registers %d, clock gates %d" % (
         ties, holds, sum(1 for k, _ in kind_of.values() if k == "register"),
         sum(1 for k, _ in kind_of.values() if k == "clock_gate")))

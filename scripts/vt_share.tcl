@@ -60,7 +60,7 @@ judge {$share <= $slvt_limit} [format "SLVT share %.1f%% of cells (at most %.0f%
 # Hold repair names its buffers hold<N> in every stage that repairs hold.
 set hold_buffers 0
 foreach inst [$block getInsts] {
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} { incr hold_buffers }
+  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} { incr hold_buffers }
 }
 judge {$hold_buffers <= $hold_buffer_limit} [format "hold buffers %d (at most %d)" $hold_buffers $hold_buffer_limit]
 

@@ -5,6 +5,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x64.sv",
+    "rtl/arithmetic_pkg.sv",
     "rtl/carry_save_adder.sv",
     "rtl/partial_products.sv",
     "rtl/nco_table.sv",

@@ -140,8 +140,10 @@ module digital_gain #(
   logic signed [14:0] value_i;
   logic signed [14:0] value_q;
   logic signed [15:0] gain;
-  logic [16:0][29:0] rows_i;
-  logic [16:0][29:0] rows_q;
+  localparam int SCALE_ROWS = arithmetic_pkg::booth_rows(15);
+
+  logic [SCALE_ROWS-1:0][29:0] rows_i;
+  logic [SCALE_ROWS-1:0][29:0] rows_q;
   logic [1:0][29:0] reduced_i;
   logic [1:0][29:0] reduced_q;
   logic [29:0] scaled_sum_i;
@@ -180,7 +182,7 @@ module digital_gain #(
   );
 
   carry_save_adder #(
-    .ROWS(17),
+    .ROWS(SCALE_ROWS),
     .WIDTH(30)
   ) u_sum_i (
     .rows(rows_i),
@@ -188,7 +190,7 @@ module digital_gain #(
   );
 
   carry_save_adder #(
-    .ROWS(17),
+    .ROWS(SCALE_ROWS),
     .WIDTH(30)
   ) u_sum_q (
     .rows(rows_q),

@@ -103,8 +103,10 @@ module iq_correct #(
   end
 
   // correction z = y + w * conj(y), with y moved up by 14 into the sums
-  logic [30:0][29:0] real_rows;
-  logic [30:0][29:0] imag_rows;
+  localparam int CORRECTION_ROWS = arithmetic_pkg::booth_rows(13);
+
+  logic [2*CORRECTION_ROWS:0][29:0] real_rows;
+  logic [2*CORRECTION_ROWS:0][29:0] imag_rows;
   logic [1:0][29:0] real_parts;
   logic [1:0][29:0] imag_parts;
   logic [1:0][29:0] corrected_real;
@@ -120,7 +122,7 @@ module iq_correct #(
     .multiplicand(weight_real),
     .multiplier(y_i),
     .negate(1'b0),
-    .rows(real_rows[14:0])
+    .rows(real_rows[CORRECTION_ROWS-1:0])
   );
 
   partial_products #(
@@ -131,10 +133,10 @@ module iq_correct #(
     .multiplicand(weight_imag),
     .multiplier(y_q),
     .negate(1'b0),
-    .rows(real_rows[29:15])
+    .rows(real_rows[2*CORRECTION_ROWS-1:CORRECTION_ROWS])
   );
 
-  assign real_rows[30] = 30'({~y_i[12], y_i[11:0]}) << 14;
+  assign real_rows[2*CORRECTION_ROWS] = 30'({~y_i[12], y_i[11:0]}) << 14;
 
   partial_products #(
     .WIDTH(30),
@@ -145,7 +147,7 @@ module iq_correct #(
     .multiplicand(weight_imag),
     .multiplier(y_i),
     .negate(1'b0),
-    .rows(imag_rows[14:0])
+    .rows(imag_rows[CORRECTION_ROWS-1:0])
   );
 
   partial_products #(
@@ -156,13 +158,13 @@ module iq_correct #(
     .multiplicand(~weight_real),
     .multiplier(y_q),
     .negate(1'b1),
-    .rows(imag_rows[29:15])
+    .rows(imag_rows[2*CORRECTION_ROWS-1:CORRECTION_ROWS])
   );
 
-  assign imag_rows[30] = 30'({~y_q[12], y_q[11:0]}) << 14;
+  assign imag_rows[2*CORRECTION_ROWS] = 30'({~y_q[12], y_q[11:0]}) << 14;
 
   carry_save_adder #(
-    .ROWS(31),
+    .ROWS(2 * CORRECTION_ROWS + 1),
     .WIDTH(30)
   ) u_real_sum (
     .rows(real_rows),
@@ -170,7 +172,7 @@ module iq_correct #(
   );
 
   carry_save_adder #(
-    .ROWS(31),
+    .ROWS(2 * CORRECTION_ROWS + 1),
     .WIDTH(30)
   ) u_imag_sum (
     .rows(imag_rows),
@@ -189,8 +191,11 @@ module iq_correct #(
   logic signed [14:0] minus;
   logic signed [13:0] held_i;
   logic signed [13:0] held_q;
-  logic [16:0][27:0] difference_rows;
-  logic [15:0][28:0] product_rows;
+  localparam int DIFFERENCE_ROWS = arithmetic_pkg::booth_rows(15);
+  localparam int PRODUCT_ROWS = arithmetic_pkg::booth_rows(14);
+
+  logic [DIFFERENCE_ROWS-1:0][27:0] difference_rows;
+  logic [PRODUCT_ROWS-1:0][28:0] product_rows;
   logic [1:0][27:0] difference;
   logic [1:0][28:0] product;
   logic [27:0] term_real_sum;
@@ -231,7 +236,7 @@ module iq_correct #(
   );
 
   carry_save_adder #(
-    .ROWS(17),
+    .ROWS(DIFFERENCE_ROWS),
     .WIDTH(28)
   ) u_difference_sum (
     .rows(difference_rows),
@@ -239,7 +244,7 @@ module iq_correct #(
   );
 
   carry_save_adder #(
-    .ROWS(16),
+    .ROWS(PRODUCT_ROWS),
     .WIDTH(29)
   ) u_product_sum (
     .rows(product_rows),

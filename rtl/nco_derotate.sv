@@ -82,8 +82,10 @@ module nco_derotate #(
   end
 
   // multiply by c - j s, with the rounding constant 2^14 in the addend
-  logic [31:0][29:0] real_rows;
-  logic [31:0][29:0] imag_rows;
+  localparam int PRODUCT_ROWS = arithmetic_pkg::booth_rows(14);
+
+  logic [2*PRODUCT_ROWS-1:0][29:0] real_rows;
+  logic [2*PRODUCT_ROWS-1:0][29:0] imag_rows;
   logic [2:0][29:0] real_parts;
   logic [2:0][29:0] imag_parts;
   logic [2:0][29:0] rotated_real_parts;
@@ -100,7 +102,7 @@ module nco_derotate #(
     .multiplicand(cosine),
     .multiplier(z_i),
     .negate(cosine_negative),
-    .rows(real_rows[15:0])
+    .rows(real_rows[PRODUCT_ROWS-1:0])
   );
 
   partial_products #(
@@ -111,7 +113,7 @@ module nco_derotate #(
     .multiplicand(sine),
     .multiplier(z_q),
     .negate(sine_negative),
-    .rows(real_rows[31:16])
+    .rows(real_rows[2*PRODUCT_ROWS-1:PRODUCT_ROWS])
   );
 
   partial_products #(
@@ -123,7 +125,7 @@ module nco_derotate #(
     .multiplicand(cosine),
     .multiplier(z_q),
     .negate(cosine_negative),
-    .rows(imag_rows[15:0])
+    .rows(imag_rows[PRODUCT_ROWS-1:0])
   );
 
   partial_products #(
@@ -134,11 +136,11 @@ module nco_derotate #(
     .multiplicand(sine_negated),
     .multiplier(z_i),
     .negate(~sine_negative),
-    .rows(imag_rows[31:16])
+    .rows(imag_rows[2*PRODUCT_ROWS-1:PRODUCT_ROWS])
   );
 
   carry_save_adder #(
-    .ROWS(32),
+    .ROWS(2 * PRODUCT_ROWS),
     .WIDTH(30),
     .OUTPUTS(3)
   ) u_real_sum (
@@ -147,7 +149,7 @@ module nco_derotate #(
   );
 
   carry_save_adder #(
-    .ROWS(32),
+    .ROWS(2 * PRODUCT_ROWS),
     .WIDTH(30),
     .OUTPUTS(3)
   ) u_imag_sum (

@@ -21,7 +21,9 @@ module power_detect #(
 );
 
   // squares reduced to three rows, then to two and added the next cycle
-  logic [29:0][25:0] square_rows;
+  localparam int SQUARE_ROWS = arithmetic_pkg::booth_rows(13);
+
+  logic [2*SQUARE_ROWS-1:0][25:0] square_rows;
   logic [2:0][25:0] square_parts;
   logic [2:0][25:0] parts;
   logic [1:0][25:0] folded;
@@ -35,7 +37,7 @@ module power_detect #(
     .multiplicand(y_i),
     .multiplier(y_i),
     .negate(1'b0),
-    .rows(square_rows[14:0])
+    .rows(square_rows[SQUARE_ROWS-1:0])
   );
 
   partial_products #(
@@ -46,11 +48,11 @@ module power_detect #(
     .multiplicand(y_q),
     .multiplier(y_q),
     .negate(1'b0),
-    .rows(square_rows[29:15])
+    .rows(square_rows[2*SQUARE_ROWS-1:SQUARE_ROWS])
   );
 
   carry_save_adder #(
-    .ROWS(30),
+    .ROWS(2 * SQUARE_ROWS),
     .WIDTH(26),
     .OUTPUTS(3)
   ) u_squares (

@@ -8,6 +8,7 @@
     "rtl/arithmetic_pkg.sv",
     "rtl/carry_save_adder.sv",
     "rtl/partial_products.sv",
+    "rtl/square_products.sv",
     "rtl/nco_table.sv",
     "rtl/rx_capture.sv",
     "rtl/cdc_fifo.sv",

@@ -21,7 +21,7 @@ module power_detect #(
 );
 
   // squares reduced to three rows, then to two and added the next cycle
-  localparam int SQUARE_ROWS = arithmetic_pkg::booth_rows(13);
+  localparam int SQUARE_ROWS = arithmetic_pkg::square_rows(13, 26);
 
   logic [2*SQUARE_ROWS-1:0][25:0] square_rows;
   logic [2:0][25:0] square_parts;
@@ -29,25 +29,19 @@ module power_detect #(
   logic [1:0][25:0] folded;
   logic [25:0] power;
 
-  partial_products #(
+  square_products #(
     .WIDTH(26),
-    .MULTIPLICAND_WIDTH(13),
-    .MULTIPLIER_WIDTH(13)
+    .INPUT_WIDTH(13)
   ) u_square_i (
-    .multiplicand(y_i),
-    .multiplier(y_i),
-    .negate(1'b0),
+    .value(y_i),
     .rows(square_rows[SQUARE_ROWS-1:0])
   );
 
-  partial_products #(
+  square_products #(
     .WIDTH(26),
-    .MULTIPLICAND_WIDTH(13),
-    .MULTIPLIER_WIDTH(13)
+    .INPUT_WIDTH(13)
   ) u_square_q (
-    .multiplicand(y_q),
-    .multiplier(y_q),
-    .negate(1'b0),
+    .value(y_q),
     .rows(square_rows[2*SQUARE_ROWS-1:SQUARE_ROWS])
   );
 

@@ -27,7 +27,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
 export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+# At 0 every module is kept, overriding the multipliers' keep_hierarchy = 0, so their constants reach the trees.
+export SYNTH_MINIMUM_KEEP_SIZE = 1
 # The kit's adder map (FAx1, HAxp5) gives slow carry chains at this period.
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc

@@ -1,3 +1,4 @@
+(* keep_hierarchy = 0 *)
 module carry_save_adder #(
   parameter int ROWS = 3,
   parameter int WIDTH = 8,

@@ -1,3 +1,4 @@
+(* keep_hierarchy = 0 *)
 module partial_products #(
   parameter int WIDTH = 32,
   parameter int MULTIPLICAND_WIDTH = 16,

@@ -1,3 +1,4 @@
+(* keep_hierarchy = 0 *)
 module square_products #(
   parameter int WIDTH = 26,
   parameter int INPUT_WIDTH = 13,

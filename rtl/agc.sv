@@ -2,6 +2,7 @@ module agc #(
   parameter int NUM_LANES = 2
 ) (
   input  logic clk,
+  input  logic scan_en,
   input  logic core_reset,
   input  logic [3:0] port_reset,
   input  logic [NUM_LANES-1:0] first_valid,
@@ -60,7 +61,7 @@ module agc #(
 
   // carrier pairing and restating requests per antenna
   logic [ANTENNAS-1:0][1:0] held;
-  logic [37:0] total [ANTENNAS][2];
+  logic [ANTENNAS-1:0][1:0][37:0] total;
   logic [ANTENNAS-1:0][15:0] index;
   logic [ANTENNAS-1:0] restate;
   logic [ANTENNAS-1:0] event_valid;
@@ -88,14 +89,39 @@ module agc #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (window_here) begin
-        total[a][carrier] <= window_total[LANE];
+    logic event_clk;
+
+    for (genvar c = 0; c < 2; c++) begin : g_total
+      logic [1:0] total_clk;
+
+      for (genvar part = 0; part < 2; part++) begin : g_gate
+        clock_gate total_gate (
+          .clk(clk),
+          .enable(window_here & (carrier == 1'(c))),
+          .test_enable(scan_en),
+          .gated_clk(total_clk[part])
+        );
       end
-      if (event_valid[a]) begin
-        index[a] <= report_here ? report_index[LANE] : window_index[LANE];
-        restate[a] <= report_here;
+
+      always_ff @(posedge total_clk[0]) begin
+        total[a][c][18:0] <= window_total[LANE][18:0];
       end
+
+      always_ff @(posedge total_clk[1]) begin
+        total[a][c][37:19] <= window_total[LANE][37:19];
+      end
+    end
+
+    clock_gate event_gate (
+      .clk(clk),
+      .enable(event_valid[a]),
+      .test_enable(scan_en),
+      .gated_clk(event_clk)
+    );
+
+    always_ff @(posedge event_clk) begin
+      index[a] <= report_here ? report_index[LANE] : window_index[LANE];
+      restate[a] <= report_here;
     end
   end
 
@@ -147,10 +173,13 @@ module agc #(
   logic [37:0] first_total;
   logic [37:0] second_total;
   logic [38:0] power;
+  logic [1:0][37:0] antenna_total;
+
+  assign antenna_total = total[stage_antenna[8]];
 
   always_ff @(posedge clk) begin
-    first_total <= total[stage_antenna[8]][0];
-    second_total <= total[stage_antenna[8]][1];
+    first_total <= antenna_total[0];
+    second_total <= antenna_total[1];
     power <= 39'(first_total) + 39'(second_total);
   end
 
@@ -182,7 +211,7 @@ module agc #(
   logic outside;
   logic later;
   logic signed [8:0] step;
-  logic [15:0] last_landing [ANTENNAS];
+  logic [ANTENNAS-1:0][15:0] last_landing;
   logic [ANTENNAS-1:0][4:0] commanded;
   logic [ANTENNAS-1:0] tracking;
   logic [4:0] present;
@@ -241,12 +270,19 @@ module agc #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      rf_gain_antenna <= stage_antenna[15];
-      rf_gain_index <= issued_index;
-      rf_gain_sample <= landing;
-    end
+  logic word_clk;
+
+  clock_gate word_gate (
+    .clk(clk),
+    .enable(issue),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    rf_gain_antenna <= stage_antenna[15];
+    rf_gain_index <= issued_index;
+    rf_gain_sample <= landing;
   end
 
   // commanded index, restated from the register until the first word after a core reset
@@ -263,10 +299,17 @@ module agc #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (issue & (stage_antenna[15] == 2'(a))) begin
-        last_landing[a] <= landing;
-      end
+    logic landing_clk;
+
+    clock_gate landing_gate (
+      .clk(clk),
+      .enable(issue & (stage_antenna[15] == 2'(a))),
+      .test_enable(scan_en),
+      .gated_clk(landing_clk)
+    );
+
+    always_ff @(posedge landing_clk) begin
+      last_landing[a] <= landing;
     end
   end
 

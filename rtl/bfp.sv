@@ -137,14 +137,23 @@ module bfp #(
 
   // A port reset drops the partial block only. A closed block still goes
   // out, so its macro and the write select are left alone.
-  always_ff @(posedge clk) begin
-    for (int st = 0; st < STREAMS; st++) begin
+  for (genvar st = 0; st < STREAMS; st++) begin : g_block
+    logic block_clk;
+
+    clock_gate block_gate (
+      .clk         (clk),
+      .enable      (stream_reset[st] | hit[st]),
+      .test_enable (scan_en),
+      .gated_clk   (block_clk)
+    );
+
+    always_ff @(posedge block_clk) begin
       if (stream_reset[st]) begin
         half[st] <= 1'b0;
         write_address[st] <= 8'd0;
         block_range[st] <= 4'd0;
         stream_sequence[st] <= 8'd0;
-      end else if (hit[st]) begin
+      end else begin
         half[st] <= !half[st];
         write_address[st] <= write_address[st] + {7'd0, half[st]};
         block_range[st] <= close[st] ? 4'd0 : block_range[st] | sample_range;
@@ -168,15 +177,24 @@ module bfp #(
     for (int st = 0; st < STREAMS; st++) begin
       drop[st] = close[st] & full[st];
       overflow_written[st] = drop[st] ? counter_data_plus : counter_data;
-      overflow_counted[st] = drop[st] ? overflow[st] + {15'd0, !(&overflow[st])} : overflow[st];
+      overflow_counted[st] = overflow[st] + {15'd0, !(&overflow[st])};
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int st = 0; st < STREAMS; st++) begin
+  for (genvar st = 0; st < STREAMS; st++) begin : g_overflow
+    logic overflow_clk;
+
+    clock_gate overflow_gate (
+      .clk         (clk),
+      .enable      (stream_reset[st] | overflow_write[st] | drop[st]),
+      .test_enable (scan_en),
+      .gated_clk   (overflow_clk)
+    );
+
+    always_ff @(posedge overflow_clk) begin
       if (stream_reset[st]) begin
         overflow[st] <= 16'd0;
-      end else if (overflow_write[st] | drop[st]) begin
+      end else begin
         overflow[st] <= overflow_write[st] ? overflow_written[st] : overflow_counted[st];
       end
     end
@@ -196,15 +214,37 @@ module bfp #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int st = 0; st < STREAMS; st++) begin
-      if (hit[st]) begin
-        staged[st] <= {sample_q, sample_i};
-      end
-      if (close[st] & !full[st]) begin
-        closed_range[st] <= block_range[st] | sample_range;
-        block_sequence[st] <= stream_sequence[st];
-      end
+  for (genvar st = 0; st < STREAMS; st++) begin : g_staging
+    logic [1:0] staged_clk;
+    logic       closed_clk;
+
+    for (genvar part = 0; part < 2; part++) begin : g_gate
+      clock_gate staged_gate (
+        .clk         (clk),
+        .enable      (hit[st]),
+        .test_enable (scan_en),
+        .gated_clk   (staged_clk[part])
+      );
+    end
+
+    clock_gate closed_gate (
+      .clk         (clk),
+      .enable      (close[st] & !full[st]),
+      .test_enable (scan_en),
+      .gated_clk   (closed_clk)
+    );
+
+    always_ff @(posedge staged_clk[0]) begin
+      staged[st][15:0] <= sample_i;
+    end
+
+    always_ff @(posedge staged_clk[1]) begin
+      staged[st][31:16] <= sample_q;
+    end
+
+    always_ff @(posedge closed_clk) begin
+      closed_range[st] <= block_range[st] | sample_range;
+      block_sequence[st] <= stream_sequence[st];
     end
   end
 
@@ -270,17 +310,36 @@ module bfp #(
     end
   end
 
+  logic count_clk;
+  logic word_clk;
+
+  clock_gate count_gate (
+    .clk         (clk),
+    .enable      (!read_active | issue),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  clock_gate word_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!read_active) begin
       read_stream <= pick;
       read_exponent <= exponent_of(closed_range[pick]);
-      read_count <= 9'd0;
-    end else if (issue) begin
-      read_count <= read_count + 9'd1;
     end
-    if (issue) begin
-      read_word <= read_count[7:0];
-    end
+  end
+
+  always_ff @(posedge count_clk) begin
+    read_count <= read_active ? read_count + 9'd1 : 9'd0;
+  end
+
+  always_ff @(posedge word_clk) begin
+    read_word <= read_count[7:0];
   end
 
   // macro output, then a capture register in each channel of four macros
@@ -322,11 +381,28 @@ module bfp #(
                            | ({64{read_pending[2 * c + 1][1]}} & read_data[2 * c + 1][1]);
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (|{read_pending[2 * c + 1], read_pending[2 * c]}) begin
-        capture[c] <= channel_data[c];
-      end
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_capture
+    logic [2:0] capture_clk;
+
+    for (genvar part = 0; part < 3; part++) begin : g_gate
+      clock_gate capture_gate (
+        .clk         (clk),
+        .enable      (|{read_pending[2 * c + 1], read_pending[2 * c]}),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk[part])
+      );
+    end
+
+    always_ff @(posedge capture_clk[0]) begin
+      capture[c][21:0] <= channel_data[c][21:0];
+    end
+
+    always_ff @(posedge capture_clk[1]) begin
+      capture[c][43:22] <= channel_data[c][43:22];
+    end
+
+    always_ff @(posedge capture_clk[2]) begin
+      capture[c][63:44] <= channel_data[c][63:44];
     end
   end
 
@@ -374,9 +450,28 @@ module bfp #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_write) begin
-      entries[write_pointer[1:0]] <= {capture_last, beat};
+  for (genvar k = 0; k < 4; k++) begin : g_entry
+    logic [2:0] entry_clk;
+
+    for (genvar part = 0; part < 3; part++) begin : g_gate
+      clock_gate entry_gate (
+        .clk         (clk),
+        .enable      (fifo_write & (write_pointer[1:0] == 2'(k))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk[part])
+      );
+    end
+
+    always_ff @(posedge entry_clk[0]) begin
+      entries[k][21:0] <= beat[21:0];
+    end
+
+    always_ff @(posedge entry_clk[1]) begin
+      entries[k][43:22] <= beat[43:22];
+    end
+
+    always_ff @(posedge entry_clk[2]) begin
+      entries[k][64:44] <= {capture_last, beat[63:44]};
     end
   end
 

@@ -1,5 +1,6 @@
 module cfg_port (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             core_reset,
   input  logic             cfg_req,
   input  logic             cfg_write,
@@ -69,11 +70,18 @@ module cfg_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access) begin
-      err_stream <= cfg_addr[2:0];
-      err_value <= cfg_wdata[15:0];
-    end
+  logic error_clk;
+
+  clock_gate error_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    err_stream <= cfg_addr[2:0];
+    err_value <= cfg_wdata[15:0];
   end
 
   // counter writes
@@ -89,7 +97,10 @@ module cfg_port (
   end
 
   // register file
+  // The fields of 8 bits or more have a clock gate for each address, and the narrow ones
+  // keep the free-running clock with their write enables.
   logic [7:0][15:0] error_report;
+  logic [4:0]       field_clk;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -97,15 +108,7 @@ module cfg_port (
       iq_en <= 1'b1;
       agc_en <= 1'b1;
       dc_shift <= 4'd10;
-      win_len <= 13'd256;
-      iq_log2 <= 4'd8;
-      iq_mu <= 5'd18;
-      target <= 10'h1c0;
-      hyst <= 8'h10;
-      rf_lat <= 16'd64;
       rf_reset_index <= 5'd16;
-      kp <= 4'd4;
-      ki <= 4'd8;
     end else if (write_access) begin
       case (cfg_addr)
         8'h01: begin
@@ -114,39 +117,71 @@ module cfg_port (
           agc_en <= cfg_wdata[2];
         end
         8'h02: dc_shift <= cfg_wdata[3:0];
-        8'h03: win_len <= cfg_wdata[12:0];
-        8'h04: begin
-          iq_log2 <= cfg_wdata[3:0];
-          iq_mu <= cfg_wdata[12:8];
-        end
-        8'h05: begin
-          target <= cfg_wdata[9:0];
-          hyst <= cfg_wdata[23:16];
-        end
-        8'h06: rf_lat <= cfg_wdata[15:0];
         8'h07: rf_reset_index <= cfg_wdata[4:0];
-        8'h08: begin
-          kp <= cfg_wdata[3:0];
-          ki <= cfg_wdata[7:4];
-        end
         default: ;
       endcase
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 8; s++) begin
-      if (core_reset) begin
-        freq_offset[s] <= 24'd0;
-        error_report[s] <= 16'd0;
-      end else if (write_access & (cfg_addr[2:0] == s[2:0])) begin
-        if (cfg_addr[7:3] == 5'h02) begin
-          freq_offset[s] <= cfg_wdata[23:0];
-        end
-        if (cfg_addr[7:3] == 5'h03) begin
-          error_report[s] <= cfg_wdata[15:0];
-        end
-      end
+  // fields at 0x03 to 0x06 and 0x08
+  for (genvar f = 0; f < 5; f++) begin : g_field
+    localparam logic [7:0] ADDRESS = (f == 4) ? 8'h08 : 8'(f + 3);
+
+    clock_gate field_gate (
+      .clk         (clk),
+      .enable      (core_reset | (write_access & (cfg_addr == ADDRESS))),
+      .test_enable (scan_en),
+      .gated_clk   (field_clk[f])
+    );
+  end
+
+  always_ff @(posedge field_clk[0]) begin
+    win_len <= core_reset ? 13'd256 : cfg_wdata[12:0];
+  end
+
+  always_ff @(posedge field_clk[1]) begin
+    iq_log2 <= core_reset ? 4'd8 : cfg_wdata[3:0];
+    iq_mu <= core_reset ? 5'd18 : cfg_wdata[12:8];
+  end
+
+  always_ff @(posedge field_clk[2]) begin
+    target <= core_reset ? 10'h1c0 : cfg_wdata[9:0];
+    hyst <= core_reset ? 8'h10 : cfg_wdata[23:16];
+  end
+
+  always_ff @(posedge field_clk[3]) begin
+    rf_lat <= core_reset ? 16'd64 : cfg_wdata[15:0];
+  end
+
+  always_ff @(posedge field_clk[4]) begin
+    kp <= core_reset ? 4'd4 : cfg_wdata[3:0];
+    ki <= core_reset ? 4'd8 : cfg_wdata[7:4];
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_stream
+    logic offset_clk;
+    logic report_clk;
+
+    clock_gate offset_gate (
+      .clk         (clk),
+      .enable      (core_reset | (write_access & (cfg_addr == 8'h10 + 8'(s)))),
+      .test_enable (scan_en),
+      .gated_clk   (offset_clk)
+    );
+
+    clock_gate report_gate (
+      .clk         (clk),
+      .enable      (core_reset | (write_access & (cfg_addr == 8'h18 + 8'(s)))),
+      .test_enable (scan_en),
+      .gated_clk   (report_clk)
+    );
+
+    always_ff @(posedge offset_clk) begin
+      freq_offset[s] <= core_reset ? 24'd0 : cfg_wdata[23:0];
+    end
+
+    always_ff @(posedge report_clk) begin
+      error_report[s] <= core_reset ? 16'd0 : cfg_wdata[15:0];
     end
   end
 
@@ -197,10 +232,23 @@ module cfg_port (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (access) begin
-      cfg_rdata <= read_value;
-    end
+  logic [1:0] read_clk;
+
+  for (genvar part = 0; part < 2; part++) begin : g_read
+    clock_gate read_gate (
+      .clk         (clk),
+      .enable      (access),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk[part])
+    );
+  end
+
+  always_ff @(posedge read_clk[0]) begin
+    cfg_rdata[15:0] <= read_value[15:0];
+  end
+
+  always_ff @(posedge read_clk[1]) begin
+    cfg_rdata[31:16] <= read_value[31:16];
   end
 
 endmodule

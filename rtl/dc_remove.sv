@@ -4,6 +4,7 @@ module dc_remove #(
   localparam int TAG = $clog2(STREAMS)
 ) (
   input  logic clk,
+  input  logic scan_en,
   input  logic [STREAMS-1:0] stream_reset,
   input  logic [PORTS-1:0][TAG-1:0] head_stream,
   input  logic [PORTS-1:0] grant,
@@ -18,9 +19,11 @@ module dc_remove #(
   output logic signed [12:0] y_q
 );
 
+  typedef logic signed [23:0] accumulator_t;
+
   logic [3:0] shift;
-  logic signed [23:0] accumulator_i [STREAMS];
-  logic signed [23:0] accumulator_q [STREAMS];
+  accumulator_t [STREAMS-1:0] accumulator_i;
+  accumulator_t [STREAMS-1:0] accumulator_q;
   logic signed [19:0] estimate_i;
   logic signed [19:0] estimate_q;
   logic signed [24:0] sum_i;
@@ -78,11 +81,23 @@ module dc_remove #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|grant) begin
-      estimate_i <= granted_estimate_i;
-      estimate_q <= granted_estimate_q;
-    end
+  logic [1:0] estimate_clk;
+
+  for (genvar part = 0; part < 2; part++) begin : g_estimate_gate
+    clock_gate estimate_gate (
+      .clk(clk),
+      .enable(|grant),
+      .test_enable(scan_en),
+      .gated_clk(estimate_clk[part])
+    );
+  end
+
+  always_ff @(posedge estimate_clk[0]) begin
+    estimate_i <= granted_estimate_i;
+  end
+
+  always_ff @(posedge estimate_clk[1]) begin
+    estimate_q <= granted_estimate_q;
   end
 
   // corrected sample
@@ -98,14 +113,26 @@ module dc_remove #(
   end
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
-    always_ff @(posedge clk) begin
-      if (stream_reset[s]) begin
-        accumulator_i[s] <= '0;
-        accumulator_q[s] <= '0;
-      end else if (write_valid & dc_en & (write_stream == TAG'(s))) begin
-        accumulator_i[s] <= saturate24(sum_i);
-        accumulator_q[s] <= saturate24(sum_q);
-      end
+    logic       load;
+    logic [1:0] accumulator_clk;
+
+    assign load = stream_reset[s] | (write_valid & dc_en & (write_stream == TAG'(s)));
+
+    for (genvar part = 0; part < 2; part++) begin : g_gate
+      clock_gate accumulator_gate (
+        .clk(clk),
+        .enable(load),
+        .test_enable(scan_en),
+        .gated_clk(accumulator_clk[part])
+      );
+    end
+
+    always_ff @(posedge accumulator_clk[0]) begin
+      accumulator_i[s] <= stream_reset[s] ? '0 : saturate24(sum_i);
+    end
+
+    always_ff @(posedge accumulator_clk[1]) begin
+      accumulator_q[s] <= stream_reset[s] ? '0 : saturate24(sum_q);
     end
   end
 endmodule

@@ -6,6 +6,7 @@ module digital_gain #(
   localparam int ANTENNA_BITS = (PORTS > 1) ? $clog2(PORTS) : 1
 ) (
   input  logic clk,
+  input  logic scan_en,
   input  logic core_reset,
   input  logic [PORTS-1:0] port_reset,
   input  logic sample_valid,
@@ -116,18 +117,34 @@ module digital_gain #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (pop[p] & tail_valid[p]) begin
-        head_index[p] <= tail_index[p];
-        head_landing[p] <= tail_landing[p];
-      end else if (push[p] & (pop[p] | ~head_valid[p])) begin
-        head_index[p] <= gain_index;
-        head_landing[p] <= gain_sample;
-      end
-      if (push[p]) begin
-        tail_index[p] <= gain_index;
-        tail_landing[p] <= gain_sample;
-      end
+    logic advance;
+    logic head_clk;
+    logic tail_clk;
+
+    assign advance = pop[p] & tail_valid[p];
+
+    clock_gate head_gate (
+      .clk(clk),
+      .enable(advance | (push[p] & (pop[p] | ~head_valid[p]))),
+      .test_enable(scan_en),
+      .gated_clk(head_clk)
+    );
+
+    clock_gate tail_gate (
+      .clk(clk),
+      .enable(push[p]),
+      .test_enable(scan_en),
+      .gated_clk(tail_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_index[p] <= advance ? tail_index[p] : gain_index;
+      head_landing[p] <= advance ? tail_landing[p] : gain_sample;
+    end
+
+    always_ff @(posedge tail_clk) begin
+      tail_index[p] <= gain_index;
+      tail_landing[p] <= gain_sample;
     end
   end
 

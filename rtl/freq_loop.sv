@@ -1,5 +1,6 @@
 module freq_loop (
   input  logic clk,
+  input  logic scan_en,
   input  logic core_reset,
   input  logic [3:0] port_reset,
   input  logic strobe,
@@ -45,11 +46,14 @@ module freq_loop (
   assign report_integral = signed'(err_value) >>> ki;
   assign report_proportional = signed'(err_value) >>> kp;
 
+  typedef logic signed [15:0] report_t;
+  typedef logic signed [23:0] word_t;
+
   logic [STREAMS-1:0] reported;
-  logic signed [15:0] integral [STREAMS];
-  logic signed [15:0] proportional [STREAMS];
-  logic signed [15:0] proportional_used [STREAMS];
-  logic signed [23:0] integrator [STREAMS];
+  report_t [STREAMS-1:0] integral;
+  report_t [STREAMS-1:0] proportional;
+  report_t [STREAMS-1:0] proportional_used;
+  word_t [STREAMS-1:0] integrator;
   logic signed [23:0] offset [STREAMS];
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
@@ -67,26 +71,53 @@ module freq_loop (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (written) begin
-        integral[s] <= report_integral;
-        proportional[s] <= report_proportional;
-      end
+    logic [1:0] report_clk;
+    logic       integrator_clk;
+    logic       used_clk;
+    logic       word_clk;
+
+    for (genvar part = 0; part < 2; part++) begin : g_gate
+      clock_gate report_gate (
+        .clk(clk),
+        .enable(written),
+        .test_enable(scan_en),
+        .gated_clk(report_clk[part])
+      );
+    end
+
+    always_ff @(posedge report_clk[0]) begin
+      integral[s] <= report_integral;
+    end
+
+    always_ff @(posedge report_clk[1]) begin
+      proportional[s] <= report_proportional;
     end
 
     // integrator at the strobe
-    always_ff @(posedge clk) begin
+    clock_gate integrator_gate (
+      .clk(clk),
+      .enable(port_reset[s/2] | (strobe & reported[s])),
+      .test_enable(scan_en),
+      .gated_clk(integrator_clk)
+    );
+
+    always_ff @(posedge integrator_clk) begin
       if (port_reset[s/2]) begin
         integrator[s] <= '0;
-      end else if (strobe & reported[s]) begin
+      end else begin
         integrator[s] <= saturate24(25'(integrator[s]) + 25'(integral[s]));
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (strobe) begin
-        proportional_used[s] <= reported[s] ? proportional[s] : 16'sd0;
-      end
+    clock_gate used_gate (
+      .clk(clk),
+      .enable(strobe),
+      .test_enable(scan_en),
+      .gated_clk(used_clk)
+    );
+
+    always_ff @(posedge used_clk) begin
+      proportional_used[s] <= reported[s] ? proportional[s] : 16'sd0;
     end
 
     // the offset register holds the offset through the strobe, so that a write at the strobe edge
@@ -99,10 +130,15 @@ module freq_loop (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (step[2]) begin
-        freq_word[s] <= saturate24(25'(offset[s]) + 25'(proportional_used[s]));
-      end
+    clock_gate word_gate (
+      .clk(clk),
+      .enable(step[2]),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      freq_word[s] <= saturate24(25'(offset[s]) + 25'(proportional_used[s]));
     end
 
     assign freq_integrator[s] = integrator[s];

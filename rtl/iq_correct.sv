@@ -3,6 +3,7 @@ module iq_correct #(
   localparam int TAG = $clog2(STREAMS)
 ) (
   input  logic clk,
+  input  logic scan_en,
   input  logic core_reset,
   input  logic [STREAMS-1:0] stream_reset,
   input  logic [TAG-1:0] select_stream,
@@ -62,16 +63,19 @@ module iq_correct #(
 
   assign block_mask = 10'((11'd1 << block_log2) - 11'd1);
 
+  typedef logic signed [15:0] weight_t;
+  typedef logic signed [39:0] statistic_t;
+
   // position in the block, read with the sample and advanced one cycle later
-  logic [9:0] sample_count [STREAMS];
+  logic [STREAMS-1:0][9:0] sample_count;
   logic [9:0] position;
   logic switching;
   logic counted_switching;
   logic [6:1] block_end;
-  logic signed [15:0] applied_real [STREAMS];
-  logic signed [15:0] applied_imag [STREAMS];
-  logic signed [15:0] next_real [STREAMS];
-  logic signed [15:0] next_imag [STREAMS];
+  weight_t [STREAMS-1:0] applied_real;
+  weight_t [STREAMS-1:0] applied_imag;
+  weight_t [STREAMS-1:0] next_real;
+  weight_t [STREAMS-1:0] next_imag;
   logic signed [15:0] weight_real;
   logic signed [15:0] weight_imag;
 
@@ -87,18 +91,38 @@ module iq_correct #(
   end
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_count
-    always_ff @(posedge clk) begin
-      if (stream_reset[s]) begin
-        sample_count[s] <= '0;
-        applied_real[s] <= '0;
-        applied_imag[s] <= '0;
-      end else if (count_valid & (count_stream == TAG'(s))) begin
-        sample_count[s] <= sample_count[s] + 10'd1;
-        if (counted_switching) begin
-          applied_real[s] <= next_real[s];
-          applied_imag[s] <= next_imag[s];
-        end
-      end
+    logic       counted;
+    logic       count_clk;
+    logic [1:0] applied_clk;
+
+    assign counted = count_valid & (count_stream == TAG'(s));
+
+    clock_gate count_gate (
+      .clk(clk),
+      .enable(stream_reset[s] | counted),
+      .test_enable(scan_en),
+      .gated_clk(count_clk)
+    );
+
+    for (genvar part = 0; part < 2; part++) begin : g_gate
+      clock_gate applied_gate (
+        .clk(clk),
+        .enable(stream_reset[s] | (counted & counted_switching)),
+        .test_enable(scan_en),
+        .gated_clk(applied_clk[part])
+      );
+    end
+
+    always_ff @(posedge count_clk) begin
+      sample_count[s] <= stream_reset[s] ? '0 : sample_count[s] + 10'd1;
+    end
+
+    always_ff @(posedge applied_clk[0]) begin
+      applied_real[s] <= stream_reset[s] ? '0 : next_real[s];
+    end
+
+    always_ff @(posedge applied_clk[1]) begin
+      applied_imag[s] <= stream_reset[s] ? '0 : next_imag[s];
     end
   end
 
@@ -256,8 +280,8 @@ module iq_correct #(
   end
 
   // statistic over the block, read one cycle ahead, summed, and written the next cycle
-  logic signed [39:0] statistic_real [STREAMS];
-  logic signed [39:0] statistic_imag [STREAMS];
+  statistic_t [STREAMS-1:0] statistic_real;
+  statistic_t [STREAMS-1:0] statistic_imag;
   logic signed [39:0] read_real;
   logic signed [39:0] read_imag;
   logic signed [39:0] total_real;
@@ -283,20 +307,36 @@ module iq_correct #(
     end
   end
 
+  // a block end clears the statistic, like a reset
   for (genvar s = 0; s < STREAMS; s++) begin : g_statistic
-    always_ff @(posedge clk) begin
-      if (stream_reset[s]) begin
-        statistic_real[s] <= '0;
-        statistic_imag[s] <= '0;
-      end else if (total_valid & (total_stream == TAG'(s))) begin
-        if (total_end) begin
-          statistic_real[s] <= '0;
-          statistic_imag[s] <= '0;
-        end else if (iq_en) begin
-          statistic_real[s] <= total_real;
-          statistic_imag[s] <= total_imag;
-        end
-      end
+    logic       clear;
+    logic [3:0] statistic_clk;
+
+    assign clear = stream_reset[s] | total_end;
+
+    for (genvar part = 0; part < 4; part++) begin : g_gate
+      clock_gate statistic_gate (
+        .clk(clk),
+        .enable(stream_reset[s] | (total_valid & (total_stream == TAG'(s)) & (total_end | iq_en))),
+        .test_enable(scan_en),
+        .gated_clk(statistic_clk[part])
+      );
+    end
+
+    always_ff @(posedge statistic_clk[0]) begin
+      statistic_real[s][19:0] <= clear ? '0 : total_real[19:0];
+    end
+
+    always_ff @(posedge statistic_clk[1]) begin
+      statistic_real[s][39:20] <= clear ? '0 : total_real[39:20];
+    end
+
+    always_ff @(posedge statistic_clk[2]) begin
+      statistic_imag[s][19:0] <= clear ? '0 : total_imag[19:0];
+    end
+
+    always_ff @(posedge statistic_clk[3]) begin
+      statistic_imag[s][39:20] <= clear ? '0 : total_imag[39:20];
     end
   end
 
@@ -329,14 +369,23 @@ module iq_correct #(
   end
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_update
-    always_ff @(posedge clk) begin
-      if (stream_reset[s]) begin
-        next_real[s] <= '0;
-        next_imag[s] <= '0;
-      end else if (update_valid[1] & (update_stream[1] == TAG'(s))) begin
-        next_real[s] <= saturate16(descent_real);
-        next_imag[s] <= saturate16(descent_imag);
-      end
+    logic [1:0] update_clk;
+
+    for (genvar part = 0; part < 2; part++) begin : g_gate
+      clock_gate update_gate (
+        .clk(clk),
+        .enable(stream_reset[s] | (update_valid[1] & (update_stream[1] == TAG'(s)))),
+        .test_enable(scan_en),
+        .gated_clk(update_clk[part])
+      );
+    end
+
+    always_ff @(posedge update_clk[0]) begin
+      next_real[s] <= stream_reset[s] ? '0 : saturate16(descent_real);
+    end
+
+    always_ff @(posedge update_clk[1]) begin
+      next_imag[s] <= stream_reset[s] ? '0 : saturate16(descent_imag);
     end
 
     assign coefficient[s] = {next_imag[s], next_real[s]};

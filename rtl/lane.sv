@@ -5,6 +5,7 @@ module lane #(
 ) (
   input  logic clk,
   input  logic core_reset,
+  input  logic scan_en,
   input  logic [PORTS-1:0] port_reset,
   input  logic [PORTS-1:0] fifo_valid,
   input  logic [PORTS-1:0][41:0] fifo_data,
@@ -122,27 +123,62 @@ module lane #(
   end
 
   // granted entry (stage 0)
+  logic granting;
+  logic [1:0] entry_clk;
   logic entry_valid;
   logic [PORT_BITS-1:0] entry_port;
   logic [41:0] entry;
+  logic [41:0] granted_entry;
+  logic weight_carrier;
   logic entry_deframe;
   logic entry_carrier;
   logic [15:0] entry_index;
   logic [TAG-1:0] entry_stream;
+  logic [TAG-1:0] weight_stream;
+
+  assign granting = |grant;
+  assign granted_entry = fifo_data[granted_port];
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       entry_valid <= 1'b0;
     end else begin
-      entry_valid <= |grant;
+      entry_valid <= granting;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|grant) begin
-      entry_port <= granted_port;
-      entry <= fifo_data[granted_port];
-    end
+  clock_gate entry_sample_gate (
+    .clk(clk),
+    .enable(granting),
+    .test_enable(scan_en),
+    .gated_clk(entry_clk[0])
+  );
+
+  clock_gate entry_tag_gate (
+    .clk(clk),
+    .enable(granting),
+    .test_enable(scan_en),
+    .gated_clk(entry_clk[1])
+  );
+
+  always_ff @(posedge entry_clk[0]) begin
+    entry[23:0] <= granted_entry[23:0];
+  end
+
+  always_ff @(posedge entry_clk[1]) begin
+    entry_port <= granted_port;
+    entry[41] <= granted_entry[41];
+    entry[39:24] <= granted_entry[39:24];
+  end
+
+  // The carrier bit is held twice, in weight_carrier for the IQ weight reads and in entry[40]
+  // for the rest, to split its fanout. Keep stops synthesis from merging the equal copies.
+  (* keep *) always_ff @(posedge entry_clk[1]) begin
+    entry[40] <= granted_entry[40];
+  end
+
+  (* keep *) always_ff @(posedge entry_clk[1]) begin
+    weight_carrier <= granted_entry[40];
   end
 
   assign entry_deframe = entry[41];
@@ -151,8 +187,10 @@ module lane #(
 
   if (PORTS == 1) begin : g_single_stream
     assign entry_stream = entry_carrier;
+    assign weight_stream = weight_carrier;
   end else begin : g_pair_stream
     assign entry_stream = {entry_port, entry_carrier};
+    assign weight_stream = {entry_port, weight_carrier};
   end
 
   // antenna admission, decided with the sample and advanced one cycle later
@@ -245,18 +283,24 @@ module lane #(
     logic        deframe_event;
     logic [15:0] deframe_plus;
     logic [15:0] deframe_written;
-    logic [15:0] deframe_counted;
+    logic        deframe_clk;
 
     assign deframe_event = entry_valid & entry_deframe & (entry_port == PORT_BITS'(p));
     assign deframe_plus = deframe_count[p] + {15'd0, !(&deframe_count[p])};
     assign deframe_written = deframe_event ? counter_data_plus : counter_data;
-    assign deframe_counted = deframe_event ? deframe_plus : deframe_count[p];
 
-    always_ff @(posedge clk) begin
+    clock_gate deframe_gate (
+      .clk(clk),
+      .enable(core_reset | deframe_write[p] | deframe_event),
+      .test_enable(scan_en),
+      .gated_clk(deframe_clk)
+    );
+
+    always_ff @(posedge deframe_clk) begin
       if (core_reset) begin
         deframe_count[p] <= '0;
-      end else if (deframe_write[p] | deframe_event) begin
-        deframe_count[p] <= deframe_write[p] ? deframe_written : deframe_counted;
+      end else begin
+        deframe_count[p] <= deframe_write[p] ? deframe_written : deframe_plus;
       end
     end
   end
@@ -273,10 +317,19 @@ module lane #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic strobe_clk;
+
+    clock_gate strobe_gate (
+      .clk(clk),
+      .enable(core_reset | (stage_strobe[1] & (stage_stream[1] == TAG'(s)))),
+      .test_enable(scan_en),
+      .gated_clk(strobe_clk)
+    );
+
+    always_ff @(posedge strobe_clk) begin
       if (core_reset) begin
         strobe_index[s] <= '0;
-      end else if (stage_strobe[1] & (stage_stream[1] == TAG'(s))) begin
+      end else begin
         strobe_index[s] <= {1'b1, stage_index[1]};
       end
     end
@@ -305,6 +358,7 @@ module lane #(
     .PORTS(PORTS)
   ) u_dc_remove (
     .clk(clk),
+    .scan_en(scan_en),
     .stream_reset(stream_reset),
     .head_stream(head_stream),
     .grant(grant),
@@ -323,6 +377,7 @@ module lane #(
     .STREAMS(STREAMS)
   ) u_power_detect (
     .clk(clk),
+    .scan_en(scan_en),
     .core_reset(core_reset),
     .stream_reset(stream_reset),
     .y_i(y_i),
@@ -344,9 +399,10 @@ module lane #(
     .STREAMS(STREAMS)
   ) u_iq_correct (
     .clk(clk),
+    .scan_en(scan_en),
     .core_reset(core_reset),
     .stream_reset(stream_reset),
-    .select_stream(entry_stream),
+    .select_stream(weight_stream),
     .count_valid(stage_valid[1]),
     .count_stream(stage_stream[1]),
     .y_i(y_i),
@@ -366,6 +422,7 @@ module lane #(
     .STREAMS(STREAMS)
   ) u_nco_derotate (
     .clk(clk),
+    .scan_en(scan_en),
     .stream_reset(stream_reset),
     .angle_stream(stage_stream[1]),
     .read_stream(stage_stream[3]),
@@ -384,6 +441,7 @@ module lane #(
     .ANTENNA_BASE(ANTENNA_BASE)
   ) u_digital_gain (
     .clk(clk),
+    .scan_en(scan_en),
     .core_reset(core_reset),
     .port_reset(port_reset),
     .sample_valid(stage_valid[5]),

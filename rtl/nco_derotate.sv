@@ -3,6 +3,7 @@ module nco_derotate #(
   localparam int TAG = $clog2(STREAMS)
 ) (
   input  logic clk,
+  input  logic scan_en,
   input  logic [STREAMS-1:0] stream_reset,
   input  logic [TAG-1:0] angle_stream,
   input  logic [TAG-1:0] read_stream,
@@ -16,17 +17,20 @@ module nco_derotate #(
   output logic signed [14:0] v_q
 );
 
-  logic [23:0] phase [STREAMS];
-  logic [23:0] frequency [STREAMS];
+  logic [STREAMS-1:0][23:0] phase;
+  logic [STREAMS-1:0][23:0] frequency;
   logic [23:0] phase_read;
   logic [23:0] frequency_read;
   logic [23:0] word_read;
   logic [23:0] increment;
   logic [9:0] angle;
+  logic [9:0] angle_phase;
 
   // phase of the sample before its own update
+  assign angle_phase = 10'(phase[angle_stream] >> 14);
+
   always_ff @(posedge clk) begin
-    angle <= phase[angle_stream][23:14];
+    angle <= angle_phase;
   end
 
   // phase update four cycles after the angle, from state read one cycle ahead
@@ -39,16 +43,32 @@ module nco_derotate #(
   assign increment = update_strobe ? word_read : frequency_read;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
-    always_ff @(posedge clk) begin
-      if (stream_reset[s]) begin
-        phase[s] <= '0;
-        frequency[s] <= '0;
-      end else if (update_valid & (update_stream == TAG'(s))) begin
-        phase[s] <= phase_read + increment;
-        if (update_strobe) begin
-          frequency[s] <= word_read;
-        end
-      end
+    logic updated;
+    logic phase_clk;
+    logic frequency_clk;
+
+    assign updated = update_valid & (update_stream == TAG'(s));
+
+    clock_gate phase_gate (
+      .clk(clk),
+      .enable(stream_reset[s] | updated),
+      .test_enable(scan_en),
+      .gated_clk(phase_clk)
+    );
+
+    clock_gate frequency_gate (
+      .clk(clk),
+      .enable(stream_reset[s] | (updated & update_strobe)),
+      .test_enable(scan_en),
+      .gated_clk(frequency_clk)
+    );
+
+    always_ff @(posedge phase_clk) begin
+      phase[s] <= stream_reset[s] ? '0 : phase_read + increment;
+    end
+
+    always_ff @(posedge frequency_clk) begin
+      frequency[s] <= stream_reset[s] ? '0 : word_read;
     end
   end
 

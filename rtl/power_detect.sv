@@ -3,6 +3,7 @@ module power_detect #(
   localparam int TAG = $clog2(STREAMS)
 ) (
   input  logic clk,
+  input  logic scan_en,
   input  logic core_reset,
   input  logic [STREAMS-1:0] stream_reset,
   input  logic signed [12:0] y_i,
@@ -73,8 +74,8 @@ module power_detect #(
 
   // window accumulation, the stream's state read one cycle ahead
   logic [12:0] length;
-  logic [11:0] remaining [STREAMS];
-  logic [37:0] accumulator [STREAMS];
+  logic [STREAMS-1:0][11:0] remaining;
+  logic [STREAMS-1:0][37:0] accumulator;
   logic [11:0] remaining_read;
   logic [37:0] accumulator_read;
   logic [37:0] total;
@@ -99,19 +100,34 @@ module power_detect #(
   assign open = remaining_read != 12'd0;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
-    always_ff @(posedge clk) begin
+    logic       load;
+    logic [2:0] window_clk;
+
+    assign load = stream_reset[s] | (sample_valid & (sample_stream == TAG'(s)) & (sample_strobe | open));
+
+    for (genvar part = 0; part < 3; part++) begin : g_gate
+      clock_gate window_gate (
+        .clk(clk),
+        .enable(load),
+        .test_enable(scan_en),
+        .gated_clk(window_clk[part])
+      );
+    end
+
+    always_ff @(posedge window_clk[0]) begin
       if (stream_reset[s]) begin
         remaining[s] <= '0;
-        accumulator[s] <= '0;
-      end else if (sample_valid & (sample_stream == TAG'(s))) begin
-        if (sample_strobe) begin
-          remaining[s] <= 12'(length - 13'd1);
-          accumulator[s] <= total;
-        end else if (open) begin
-          remaining[s] <= remaining_read - 12'd1;
-          accumulator[s] <= total;
-        end
+      end else begin
+        remaining[s] <= sample_strobe ? 12'(length - 13'd1) : remaining_read - 12'd1;
       end
+    end
+
+    always_ff @(posedge window_clk[1]) begin
+      accumulator[s][18:0] <= stream_reset[s] ? '0 : total[18:0];
+    end
+
+    always_ff @(posedge window_clk[2]) begin
+      accumulator[s][37:19] <= stream_reset[s] ? '0 : total[37:19];
     end
   end
 

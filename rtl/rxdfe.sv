@@ -187,6 +187,7 @@ module rxdfe #(
 
   cfg_port registers (
     .clk             (core_clk),
+    .scan_en         (scan_en),
     .core_reset      (core_reset),
     .cfg_req         (cfg_req),
     .cfg_write       (cfg_write),
@@ -227,6 +228,7 @@ module rxdfe #(
 
   freq_loop loop_filter (
     .clk             (core_clk),
+    .scan_en         (scan_en),
     .core_reset      (core_reset),
     .port_reset      (port_reset),
     .strobe          (strobe),
@@ -264,6 +266,7 @@ module rxdfe #(
     // the upper stream bits name the lane itself
     lane #(.LANE(l), .NUM_LANES(NUM_LANES)) correction (
       .clk            (core_clk),
+      .scan_en        (scan_en),
       .core_reset     (core_reset),
       .port_reset     (port_reset[PORTS * l +: PORTS]),
       .fifo_valid     (fifo_valid[PORTS * l +: PORTS]),
@@ -323,6 +326,7 @@ module rxdfe #(
   // gain control
   agc #(.NUM_LANES(NUM_LANES)) gain_control (
     .clk             (core_clk),
+    .scan_en         (scan_en),
     .core_reset      (core_reset),
     .port_reset      (port_reset),
     .first_valid     (first_valid),

@@ -6,6 +6,7 @@ module cdc_fifo (
   input  logic        read_clk,
   input  logic        read_reset_n,
   input  logic        port_reset,
+  input  logic        scan_en,
   output logic        rd_valid,
   output logic [41:0] rd_data,
   input  logic        rd_pop
@@ -96,10 +97,26 @@ module cdc_fifo (
     end
   end
 
-  always_ff @(posedge read_clk) begin
-    if (load) begin
-      rd_data <= storage[read_binary[2:0]];
-    end
+  logic [1:0] data_clk;
+  logic [41:0] read_word;
+
+  assign read_word = storage[read_binary[2:0]];
+
+  for (genvar part = 0; part < 2; part++) begin : g_read
+    clock_gate read_gate (
+      .clk         (read_clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk[part])
+    );
+  end
+
+  always_ff @(posedge data_clk[0]) begin
+    rd_data[20:0] <= read_word[20:0];
+  end
+
+  always_ff @(posedge data_clk[1]) begin
+    rd_data[41:21] <= read_word[41:21];
   end
 
 endmodule

@@ -135,6 +135,7 @@ module rxdfe #(
       .read_clk      (core_clk),
       .read_reset_n  (core_reset_n),
       .port_reset    (read_reset),
+      .scan_en       (scan_en),
       .rd_valid      (fifo_valid[p]),
       .rd_data       (fifo_data[p]),
       .rd_pop        (fifo_pop[p])

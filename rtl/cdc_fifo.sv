@@ -12,7 +12,7 @@ module cdc_fifo (
   input  logic        rd_pop
 );
 
-  logic [41:0] storage [8];
+  logic [7:0][41:0] storage;
   logic [3:0]  write_binary;
   logic [3:0]  write_gray;
   logic [3:0]  read_binary;
@@ -39,9 +39,24 @@ module cdc_fifo (
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (push) begin
-      storage[write_binary[2:0]] <= write_data;
+  for (genvar k = 0; k < 8; k++) begin : g_word
+    logic [1:0] word_clk;
+
+    for (genvar part = 0; part < 2; part++) begin : g_gate
+      clock_gate word_gate (
+        .clk         (write_clk),
+        .enable      (push & (write_binary[2:0] == 3'(k))),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk[part])
+      );
+    end
+
+    always_ff @(posedge word_clk[0]) begin
+      storage[k][20:0] <= write_data[20:0];
+    end
+
+    always_ff @(posedge word_clk[1]) begin
+      storage[k][41:21] <= write_data[41:21];
     end
   end
 

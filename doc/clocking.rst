@@ -89,6 +89,59 @@ SS for 16 flops) and its clock pin is moved to the tree net that leads its
 flops by the gate's delay. Skew is judged at SS and at FF, because the tree
 and the gates scale differently between the corners, and insertion at SS.
 
+Both lanes and all four ports are counted together in the table. Each group
+lies in one unit, and a group wider than 24 flops is split by bit ranges over
+several gates. Per-stream arrays gated element by element are packed vectors,
+since Yosys leaves an unpacked array with several write clocks unmapped.
+
+================  =====================================================================================  =====  =====  ========================================================================
+unit              register group                                                                         flops  gates  gate enable
+================  =====================================================================================  =====  =====  ========================================================================
+``lane``          ``entry[23:0]``                                                                        48     2      any grant
+``lane``          ``entry[41:24]``, ``entry_port``, ``weight_carrier``                                   40     2      any grant
+``lane``          ``deframe_count[p]``                                                                   64     4      core reset, deframe_write[p], or a deframing error popped from port p
+``lane``          ``strobe_index[s]``                                                                    136    8      core reset, or a strobe sample of stream s at stage 1
+``dc_remove``     ``estimate_i``, ``estimate_q``                                                         80     4      any grant
+``dc_remove``     ``accumulator_i[s]``, ``accumulator_q[s]``                                             384    16     stream_reset[s], or a write of stream s with dc_en
+``power_detect``  ``remaining[s]``, ``accumulator[s]``                                                   400    24     stream_reset[s], or a sample of stream s with strobe or open window
+``iq_correct``    ``sample_count[s]``                                                                    80     8      stream_reset[s], or a counted sample of stream s
+``iq_correct``    ``applied_real[s]``, ``applied_imag[s]``                                               256    16     stream_reset[s], or a counted sample of stream s with counted_switching
+``iq_correct``    ``statistic_real[s]``, ``statistic_imag[s]``                                           640    32     stream_reset[s], or a total of stream s with block end or iq_en
+``iq_correct``    ``next_real[s]``, ``next_imag[s]``                                                     256    16     stream_reset[s], or a coefficient update of stream s
+``nco_derotate``  ``phase[s]``                                                                           192    8      stream_reset[s], or an update of stream s
+``nco_derotate``  ``frequency[s]``                                                                       192    8      stream_reset[s], or an update of stream s at a strobe sample
+``digital_gain``  ``head_index[p]``, ``head_landing[p]``                                                 84     4      a pop with the tail valid, or a push with a pop or an empty head
+``digital_gain``  ``tail_index[p]``, ``tail_landing[p]``                                                 84     4      a push to antenna p
+``bfp``           ``half``, ``write_address``, ``block_range``, ``stream_sequence``                      168    8      stream_reset[st], or a sample of stream st
+``bfp``           ``overflow[st]``                                                                       128    8      stream_reset[st], overflow_write[st], or a dropped block
+``bfp``           ``staged[st]``                                                                         256    16     a sample of stream st
+``bfp``           ``closed_range[st]``, ``block_sequence[st]``                                           96     8      a block close while not full
+``bfp``           ``read_count``                                                                         18     2      not reading, or a read issue
+``bfp``           ``read_word``                                                                          16     2      a read issue
+``bfp``           ``capture[c]``                                                                         256    12     a read pending in channel c
+``bfp``           ``entries[k]``                                                                         504    24     an entry write at pointer k
+``agc``           ``total[a][c]``                                                                        304    16     a window of antenna a, carrier c
+``agc``           ``index[a]``, ``restate[a]``                                                           68     4      a complete window pair or a first-sample report for antenna a
+``agc``           ``rf_gain_antenna``, ``rf_gain_index``, ``rf_gain_sample``                             23     1      a gain word issue
+``agc``           ``last_landing[a]``                                                                    64     4      a gain word issue for antenna a
+``freq_loop``     ``integral[s]``, ``proportional[s]``                                                   256    16     an error report write for stream s
+``freq_loop``     ``integrator[s]``                                                                      192    8      port_reset[s/2], or a strobe with a new report
+``freq_loop``     ``proportional_used[s]``                                                               128    8      a strobe
+``freq_loop``     ``freq_word[s]``                                                                       192    8      step[2]
+``cfg_port``      ``win_len``, ``iq_log2``, ``iq_mu``, ``target``, ``hyst``, ``rf_lat``, ``kp``, ``ki``  64     5      core reset, or a write to the field's address
+``cfg_port``      ``freq_offset[s]``                                                                     192    8      core reset, or a write to 0x10+s
+``cfg_port``      ``error_report[s]``                                                                    128    8      core reset, or a write to 0x18+s
+``cfg_port``      ``err_stream``, ``err_value``                                                          19     1      an access
+``cfg_port``      ``cfg_rdata``                                                                          32     2      an access
+``cdc_fifo``      ``rd_data`` (core_clk)                                                                 168    8      a FIFO load
+``cdc_fifo``      ``storage[k]`` (rxclkP)                                                                1344   64     a push at write pointer k
+total                                                                                                    7,552  397    6,208 flops and 333 gates in core_clk, 1,344 and 64 in the rxclk domains
+================  =====================================================================================  =====  =====  ========================================================================
+
+Groups of fewer than 8 flops, and registers that load in nearly every cycle
+(the arbiter state, the output skid buffer on the ``m_axis_tready`` path and
+the plain pipeline registers), are not gated.
+
 A gate's enable path ends at the gate, which is clocked earlier than the
 flops by the lead. The enable logic is budgeted for the lead and the gate's
 setup, about 65 ps of the cycle.

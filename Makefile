@@ -19,8 +19,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/func.sdc constraints/shift.sdc
-SYNTH_INPUTS := $(RTL) $(SDC) flow/config.mk flow/outline.py
-FLOORPLAN_INPUTS := flow/config.mk flow/outline.py flow/floorplan_area.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl $(SDC)
+SYNTH_INPUTS := $(RTL) $(SDC) flow/config.mk
+FLOORPLAN_INPUTS := flow/config.mk flow/outline.py flow/floorplan_area.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl \
+  scripts/check_pins.tcl $(SDC)
 PLACE_INPUTS := flow/config.mk flow/place_post.tcl flow/connect.tcl $(SDC)
 
 # Each stage keeps a stamp holding the hash of its inputs, settings and the stamp of the
@@ -28,7 +29,7 @@ PLACE_INPUTS := flow/config.mk flow/place_post.tcl flow/connect.tcl $(SDC)
 hash = { sha256sum $(1); echo '$(2)'; cat $(3) 2>/dev/null || true; } | sha256sum | cut -d' ' -f1
 fresh = [ -f $(1) ] && [ "$$(cat $(1))" = "$(2)" ]
 
-.PHONY: all synth floorplan place global_place ci check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan place global_place ci check-floorplan check-floorplan-bad check-pins check-pins-bad \
   early cts route final signoff clean
 
 all: place
@@ -43,7 +44,6 @@ synth: | $(BUILD)
 	rm -f $(BUILD)/synth.stamp; \
 	$(ORFS) clean_synth; \
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth; \
-	$(PYTHON) flow/outline.py $(ORFS_WORK)/reports/asap7/rxdfe/base/synth_stat.txt $(RESULTS)/outline.mk; \
 	cp $(RESULTS)/1_2_yosys.v $(BUILD)/synth.v; \
 	cp $(ORFS_WORK)/reports/asap7/rxdfe/base/synth_stat.txt $(BUILD)/synth_stat.txt; \
 	echo $$key > $(BUILD)/synth.stamp
@@ -55,11 +55,15 @@ floorplan: synth
 	@key=$$($(call hash,$(FLOORPLAN_INPUTS),$(DONT_USE),$(BUILD)/synth.stamp)); \
 	if $(call fresh,$(BUILD)/floorplan.stamp,$$key); then echo "floorplan: up to date"; exit 0; fi; \
 	rm -f $(BUILD)/floorplan.stamp; \
+	$(PYTHON) flow/outline.py $(BUILD)/synth_stat.txt $(RESULTS)/outline.mk; \
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-2_1_floorplan; \
 	ODB=$(RESULTS)/2_1_floorplan.odb OUT=$(RESULTS)/floorplan_area.txt $(OPENROAD) -exit -no_init flow/floorplan_area.tcl; \
 	$(PYTHON) flow/outline.py $(BUILD)/synth_stat.txt $(RESULTS)/outline.mk $(RESULTS)/floorplan_area.txt; \
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-floorplan; \
 	cp $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan.odb; \
+	ODB=$(BUILD)/floorplan.odb $(OPENROAD) -exit -no_init -threads 1 scripts/check_pins.tcl > $(BUILD)/floorplan_pins.txt || \
+	  { cat $(BUILD)/floorplan_pins.txt; exit 1; }; \
+	grep "^pins:" $(BUILD)/floorplan_pins.txt; \
 	echo $$key > $(BUILD)/floorplan.stamp
 
 # global placement with scan stitching and capture columns
@@ -104,6 +108,20 @@ check-floorplan-bad: global_place
 	ODB=$(BUILD)/global_place.odb BAD=$(BUILD)/floorplan_bad.odb $(OPENROAD) -exit -no_init tests/cases/floorplan_bad.tcl
 	! ODB=$(BUILD)/floorplan_bad.odb OUTLINE=$(RESULTS)/outline.mk STAGE=global $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 	@echo "check-floorplan-bad: the check failed on the bad database, as it must"
+
+# Every pin centred on a track of its layer, on the floorplan unless PINS_ODB names another
+# database.
+PINS_ODB ?= $(BUILD)/floorplan.odb
+check-pins:
+	ODB=$(PINS_ODB) $(OPENROAD) -exit -no_init -threads 1 scripts/check_pins.tcl
+
+# A copy with rx1_data[5] moved half a track step must fail the check.
+check-pins-bad:
+	rm -f $(BUILD)/pins_bad.odb
+	ODB=$(PINS_ODB) BAD=$(BUILD)/pins_bad.odb $(OPENROAD) -exit -no_init -threads 1 tests/cases/pins_bad.tcl
+	! ODB=$(BUILD)/pins_bad.odb $(OPENROAD) -exit -no_init -threads 1 scripts/check_pins.tcl | tee $(BUILD)/pins_bad.txt
+	grep -q "off track: rx1_data\[5\] on M4" $(BUILD)/pins_bad.txt
+	@echo "check-pins-bad: the check failed on the moved pin, as it must"
 
 early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.odb

@@ -7,18 +7,50 @@ set die_height [expr {[$die yMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
-# Places a row of pins along one edge, from start in steps of pitch.
+# Returns the track of a layer nearest to a position in um, and the track step, both in
+# database units. A horizontal layer's tracks lie at fixed y, a vertical layer's at fixed x.
+proc nearest_track {block layer_name position} {
+  set layer [[[$block getDataBase] getTech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    utl::error FLW 702 "no routing tracks on $layer_name"
+  }
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set tracks [$grid getGridY]
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    set tracks [$grid getGridX]
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  set target [expr {round($position * [$block getDefUnits])}]
+  set best [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $target) < abs($best - $target)} { set best $track }
+  }
+  list $best $step
+}
+
+# Places a row of pins along one edge, from start in steps of pitch. The row starts on the
+# track nearest to start, and the pitch must be a whole number of tracks, so that every
+# pin is centred on a track of its layer.
 proc place_row {names side start pitch} {
-  upvar die_width die_width die_height die_height
-  set position $start
+  upvar block block dbu dbu die_width die_width die_height die_height
+  set layer [expr {$side in {west east} ? "M4" : "M5"}]
+  lassign [nearest_track $block $layer $start] first step
+  set pitch [expr {round($pitch * $dbu)}]
+  if {$pitch % $step} {
+    utl::error FLW 703 "pin pitch [expr {$pitch / double($dbu)}] um is not a whole number of $layer tracks"
+  }
+  set position $first
   foreach name $names {
+    set at [expr {$position / double($dbu)}]
     switch $side {
-      west { place_pin -pin_name $name -layer M4 -location [list 0 $position] -pin_size {0.192 0.024} }
-      east { place_pin -pin_name $name -layer M4 -location [list $die_width $position] -pin_size {0.192 0.024} }
-      north { place_pin -pin_name $name -layer M5 -location [list $position $die_height] -pin_size {0.024 0.192} }
-      south { place_pin -pin_name $name -layer M5 -location [list $position 0] -pin_size {0.024 0.192} }
+      west { place_pin -pin_name $name -layer M4 -location [list 0 $at] -pin_size {0.192 0.024} }
+      east { place_pin -pin_name $name -layer M4 -location [list $die_width $at] -pin_size {0.192 0.024} }
+      north { place_pin -pin_name $name -layer M5 -location [list $at $die_height] -pin_size {0.024 0.192} }
+      south { place_pin -pin_name $name -layer M5 -location [list $at 0] -pin_size {0.024 0.192} }
     }
-    set position [expr {$position + $pitch}]
+    incr position $pitch
   }
 }
 

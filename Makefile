@@ -29,7 +29,7 @@ PLACE_INPUTS := flow/config.mk flow/place_post.tcl flow/connect.tcl $(SDC)
 hash = { sha256sum $(1); echo '$(2)'; cat $(3) 2>/dev/null || true; } | sha256sum | cut -d' ' -f1
 fresh = [ -f $(1) ] && [ "$$(cat $(1))" = "$(2)" ]
 
-.PHONY: all synth floorplan place global_place ci check-floorplan check-floorplan-bad check-pins check-pins-bad \
+.PHONY: all synth floorplan place global_place ci check-floorplan check-floorplan-bad check-pins check-pins-bad outline-doc \
   early cts route final signoff clean
 
 all: place
@@ -122,6 +122,12 @@ check-pins-bad:
 	! ODB=$(BUILD)/pins_bad.odb $(OPENROAD) -exit -no_init -threads 1 scripts/check_pins.tcl | tee $(BUILD)/pins_bad.txt
 	grep -q "off track: rx1_data\[5\] on M4" $(BUILD)/pins_bad.txt
 	@echo "check-pins-bad: the check failed on the moved pin, as it must"
+
+# The outline's derivation table in the floorplan notes, from the second outline pass of the
+# run named in OUTLINE_RUN.
+outline-doc:
+	@[ -n "$(OUTLINE_RUN)" ] || { echo "outline-doc: name the run of $(RESULTS)/outline.rst in OUTLINE_RUN"; exit 1; }
+	$(PYTHON) flow/outline.py --splice doc/floorplan.rst $(RESULTS)/outline.rst $(OUTLINE_RUN)
 
 early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.odb

@@ -52,22 +52,43 @@ The partial products and carry-save adders of the lane multipliers take
 The core is sized for 53% utilization of the cells that the floorplan holds.
 A first floorplan is built in an outline estimated from synthesis (every flop
 counted as its scan flop, every SRAM at its LEF outline). Its database is
-measured (``flow/floorplan_area.tcl``): it holds the scan flops and the tie
-cells of the fanout repair, one for each constant load, which synthesis does
-not count. The outline is sized again from that area (``flow/outline.py``)
-and the floorplan is built anew in it. Run r11's figures:
+measured (``flow/floorplan_area.tcl``): it holds the scan flops, the
+synchronizer flops that stay unscanned and the changes of the floorplan's
+repair. The outline is sized again from that area (``flow/outline.py``) and
+the floorplan is built anew in it. The floorplan keeps the tie cells of
+synthesis. They are shared among the constant loads after global placement
+(see Tie cells below), so no cell is added between sizing and the floorplan.
+Run r11 still gave each constant load a tie cell in the floorplan, 7,055 in
+all, and counted them in the first floorplan's area.
 
-=============================================  ===========  ==============================
-item                                           area (um2)   source
-=============================================  ===========  ==============================
-standard cells at synthesis                    16,557       run r11 (as r3c)
-scan swap, 12,146 flops x 0.0729 um2           885          ``SDFHx1`` over ``DFFHQNx1``
-7,055 tie cells of the fanout repair           295          first floorplan, run r11
-cells the floorplan holds                      17,737       first floorplan, run r11
-16 ``fakeram_256x64`` (16.72 x 42.0 um)        11,236       LEF outline
-total                                          28,973
-core at 53% utilization                        54,666
-=============================================  ===========  ==============================
+The table below is written by ``flow/outline.py`` with the second pass of a
+run and put here by ``make outline-doc OUTLINE_RUN=NAME``.
+``flow/outline.py --area CELLS`` gives the same derivation for any cell area.
+
+.. begin generated outline
+
+Written by ``flow/outline.py`` for run r11.
+
+=============================================  ====================  ========================================================
+item                                           value                 rule or source
+=============================================  ====================  ========================================================
+standard cells at synthesis                    16,557 um2            synthesis report
+scan swap, 12,146 flops                        885 um2               SDFHx1 over DFFHQNx1, 0.0729 um2 each
+changes at the floorplan                       295 um2               first floorplan less the above
+cells the floorplan holds, 7,055 of them ties  17,737 um2            first floorplan
+16 fakeram_256x64 (16.72 x 42.0 um)            11,236 um2            LEF outline
+core area                                      54,666 um2            cells and SRAMs at 53%
+core height                                    248.400 um            sqrt(core area x 1.125) = 247.99 um, up to 2.16 um steps
+core width                                     220.104 um            core area over height, up to 0.054 um sites
+die                                            222.696 x 252.720 um  core and 1.296 um west and east, 2.16 um south and north
+die area                                       56,280 um2
+aspect ratio                                   1.129                 at most 1.3
+starting utilization                           52.992%               at most 53%, at most 0.013 points below
+band between the banks                         76.368 um             at least 20.0 um
+north bank's west edge with halo               125.440 um            east of the north pins (78.6 um)
+=============================================  ====================  ========================================================
+
+.. end generated outline
 
 The height is set first. The planned aspect ratio of 1.125 gives
 sqrt(54,666 x 1.125) = 247.99 um, which is rounded up to a multiple of 2.16 um
@@ -203,6 +224,20 @@ x = 48 to 65 and y = 181 to 196 um, 60 to 90 um of wire from its pins, and the
 last stage of the gain-control latency, and paths from ``agc`` to it are
 registered at both ends (see the stage budget in :doc:`clocking`).
 
+Tie cells
+---------
+
+Synthesis leaves one tie cell of each value in each module. After global
+placement, ``flow/ties.tcl`` removes the buffers and inverters behind tie
+cells and ties every constant load again. The loads of one value are gathered
+in squares of 10 um, and each square gets one tie cell at the centroid of its
+loads, so no load lies more than 20 um (Manhattan) from its tie cell. A square
+with more than 32 loads gets several tie cells, each for a strip of its loads.
+The stage prints the count (``3_3_ties.txt``). On release 1.2's placement, the
+same rule ties the 13,968 constant loads with 616 cells where the fanout
+repair had placed 7,039. The routed ECO ties the loads of any gate left behind
+a tie cell in the same way and keeps the other tie cells.
+
 Antenna capture
 ---------------
 
@@ -222,7 +257,15 @@ Pins
 
 West and east pins are on M4, north and south pins on M5. West and east pins
 move with the core height, north and south pins keep their x. The positions
-are those of run r3c.
+below are those of run r3c. Each group starts on the track of its layer
+nearest to that position, and every pitch is a whole number of tracks, so
+each pin is centred on a routing track of its layer (M4 tracks at
+y = 0.012 + 0.048k um, M5 tracks at x = 0.012 + 0.048k um). A group moves by
+at most half a track (0.024 um). The floorplan stage fails if any pin centre
+lies off its layer's tracks (``scripts/check_pins.tcl``, also run by
+``make check-pins``), and ``make check-pins-bad`` shows the check failing on a
+copy with one pin moved half a track. Release 1.2's pins lay off the tracks,
+and the router reported each port (``DRT-0421``, ``DRT-0422``).
 
 =====  ======================================  ========================================  ==========
 edge   group                                   position (um)                             pitch (um)

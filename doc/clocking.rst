@@ -311,8 +311,27 @@ run r14 the links between leaf nets fell from 4,921 to 917, and hold repair
 inserted 3,995 buffers (``RSZ-0032``). The tree stage's database holds 4,092
 hold buffers of all stages (301.1 um2) against 5,985 (439.1 um2) in run r11's,
 and the final database 4,833 (355.2 um2, run r15) against 6,654 (487.9 um2,
-run r11). Most of the rest are links within one leaf that sit under the 16 ps
-repair margin.
+run r11). Most of the rest are links within one leaf that sat under the 16 ps
+repair margin of those runs.
+
+The hold repair margin after the tree is 12 ps (``HOLD_SLACK_MARGIN`` in
+``flow/backend.mk``), on top of the hold uncertainty in the constraints.
+Routing and extraction took 11 ps off the fast-corner hold slack seen at
+global route, and links within one leaf start at about 12.5 ps, so the margin
+covers the loss and leaves those links without buffers. Placement repairs hold
+on ideal clocks, without a margin. Each stage that repairs hold writes the
+buffers that its repair added, as ``hold buffers: N``, to its report:
+
+=================  ==========================
+stage              report
+=================  ==========================
+placement          ``3_6_hold.txt``
+clock tree         ``4_cts_timing.txt``
+global route       ``5_1_grt_timing.txt``
+routed ECO         ``5_4_eco.txt``
+=================  ==========================
+
+A hold buffer is an instance that repair names ``hold<n>``.
 
 =======  ==========  ====================================  ==================
 chain    clock       flops                                 length (run r3c)

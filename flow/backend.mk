@@ -15,7 +15,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx12f_ASAP7_75t_SL
 # Extraction after routing took 11 ps off the fast-corner hold slack seen at global route.
-export HOLD_SLACK_MARGIN = 16
+# Scan links within one leaf net start at about 12.5 ps, so 12 ps covers that loss and
+# leaves those links unbuffered.
+export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 
 # global routing

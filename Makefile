@@ -22,7 +22,8 @@ SDC := constraints/func.sdc constraints/shift.sdc
 SYNTH_INPUTS := $(RTL) $(SDC) flow/config.mk
 FLOORPLAN_INPUTS := flow/config.mk flow/outline.py flow/floorplan_area.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl \
   scripts/check_pins.tcl $(SDC)
-PLACE_INPUTS := flow/config.mk flow/place_post.tcl flow/connect.tcl $(SDC)
+PLACE_INPUTS := flow/config.mk flow/place_post.tcl flow/ties.tcl flow/connect.tcl flow/hold_start.tcl \
+  flow/place_repair_post.tcl flow/hold_buffers.tcl $(SDC)
 
 # Each stage keeps a stamp holding the hash of its inputs, settings and the stamp of the
 # stage before it. A stage reruns when that hash changes, whatever the files' dates.
@@ -74,6 +75,7 @@ global_place: floorplan
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp; \
 	cp $(RESULTS)/3_3_place_gp.odb $(BUILD)/global_place.odb; \
 	cp $(RESULTS)/scan_chains.txt $(BUILD)/scan_chains.txt; \
+	cat $(REPORTS)/3_3_ties.txt; \
 	echo $$key > $(BUILD)/global_place.stamp
 
 # repair, detailed placement and timing repair at both corners
@@ -84,6 +86,8 @@ place: global_place
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
 	  do-3_6_place_repair_timing; \
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(BUILD)/place.odb; \
+	cp $(REPORTS)/3_6_hold.txt $(BUILD)/place_hold.txt; \
+	cat $(BUILD)/place_hold.txt; \
 	for mode in func shift; do \
 	  RXDFE_ODB=$(abspath $(BUILD))/place.odb RXDFE_MODE=$$mode RXDFE_REPORT=$(abspath $(BUILD))/place_$$mode.txt \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl > $(BUILD)/place_$$mode.log; \
@@ -142,10 +146,10 @@ BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/f
   WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) RXDFE_OUTLINE=$(RESULTS)/outline.mk DONT_USE_CELLS="$(DONT_USE)"
 LOGS := $(ORFS_WORK)/logs/asap7/rxdfe/base
 REPORTS := $(ORFS_WORK)/reports/asap7/rxdfe/base
-CTS_INPUTS := flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl $(SDC)
-GRT_INPUTS := flow/config.mk flow/backend.mk flow/route_post.tcl flow/report_timing.tcl
+CTS_INPUTS := flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/hold_buffers.tcl $(SDC)
+GRT_INPUTS := flow/config.mk flow/backend.mk flow/hold_start.tcl flow/hold_buffers.tcl flow/route_post.tcl flow/report_timing.tcl
 ROUTE_INPUTS := flow/config.mk flow/backend.mk flow/decap.tcl flow/fillcell_pre.tcl
-ECO_INPUTS := flow/config.mk flow/backend.mk flow/eco.tcl $(SDC)
+ECO_INPUTS := flow/config.mk flow/backend.mk flow/eco.tcl flow/ties.tcl flow/hold_buffers.tcl $(SDC)
 FINAL_INPUTS := flow/config.mk flow/backend.mk flow/final_pre.tcl flow/final_post.tcl flow/report_timing.tcl \
   flow/layout_image.py scripts/clock_tree.tcl \
   scripts/capture_band.tcl $(SDC)

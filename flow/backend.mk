@@ -25,6 +25,7 @@ export SETUP_SLACK_MARGIN = 0
 # at global route without a result.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export PRE_GLOBAL_ROUTE_TCL = $(RXDFE_FLOW)/hold_start.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RXDFE_FLOW)/route_post.tcl
 
 # detailed routing

@@ -48,13 +48,19 @@ export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(RXDFE_FLOW)/pdn.tcl
+# Tie cells are shared after global placement (flow/ties.tcl), where the loads have a place.
+# The stock repair here would give every constant load a tie cell of its own.
+export SKIP_REPAIR_TIE_FANOUT = 1
 
 # placement
 export PLACE_DENSITY = 0.62
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(RXDFE_FLOW)/place_post.tcl
 export POST_RESIZE_TCL = $(RXDFE_FLOW)/connect.tcl
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(RXDFE_FLOW)/connect.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(RXDFE_FLOW)/hold_start.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(RXDFE_FLOW)/place_repair_post.tcl
+# Placement sees ideal clocks, so its hold repair takes no margin. The margin starts with
+# the built tree (backend.mk).
 export HOLD_SLACK_MARGIN = 0
 export SETUP_SLACK_MARGIN = 0
 

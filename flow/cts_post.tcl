@@ -240,6 +240,8 @@ foreach entry $::rxdfe_capture_clocks {
 source $::env(RXDFE_FLOW)/scan_reorder.tcl
 estimate_parasitics -placement
 
+source $::env(RXDFE_FLOW)/hold_buffers.tcl
+set hold_before [rxdfe_hold_names $block]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
@@ -258,4 +260,7 @@ foreach corner {slow fast} {
     puts $report $line
   }
 }
+set line [rxdfe_hold_line $block $hold_before]
+puts "cts: $line"
+puts $report $line
 close $report

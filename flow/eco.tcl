@@ -1,6 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(RXDFE_FLOW)/report_timing.tcl
+source $::env(RXDFE_FLOW)/hold_buffers.tcl
+source $::env(RXDFE_FLOW)/ties.tcl
 set_propagated_clock [all_clocks]
 
 # Reads extracted parasitics into both corners.
@@ -95,6 +97,7 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0} {
   rxdfe_check_decaps $block $decaps $report
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   puts $report "eco: not run, routed $figures"
+  puts $report "eco: [rxdfe_hold_line $block [rxdfe_hold_names $block]]"
   close $report
   exit
 }
@@ -127,54 +130,12 @@ puts $report "eco: [rxdfe_remove_spacers $block] filler and decap cells removed"
 set_dont_use $::env(DONT_USE_CELLS)
 
 # constant nets
-# Synthesis left inverters and buffers behind tie cells, and repair skips constant nets, so
-# one INVx1 drove 46 gate inputs at 424 ps. Each such gate is removed, and every load
-# gets a tie cell of its own beside it.
-set database [$block getDataBase]
-set tie_cells [dict create 0 [$database findMaster TIELOx1_ASAP7_75t_L] 1 [$database findMaster TIEHIx1_ASAP7_75t_L]]
-set constant_gates {}
-foreach inst [$block getInsts] {
-  if {![regexp {^(INV|BUF)} [[$inst getMaster] getName] kind]} continue
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} continue
-  foreach iterm [$input getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
-      lappend constant_gates [list $inst $kind $input [string match TIEHI* [[$driver getMaster] getName]]]
-    }
-  }
-}
-set replaced 0
-set ties 0
-foreach entry $constant_gates {
-  lassign $entry inst kind input high
-  set value [expr {$high ^ ($kind eq "INV")}]
-  set tie_master [dict get $tie_cells $value]
-  set tie_pin [expr {$value ? "H" : "L"}]
-  set output [[$inst findITerm Y] getNet]
-  set loads [lmap iterm [$output getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-  odb::dbInst_destroy $inst
-  if {[llength [$input getITerms]] == 1} {
-    odb::dbInst_destroy [[lindex [$input getITerms] 0] getInst]
-    odb::dbNet_destroy $input
-  }
-  foreach load $loads {
-    set tie [odb::dbInst_create $block $tie_master constant_tie_$ties]
-    $tie setLocation {*}[[$load getInst] getLocation]
-    $tie setPlacementStatus PLACED
-    set net [odb::dbNet_create $block constant_tie_${ties}_net]
-    $load disconnect
-    $load connect $net
-    [$tie findITerm $tie_pin] connect $net
-    incr ties
-  }
-  odb::dbNet_destroy $output
-  incr replaced
-}
+# Loads behind buffers and inverters on tie cells get shared tie cells of their own, since
+# repair skips constant nets. The ties that placement shared stay as they are.
+puts $report "eco: [rxdfe_share_ties $block constant_tie_eco 20 32 0]"
 global_connect
-puts $report "eco: $replaced gates behind tie cells replaced by $ties tie cells, one a load"
 
+set hold_before [rxdfe_hold_names $block]
 set ::env(SLEW_MARGIN) 10
 repair_design_helper
 repair_timing_helper
@@ -182,6 +143,7 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
+puts $report "eco: [rxdfe_hold_line $block $hold_before]"
 
 set changed 0
 foreach inst [$block getInsts] {

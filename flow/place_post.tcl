@@ -209,7 +209,14 @@ foreach entry $chains {
       odb::dbNet_destroy $tie_net
     }
   } else {
-    odb::dbInst_destroy $driver
+    # A tie cell shared with other loads stays with them.
+    if {[llength [net_loads $out_net]] || [llength [$out_net getBTerms]] > 1} {
+      $out_bterm disconnect
+      set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+      $out_bterm connect $out_net
+    } else {
+      odb::dbInst_destroy $driver
+    }
     set pin_box [lindex [[lindex [$out_bterm getBPins] 0] getBoxes] 0]
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     $buffer setLocation [$pin_box xMin] [$core yMin]
@@ -223,8 +230,17 @@ foreach entry $chains {
 }
 close $table
 
-# The port, clock and chain buffers and the placer's own are new since the grid was built.
-# They join the supply nets before the capture cells are kept from all change.
+# shared tie cells
+# One tie cell serves the constant loads of its value within 20 um, at most 32 of them.
+source $::env(RXDFE_FLOW)/ties.tcl
+set figures [rxdfe_share_ties $block constant_tie 20 32 1]
+puts $figures
+set file [open $::env(REPORTS_DIR)/3_3_ties.txt w]
+puts $file $figures
+close $file
+
+# The port, clock and chain buffers, the tie cells and the placer's own are new since the
+# grid was built. They join the supply nets before the capture cells are kept from all change.
 global_connect
 
 # The port buffers, lane nets and clock buffers are kept from repair, so that hold repair

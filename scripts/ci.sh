@@ -35,6 +35,7 @@ function_job=$!
 
 step flow make check-floorplan NUM_CORES=8
 step floorplan_bad make check-floorplan-bad
+step pins_bad make check-pins-bad
 step early make early
 step four_state make four-state
 

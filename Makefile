@@ -19,16 +19,18 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/func.sdc constraints/shift.sdc
-SYNTH_INPUTS := $(RTL) $(SDC) flow/config.mk flow/outline.py
-FLOORPLAN_INPUTS := flow/config.mk flow/outline.py flow/floorplan_area.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl $(SDC)
-PLACE_INPUTS := flow/config.mk flow/place_post.tcl flow/connect.tcl $(SDC)
+SYNTH_INPUTS := $(RTL) $(SDC) flow/config.mk
+FLOORPLAN_INPUTS := flow/config.mk flow/outline.py flow/floorplan_area.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl \
+  scripts/check_pins.tcl $(SDC)
+PLACE_INPUTS := flow/config.mk flow/place_post.tcl flow/ties.tcl flow/connect.tcl flow/hold_start.tcl \
+  flow/place_repair_post.tcl flow/hold_buffers.tcl $(SDC)
 
 # Each stage keeps a stamp holding the hash of its inputs, settings and the stamp of the
 # stage before it. A stage reruns when that hash changes, whatever the files' dates.
 hash = { sha256sum $(1); echo '$(2)'; cat $(3) 2>/dev/null || true; } | sha256sum | cut -d' ' -f1
 fresh = [ -f $(1) ] && [ "$$(cat $(1))" = "$(2)" ]
 
-.PHONY: all synth floorplan place global_place ci check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan place global_place ci check-floorplan check-floorplan-bad check-pins check-pins-bad outline-doc \
   early cts route final signoff clean
 
 all: place
@@ -43,7 +45,6 @@ synth: | $(BUILD)
 	rm -f $(BUILD)/synth.stamp; \
 	$(ORFS) clean_synth; \
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth; \
-	$(PYTHON) flow/outline.py $(ORFS_WORK)/reports/asap7/rxdfe/base/synth_stat.txt $(RESULTS)/outline.mk; \
 	cp $(RESULTS)/1_2_yosys.v $(BUILD)/synth.v; \
 	cp $(ORFS_WORK)/reports/asap7/rxdfe/base/synth_stat.txt $(BUILD)/synth_stat.txt; \
 	echo $$key > $(BUILD)/synth.stamp
@@ -55,11 +56,15 @@ floorplan: synth
 	@key=$$($(call hash,$(FLOORPLAN_INPUTS),$(DONT_USE),$(BUILD)/synth.stamp)); \
 	if $(call fresh,$(BUILD)/floorplan.stamp,$$key); then echo "floorplan: up to date"; exit 0; fi; \
 	rm -f $(BUILD)/floorplan.stamp; \
+	$(PYTHON) flow/outline.py $(BUILD)/synth_stat.txt $(RESULTS)/outline.mk; \
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-2_1_floorplan; \
 	ODB=$(RESULTS)/2_1_floorplan.odb OUT=$(RESULTS)/floorplan_area.txt $(OPENROAD) -exit -no_init flow/floorplan_area.tcl; \
 	$(PYTHON) flow/outline.py $(BUILD)/synth_stat.txt $(RESULTS)/outline.mk $(RESULTS)/floorplan_area.txt; \
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-floorplan; \
 	cp $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan.odb; \
+	ODB=$(BUILD)/floorplan.odb $(OPENROAD) -exit -no_init -threads 1 scripts/check_pins.tcl > $(BUILD)/floorplan_pins.txt || \
+	  { cat $(BUILD)/floorplan_pins.txt; exit 1; }; \
+	grep "^pins:" $(BUILD)/floorplan_pins.txt; \
 	echo $$key > $(BUILD)/floorplan.stamp
 
 # global placement with scan stitching and capture columns
@@ -70,6 +75,7 @@ global_place: floorplan
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp; \
 	cp $(RESULTS)/3_3_place_gp.odb $(BUILD)/global_place.odb; \
 	cp $(RESULTS)/scan_chains.txt $(BUILD)/scan_chains.txt; \
+	cat $(REPORTS)/3_3_ties.txt; \
 	echo $$key > $(BUILD)/global_place.stamp
 
 # repair, detailed placement and timing repair at both corners
@@ -80,6 +86,8 @@ place: global_place
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
 	  do-3_6_place_repair_timing; \
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(BUILD)/place.odb; \
+	cp $(REPORTS)/3_6_hold.txt $(BUILD)/place_hold.txt; \
+	cat $(BUILD)/place_hold.txt; \
 	for mode in func shift; do \
 	  RXDFE_ODB=$(abspath $(BUILD))/place.odb RXDFE_MODE=$$mode RXDFE_REPORT=$(abspath $(BUILD))/place_$$mode.txt \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl > $(BUILD)/place_$$mode.log; \
@@ -105,6 +113,26 @@ check-floorplan-bad: global_place
 	! ODB=$(BUILD)/floorplan_bad.odb OUTLINE=$(RESULTS)/outline.mk STAGE=global $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 	@echo "check-floorplan-bad: the check failed on the bad database, as it must"
 
+# Every pin centred on a track of its layer, on the floorplan unless PINS_ODB names another
+# database.
+PINS_ODB ?= $(BUILD)/floorplan.odb
+check-pins:
+	ODB=$(PINS_ODB) $(OPENROAD) -exit -no_init -threads 1 scripts/check_pins.tcl
+
+# A copy with rx1_data[5] moved half a track step must fail the check.
+check-pins-bad:
+	rm -f $(BUILD)/pins_bad.odb
+	ODB=$(PINS_ODB) BAD=$(BUILD)/pins_bad.odb $(OPENROAD) -exit -no_init -threads 1 tests/cases/pins_bad.tcl
+	! ODB=$(BUILD)/pins_bad.odb $(OPENROAD) -exit -no_init -threads 1 scripts/check_pins.tcl | tee $(BUILD)/pins_bad.txt
+	grep -q "off track: rx1_data\[5\] on M4" $(BUILD)/pins_bad.txt
+	@echo "check-pins-bad: the check failed on the moved pin, as it must"
+
+# The outline's derivation table in the floorplan notes, from the second outline pass of the
+# run named in OUTLINE_RUN.
+outline-doc:
+	@[ -n "$(OUTLINE_RUN)" ] || { echo "outline-doc: name the run of $(RESULTS)/outline.rst in OUTLINE_RUN"; exit 1; }
+	$(PYTHON) flow/outline.py --splice doc/floorplan.rst $(RESULTS)/outline.rst $(OUTLINE_RUN)
+
 early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.odb
 
@@ -118,10 +146,10 @@ BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/f
   WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) RXDFE_OUTLINE=$(RESULTS)/outline.mk DONT_USE_CELLS="$(DONT_USE)"
 LOGS := $(ORFS_WORK)/logs/asap7/rxdfe/base
 REPORTS := $(ORFS_WORK)/reports/asap7/rxdfe/base
-CTS_INPUTS := flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl $(SDC)
-GRT_INPUTS := flow/config.mk flow/backend.mk flow/route_post.tcl flow/report_timing.tcl
+CTS_INPUTS := flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/hold_buffers.tcl $(SDC)
+GRT_INPUTS := flow/config.mk flow/backend.mk flow/hold_start.tcl flow/hold_buffers.tcl flow/route_post.tcl flow/report_timing.tcl
 ROUTE_INPUTS := flow/config.mk flow/backend.mk flow/decap.tcl flow/fillcell_pre.tcl
-ECO_INPUTS := flow/config.mk flow/backend.mk flow/eco.tcl $(SDC)
+ECO_INPUTS := flow/config.mk flow/backend.mk flow/eco.tcl flow/ties.tcl flow/hold_buffers.tcl $(SDC)
 FINAL_INPUTS := flow/config.mk flow/backend.mk flow/final_pre.tcl flow/final_post.tcl flow/report_timing.tcl \
   flow/layout_image.py scripts/clock_tree.tcl \
   scripts/capture_band.tcl $(SDC)

@@ -392,6 +392,213 @@ the core reset outlasts the seven edges and no output can differ. Only a core
 reset that ends before the flags have cleared would let samples in flight reach
 the state after it.
 
+Surviving mutants, release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 changes the arithmetic (radix-4 Booth rows, folded squares, the
+multiplier hierarchy flattened into its units) and loads 7,552 flops through
+397 register clock gates. The testbench is release 1.3's and does not change
+in this release. The draws ran with signoff 1.6d on the RTL of commit 28c0e62:
+
+=============  ==========================================================  ======  ===============  ================
+draw           command                                                     time    all modules      control logic
+=============  ==========================================================  ======  ===============  ================
+default        ``signoff run signoff/rxdfe.toml --only coverage,mutants    382 s   25 of 30, fails  20 of 20
+               -j 3``
+``--seed 2``   ``signoff run signoff/rxdfe.toml --only mutants --seed 2``  402 s   28 of 30         19 of 20
+``--seed 3``   ``signoff run signoff/rxdfe.toml --only mutants --seed 3    237 s   28 of 30         20 of 20
+               -j 3``
+=============  ==========================================================  ======  ===============  ================
+
+The bar is 26 of 30 over all modules, so the default draw fails with five
+survivors. The tool proved one more mutant of that draw equivalent (a Booth
+digit term in lane 0's ``iq_correct``). In the ``--seed 2`` draw it proved four
+mutants over all modules and one in control logic equivalent, and set one of
+each set aside as idle SRAM enables. Coverage passes, and its only unreached
+branches are the tail selection of the gain queue (``advance ? tail_index[p] :
+gain_index`` and the same for the landing) and the test-mode select of
+``reset_sync``.
+
+Ten mutants survive in the three draws. Five of them change no output under
+the rules of :doc:`interface`, and five need a run that the locked testbench
+does not have.
+
+=====  ======  ==============================================================  ===========  =================================
+draw   mutant  change                                                          verdict      argument or missing run
+=====  ======  ==============================================================  ===========  =================================
+1      9       ``value < -25'sd8388608`` of ``saturate24`` stuck at 0 for the  unreachable  as mutant 6 of the default draw
+               Q accumulators of lane 0's ``dc_remove``                                     above
+1      16      bit 33 of lane 0's window total stuck at 0 in the transfer      reachable    full-scale 4096-sample windows
+               register of ``agc``                                                          on antenna 0 or 1
+1      25      bit 3 of the tail RF index of antenna 3's gain queue stuck at   unreachable  the second queue entry is never
+               1                                                                            used
+1      28      bit 3 of the tail RF index of antenna 0's gain queue stuck at   unreachable  as mutant 25
+               0
+1      29      first stage of antenna 3's ``rst_n`` synchronizer in rxclk3     reachable    exact first sample after a core
+               held at 1                                                                    reset on antenna 3
+2      24      core reset of lane 1's live flags held off                      unreachable  as mutant 23 of the ``--seed 2``
+                                                                                            draw above
+2      29      bit 14 of the gain stuck at 0 in Booth digit 7 of the Q         reachable    a derotated Q value above 2^13
+               product of lane 1's digital gain                                             at RF index 0 to 3
+2      104     the strobe term of the window gate enable of lane 1's stream 3  reachable    4096 samples of stream 7 without
+               held at 1                                                                    a strobe
+3      4       bit 1 of the loaded value of an IQ block count of lane 0        unreachable  even counts are never decoded
+               inverted
+3      16      ``core_clk`` inverted at the clock pin of the gate of lane 1's  unreachable  the register is not read in the
+               stream 3 frequency register in ``nco_derotate``                              cycle of its write
+=====  ======  ==============================================================  ===========  =================================
+
+Draw 1 is the default draw, draw 2 the ``--seed 2`` draw and draw 3 the
+``--seed 3`` draw. Mutant 104 is a control mutant, and the rest are in the
+draw over all modules.
+
+Unreachable survivors
+"""""""""""""""""""""
+
+Mutant 9 of the default draw is the same change as mutant 6 of release 1.2's
+default draw. The estimate register is now clocked through a gate enabled by
+``|grant`` and each accumulator through a gate enabled by its stream reset or
+its write, with the stream reset first in the data, which is what the former
+``if`` branches did. The grant, read and write cycles and so the whole argument
+of that section hold unchanged. A Yosys SAT proof of the bound over every
+24-bit accumulator, every ``DC_SHIFT`` code and every 12-bit input, using the
+RTL's expressions for the estimate and ``saturate13``, finds no sum below
+-2^23. Against -2^23 + 1 it fails at the accumulator -2^23, ``DC_SHIFT`` 12 and
+input -2048, as expected.
+
+Mutant 24 of the ``--seed 2`` draw is the same change as mutant 23 of release
+1.2's ``--seed 2`` draw (Yosys names the core reset by a net of the FIFO read
+side). Every gated register that the live flags enable has its stream reset in
+the gate enable and first in its data: the DC accumulators, the detector
+window, the IQ block count, coefficient and statistic, and the NCO phase and
+frequency. The gain queue's valid flags and applied index are ungated and reset
+as before. The argument of that section holds unchanged.
+
+Second entry of the gain queue (default draw, mutants 25 and 28)
+""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""
+
+The tail word of an antenna's gain queue reaches the head only when a sample
+lands while ``tail_valid`` is set, and ``tail_valid`` is set only by a push
+while the head is valid and not popped in the same cycle. No legal input makes
+that happen, so the tail RF index and landing are never read.
+
+- A restating word follows a core reset or the antenna's port reset, which
+  clears both valid flags. Between that reset and the word no other word is
+  pushed: decision words need a window pair of the antenna, a window needs live
+  samples, and no sample is live before the restating word has been pushed.
+  The reset clears the waiting totals at its first edge, and a total that
+  arrives later in the reset is not held, so only a pair that completes in the
+  first cycle of the reset can still be decided. It reaches the gain word
+  register within 11 cycles (at most three in the queue of ``agc`` and eight
+  decision stages) and is dropped, since the core side of a port reset is high
+  for at least 16 core cycles. A core reset also clears the decision stages.
+- A decision word ``n + 1`` needs the index ``iw`` of its window pair at or
+  after the landing index ``L`` of word ``n``, the last issued. ``agc`` and the
+  lane compare indices in the same way, modulo 2^16. The pair of word ``n + 1``
+  needs a new window of the carrier that closed the pair of word ``n``, which
+  closes at least 16 samples of that stream, and so at least 64 cycles, after
+  it. Word ``n`` was pushed at most 12 cycles after that pair completed, so it
+  is in the queue when the sample ``iw`` reaches the gain stage. That sample
+  is at or after ``L`` and pops word ``n`` if no earlier sample has, several
+  cycles before word ``n + 1`` is pushed.
+
+A push therefore always finds the head empty or popped in the same cycle, and
+``tail_valid`` stays 0. The coverage run agrees: the tail selection is the one
+branch of ``digital_gain`` that no run reaches. The same holds for release 1.3,
+whose queue had the same two entries and conditions, and where the mutants were
+not drawn. The second entry costs 84 flops and four clock gates.
+
+IQ block count (``--seed 3`` draw, mutant 4)
+""""""""""""""""""""""""""""""""""""""""""""
+
+The mutant inverts bit 1 of every value loaded into one stream's 10-bit sample
+count in lane 0's ``iq_correct``, the reset value included. After ``n`` loads
+the count holds ``n`` when ``n`` is odd and ``n`` with bit 1 inverted when
+``n`` is even, so every even count stays even. The count is read only through
+``position = count & block_mask``, which is compared with 3 (the sample that
+takes a new coefficient) and with ``block_mask`` (the block end). Both values
+are odd because the mask has at least four bits (``IQ_LOG2`` is clamped to 4
+to 10). Both comparisons therefore give the same result in every cycle, for any
+change of ``IQ_LOG2`` and across the wrap at 1024. An SBY proof by k-induction
+of the two counts and both comparisons, for every mask from 4 to 10 bits,
+passes, and fails at once when bit 0 is inverted instead.
+
+Inverted clock of an NCO frequency gate (``--seed 3`` draw, mutant 16)
+""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""
+
+With ``core_clk`` inverted at its clock pin, the gate of stream 7's frequency
+register samples the enable in the first half of the cycle and clocks the
+register at the falling edge, so the register takes the same value half a
+cycle early. It is written by the strobe sample at the update stage and read
+one stage earlier, into ``frequency_read``, for the next sample there. Two
+samples of a stream are at least four cycles apart, so in the cycle of such a
+write the read stage holds another stream or no sample, and a read without a
+sample feeds no update. Under a stream reset the register is written with 0,
+and a read in the first cycle of the reset feeds an update that the stream
+reset also writes as 0. The value is therefore never used in the half cycle
+that the mutant moves.
+
+Runs that the locked testbench lacks
+""""""""""""""""""""""""""""""""""""
+
+Each of these is a run to add once the testbench may change.
+
+- Mutant 16 (default draw). The survival shows that no run gives a window
+  total of 2^33 or more on lane 0. The run sets ``CTRL`` to 0x4 (gain control alone),
+  ``WIN_LEN`` to 4096 and the target of ``AGC_TARGET`` to 540 with the default
+  band of 16, and drives antenna 0 with complex tones of amplitude 2000 on
+  both carriers. Each window total is then about 1.64e10, with bit 33 as its
+  leading one. The correct design computes ``Lg`` 558 and issues a word with
+  RF index 13. The mutant clears bit 33 of both totals, computes 541, which is
+  inside the band, and issues no word. Release 1.3's transfer register and
+  testbench are the same.
+- Mutant 29 (default draw). After a core reset the testbench accepts any of the
+  first four samples that arrive after the release as the first sample seen,
+  because ``rst_n`` is asynchronous to rxclk3. The mutant releases FIFO 3's
+  write side at the first rxclk3 edge after ``rst_n`` rises instead of the
+  second, so a sample whose Q word is written at the second edge is taken as
+  well and becomes the first sample seen. The run releases ``rst_n`` at a known
+  phase of rxclk3 with a Q word of antenna 3 at the second edge, and checks
+  that the restating word names the first sample written at the third edge or
+  later. The mutant's ``rf_gain_sample`` is one sample lower, and so are the
+  first live sample and every block of streams 6 and 7. Release 1.3's
+  synchronizer, FIFO reset and testbench are the same.
+- Mutant 29 (``--seed 2`` draw). Booth digit 7 of the 15-bit multiplier
+  ``v`` is nonzero only for ``v`` of 8192 and above or below -8192, and bit
+  14 of the gain is set only for RF indices 0 to 3. The last part of
+  ``boundaries`` runs at RF index 0, but its values of ``v`` stay near 6144
+  and below, and no other run reaches the digit for lane 1's Q values at these
+  indices. The run repeats that part on antenna 2 or 3 with a sample enlarged
+  past 2^13 after derotation, for example ``wi`` at its negative rail, which
+  takes a sample with ``Q = -I = -2047`` to ``z`` of 6141 - 6141j, and an NCO
+  phase near 45 degrees, which gives ``v_q`` near -8684. The correct Q output saturates at -32768, and the
+  mutant's is off by 2^16 before saturation. Release 1.3's array multiplier
+  reached bit 14 of the gain through its sign row with every negative value,
+  so this gap comes with the Booth rows.
+- Mutant 104 (``--seed 2`` draw). The gate enable of a stream's detector
+  window is ``sample_strobe | open``, and release 2.0 writes
+  ``remaining_read - 1`` whenever the gate opens without a strobe. With the
+  strobe term held at 1 the gate opens for every sample of stream 7, a sample
+  that arrives with no window open loads 0xFFF, and a window closes at the
+  4096th sample unless a strobe comes first. The testbench strobes every
+  stream well within 4096 samples. The run leaves stream 7 without a strobe
+  for more than 4096 samples (about 33 us) after its window closes, with gain
+  control on and ``WIN_LEN`` 256, and then strobes again with carrier 0's
+  window closing first. The mutant's stale total, about 17 times the correct
+  one, then completes antenna 3's next pair, and a gain word appears that the
+  model does not expect. In release 1.3 the same load came from ``else if
+  (open)``, which a stuck condition there would have reached in the same way.
+
+Release 2.0 introduced no RTL bug among these survivors. Every clock gate
+enable that they touch carries all the conditions of the load it replaced,
+stream and port resets included. Two of them show how the change moved the
+reach of faults. Mutant 104 of the ``--seed 2`` draw sits in a gate enable that
+is now functional, since the detector's data no longer holds the window state
+by itself, so a fault in such an enable is no longer a harmless extra load.
+Mutant 29 of the same draw sits in the top Booth digit, which every
+odd-width multiplier (``MULTIPLIER_WIDTH`` 13 or 15) uses only in the top
+quarter of its range.
+
 The project's own checks
 ------------------------
 

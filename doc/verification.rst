@@ -460,11 +460,7 @@ default draw. The estimate register is now clocked through a gate enabled by
 ``|grant`` and each accumulator through a gate enabled by its stream reset or
 its write, with the stream reset first in the data, which is what the former
 ``if`` branches did. The grant, read and write cycles and so the whole argument
-of that section hold unchanged. A Yosys SAT proof of the bound over every
-24-bit accumulator, every ``DC_SHIFT`` code and every 12-bit input, using the
-RTL's expressions for the estimate and ``saturate13``, finds no sum below
--2^23. Against -2^23 + 1 it fails at the accumulator -2^23, ``DC_SHIFT`` 12 and
-input -2048, as expected.
+of that section hold unchanged.
 
 Mutant 24 of the ``--seed 2`` draw is the same change as mutant 23 of release
 1.2's ``--seed 2`` draw (Yosys names the core reset by a net of the FIFO read
@@ -519,9 +515,7 @@ the count holds ``n`` when ``n`` is odd and ``n`` with bit 1 inverted when
 takes a new coefficient) and with ``block_mask`` (the block end). Both values
 are odd because the mask has at least four bits (``IQ_LOG2`` is clamped to 4
 to 10). Both comparisons therefore give the same result in every cycle, for any
-change of ``IQ_LOG2`` and across the wrap at 1024. An SBY proof by k-induction
-of the two counts and both comparisons, for every mask from 4 to 10 bits,
-passes, and fails at once when bit 0 is inverted instead.
+change of ``IQ_LOG2`` and across the wrap at 1024.
 
 Inverted clock of an NCO frequency gate (``--seed 3`` draw, mutant 16)
 """"""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""

@@ -209,8 +209,10 @@ foreach entry $chains {
       odb::dbNet_destroy $tie_net
     }
   } else {
-    # A tie cell shared with other loads stays with them.
-    if {[llength [net_loads $out_net]] || [llength [$out_net getBTerms]] > 1} {
+    # A tie cell shared with other loads stays with them. Synthesis may tie several
+    # scan_out ports on one net named after one of them, and a port left on a net named
+    # after another port is written as driven twice, so such a port gets a net of its own.
+    if {[llength [net_loads $out_net]] || [llength [$out_net getBTerms]] > 1 || [$out_net getName] ne [$out_bterm getName]} {
       $out_bterm disconnect
       set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
       $out_bterm connect $out_net

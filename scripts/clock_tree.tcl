@@ -16,6 +16,42 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} { incr macros }
 }
 
+# Clock pins below each clock port, traced through buffers, delay cells and clock gates in
+# the database, so that a flop whose gate passes no edge in the timer still counts. The tree
+# builder's dummy loads are inverters and buffers without a load.
+set block [ord::get_db_block]
+# Returns the count of clock pins and of gates, and the timer's names of the nets below a gate.
+proc clock_pins {block port} {
+  set pins 0
+  set gates 0
+  set gated_nets [dict create]
+  set pending [list [list [[$block findBTerm $port] getNet] 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net gated
+    if {$gated} { dict set gated_nets [get_full_name [sta::find_net [$net getName]]] 1 }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output_pin [$inst findITerm Y]
+      if {$output_pin ne "NULL"} {
+        set output [$output_pin getNet]
+        if {$output ne "NULL"} { lappend pending [list $output $gated] }
+      } elseif {[string match ICG* $master]} {
+        set output [[$inst findITerm GCLK] getNet]
+        if {[[$iterm getMTerm] getName] eq "CLK" && $output ne "NULL"} {
+          lappend pending [list $output 1]
+          incr gates
+        }
+      } else {
+        incr pins
+      }
+    }
+  }
+  return [list $pins $gates $gated_nets]
+}
+
 set misses 0
 foreach clock {core_clk rxclk0 rxclk1 rxclk2 rxclk3} {
   set sinks {}
@@ -28,6 +64,13 @@ foreach clock {core_clk rxclk0 rxclk1 rxclk2 rxclk3} {
   }
   if {![llength $sinks]} {
     puts "FAIL: $clock reaches no flop or SRAM clock pin"
+    incr misses
+    continue
+  }
+
+  lassign [clock_pins $block $clock] traced gates gated_nets
+  if {[llength $sinks] != $traced} {
+    puts "FAIL: $clock reaches [llength $sinks] flop and SRAM clock pins in the timer, but $traced in the netlist"
     incr misses
     continue
   }
@@ -77,6 +120,25 @@ foreach clock {core_clk rxclk0 rxclk1 rxclk2 rxclk3} {
   puts [format "%s at %s: %d sinks (%d SRAMs) on %d leaf nets, insertion %.1f ps at %s, earliest %.1f ps at %s, skew %.1f ps" \
     $clock $corner [llength $sinks] $memories [dict size $leaves] $insertion [lindex $latest 1] [lindex $earliest 0] \
     [lindex $earliest 1] $skew]
+
+  # sinks behind clock gates, which count in the skew above like the others
+  if {$gates} {
+    set gated {}
+    set ungated {}
+    foreach pin $sinks {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[dict exists $gated_nets [get_full_name [get_nets -of_objects $pin]]]} {
+        lappend gated $arrival
+      } else {
+        lappend ungated $arrival
+      }
+    }
+    set gated_range [list [tcl::mathfunc::min {*}$gated] [tcl::mathfunc::max {*}$gated]]
+    set ungated_range [list [tcl::mathfunc::min {*}$ungated] [tcl::mathfunc::max {*}$ungated]]
+    puts [format "%s at %s: %d sinks behind %d clock gates at %.1f to %.1f ps (spread %.1f ps), %d others at %.1f to %.1f ps (spread %.1f ps)" \
+      $clock $corner [llength $gated] $gates {*}$gated_range [expr {[lindex $gated_range 1] - [lindex $gated_range 0]}] \
+      [llength $ungated] {*}$ungated_range [expr {[lindex $ungated_range 1] - [lindex $ungated_range 0]}]]
+  }
 
   # Only core_clk has limits. The rxclk figures are reported.
   if {$clock ne "core_clk"} continue

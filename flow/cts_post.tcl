@@ -27,6 +27,83 @@ foreach entry $::rxdfe_capture_clocks {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# register clock gates
+# Each gate takes the place of the leaf buffer that now drives most of its flops: its flops go
+# back behind it and its clock pin goes on that buffer's input net. An SLVT gate sized for its
+# flops is about 15 ps slower than the leaf buffer. Where more than four gates would load one
+# net, they get a driver of their own on the net above, which stands for one buffer level.
+set emptied {}
+set gate_sizes [dict create]
+set feeds [dict create]
+foreach entry $::rxdfe_register_gates {
+  lassign $entry name pins
+  set gate [$block findInst $name]
+  set leaves [dict create]
+  set flops {}
+  foreach pin $pins {
+    lassign $pin flop_name mterm
+    set iterm [[$block findInst $flop_name] findITerm $mterm]
+    lappend flops $iterm
+    dict incr leaves [[$iterm getNet] getName]
+  }
+  set leaf ""
+  dict for {net count} $leaves {
+    if {$leaf eq "" || $count > [dict get $leaves $leaf]} { set leaf $net }
+  }
+  set feed [$block findNet $leaf]
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set feed [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  dict lappend feeds [$feed getName] $gate
+
+  set gated [[$gate findITerm GCLK] getNet]
+  foreach iterm $flops {
+    lappend emptied [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $gated
+  }
+  set size [expr {[llength $flops] <= 10 ? "ICGx2_ASAP7_75t_SL" : ([llength $flops] <= 18 ? "ICGx3_ASAP7_75t_SL" : "ICGx4_ASAP7_75t_SL")}]
+  $gate swapMaster [[$block getDataBase] findMaster $size]
+  dict incr gate_sizes $size
+}
+
+set register_driver [[$block getDataBase] findMaster BUFx12f_ASAP7_75t_SL]
+set drivers 0
+dict for {feed_name gates} $feeds {
+  set feed [$block findNet $feed_name]
+  if {[llength $gates] > 4} {
+    set above $feed
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set above [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set sx 0
+    set sy 0
+    foreach gate $gates {
+      lassign [$gate getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set driver [odb::dbInst_create $block $register_driver regclk_driver_$drivers]
+    $driver setLocation [expr {$sx / [llength $gates]}] [expr {$sy / [llength $gates]}]
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect $above
+    set feed [odb::dbNet_create $block regclk_driver_${drivers}_net]
+    $feed setSigType CLOCK
+    [$driver findITerm Y] connect $feed
+    incr drivers
+  }
+  foreach gate $gates {
+    [$gate findITerm CLK] connect $feed
+  }
+}
+puts "cts: [llength $::rxdfe_register_gates] register clock gates in place of leaf buffers, $drivers drivers for shared nets, cells $gate_sizes"
+estimate_parasitics -placement
+
+
 # clock gate lead
 # The builder takes the gates for macros and gives them a short tree of their own, which
 # clocks the SRAMs a gate tree and a gate delay after their flops. Each gate's clock pin is
@@ -90,7 +167,6 @@ foreach net $order {
 # SRAM lies within 10 ps of the middle. The buffer is taken at 20 ps and the wire at 0.5 ps/um.
 set driver_master [[$block getDataBase] findMaster BUFx12f_ASAP7_75t_SL]
 set gate_drivers [dict create]
-set emptied {}
 # Returns the clock gate of an SRAM clock entry.
 proc rxdfe_sram_gate {block net_name} {
   foreach iterm [[$block findNet $net_name] getITerms] {

@@ -40,6 +40,37 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $::rxdfe_sram_clocks] SRAM clock pins off their gated nets, gates resized and moved to the pins"
 
+# register clock gates
+# Each register gate drives its flops directly. While the tree is built its flops hang on
+# the gate's clock net and its clock pin is off that net, so the builder clusters the flops
+# into leaves with the ungated ones. cts_post.tcl then hangs the gate on the net that feeds
+# its flops' leaf buffer and moves the flops back behind it, so that the gate takes the
+# place of one buffer level.
+set ::rxdfe_register_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set flops {}
+  set sram 0
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} { set sram 1 }
+    lappend flops $iterm
+  }
+  if {$sram || ![llength $flops]} continue
+  set clock_iterm [$inst findITerm CLK]
+  set clock [$clock_iterm getNet]
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $clock
+  }
+  $clock_iterm disconnect
+  lappend ::rxdfe_register_gates [list [$inst getName] \
+    [lmap iterm $flops { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+}
+puts "cts: [llength $::rxdfe_register_gates] register clock gates off their nets, their flops on the gates' clock nets"
+
 # capture clock buffers
 # Each capture column's clock buffer leaves the port net while the tree is built, so that
 # the builder does not bury it in the domain's tree. cts_post.tcl hangs it on the port side.

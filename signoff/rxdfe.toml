@@ -164,6 +164,6 @@ model = ["tb/models/fakeram_256x64.v"]
 workload = "test=workload"
 mode = "func"
 # 16 um bumps at 50 um for each rail, VDD and VSS interleaved, fed on the M9 straps under
-# each pad; the two lines below are written by scripts/power_sources.tcl from the final database
-sources.VDD = [["M9", 20.496, 19.0], ["M9", 20.496, 23.0], ["M9", 20.496, 27.0], ["M9", 20.496, 31.0], ["M9", 20.496, 69.0], ["M9", 20.496, 73.0], ["M9", 20.496, 77.0], ["M9", 20.496, 81.0], ["M9", 20.496, 119.0], ["M9", 20.496, 123.0], ["M9", 20.496, 127.0], ["M9", 20.496, 131.0], ["M9", 20.496, 169.0], ["M9", 20.496, 173.0], ["M9", 20.496, 177.0], ["M9", 20.496, 181.0], ["M9", 20.496, 219.0], ["M9", 20.496, 223.0], ["M9", 20.496, 227.0], ["M9", 20.496, 231.0], ["M9", 71.696, 19.0], ["M9", 71.696, 23.0], ["M9", 71.696, 27.0], ["M9", 71.696, 31.0], ["M9", 71.696, 69.0], ["M9", 71.696, 73.0], ["M9", 71.696, 77.0], ["M9", 71.696, 81.0], ["M9", 71.696, 119.0], ["M9", 71.696, 123.0], ["M9", 71.696, 127.0], ["M9", 71.696, 131.0], ["M9", 71.696, 169.0], ["M9", 71.696, 173.0], ["M9", 71.696, 177.0], ["M9", 71.696, 181.0], ["M9", 71.696, 219.0], ["M9", 71.696, 223.0], ["M9", 71.696, 227.0], ["M9", 71.696, 231.0], ["M9", 122.896, 19.0], ["M9", 122.896, 23.0], ["M9", 122.896, 27.0], ["M9", 122.896, 31.0], ["M9", 122.896, 69.0], ["M9", 122.896, 73.0], ["M9", 122.896, 77.0], ["M9", 122.896, 81.0], ["M9", 122.896, 119.0], ["M9", 122.896, 123.0], ["M9", 122.896, 127.0], ["M9", 122.896, 131.0], ["M9", 122.896, 169.0], ["M9", 122.896, 173.0], ["M9", 122.896, 177.0], ["M9", 122.896, 181.0], ["M9", 122.896, 219.0], ["M9", 122.896, 223.0], ["M9", 122.896, 227.0], ["M9", 122.896, 231.0], ["M9", 174.096, 19.0], ["M9", 174.096, 23.0], ["M9", 174.096, 27.0], ["M9", 174.096, 31.0], ["M9", 174.096, 69.0], ["M9", 174.096, 73.0], ["M9", 174.096, 77.0], ["M9", 174.096, 81.0], ["M9", 174.096, 119.0], ["M9", 174.096, 123.0], ["M9", 174.096, 127.0], ["M9", 174.096, 131.0], ["M9", 174.096, 169.0], ["M9", 174.096, 173.0], ["M9", 174.096, 177.0], ["M9", 174.096, 181.0], ["M9", 174.096, 219.0], ["M9", 174.096, 223.0], ["M9", 174.096, 227.0], ["M9", 174.096, 231.0]]
-sources.VSS = [["M9", 55.696, 19.0], ["M9", 55.696, 23.0], ["M9", 55.696, 27.0], ["M9", 55.696, 31.0], ["M9", 42.896, 19.0], ["M9", 42.896, 23.0], ["M9", 42.896, 27.0], ["M9", 42.896, 31.0], ["M9", 55.696, 69.0], ["M9", 55.696, 73.0], ["M9", 55.696, 77.0], ["M9", 55.696, 81.0], ["M9", 42.896, 69.0], ["M9", 42.896, 73.0], ["M9", 42.896, 77.0], ["M9", 42.896, 81.0], ["M9", 55.696, 119.0], ["M9", 55.696, 123.0], ["M9", 55.696, 127.0], ["M9", 55.696, 131.0], ["M9", 42.896, 119.0], ["M9", 42.896, 123.0], ["M9", 42.896, 127.0], ["M9", 42.896, 131.0], ["M9", 55.696, 169.0], ["M9", 55.696, 173.0], ["M9", 55.696, 177.0], ["M9", 55.696, 181.0], ["M9", 42.896, 169.0], ["M9", 42.896, 173.0], ["M9", 42.896, 177.0], ["M9", 42.896, 181.0], ["M9", 55.696, 219.0], ["M9", 55.696, 223.0], ["M9", 55.696, 227.0], ["M9", 55.696, 231.0], ["M9", 42.896, 219.0], ["M9", 42.896, 223.0], ["M9", 42.896, 227.0], ["M9", 42.896, 231.0], ["M9", 106.896, 19.0], ["M9", 106.896, 23.0], ["M9", 106.896, 27.0], ["M9", 106.896, 31.0], ["M9", 94.096, 19.0], ["M9", 94.096, 23.0], ["M9", 94.096, 27.0], ["M9", 94.096, 31.0], ["M9", 106.896, 69.0], ["M9", 106.896, 73.0], ["M9", 106.896, 77.0], ["M9", 106.896, 81.0], ["M9", 94.096, 69.0], ["M9", 94.096, 73.0], ["M9", 94.096, 77.0], ["M9", 94.096, 81.0], ["M9", 106.896, 119.0], ["M9", 106.896, 123.0], ["M9", 106.896, 127.0], ["M9", 106.896, 131.0], ["M9", 94.096, 119.0], ["M9", 94.096, 123.0], ["M9", 94.096, 127.0], ["M9", 94.096, 131.0], ["M9", 106.896, 169.0], ["M9", 106.896, 173.0], ["M9", 106.896, 177.0], ["M9", 106.896, 181.0], ["M9", 94.096, 169.0], ["M9", 94.096, 173.0], ["M9", 94.096, 177.0], ["M9", 94.096, 181.0], ["M9", 106.896, 219.0], ["M9", 106.896, 223.0], ["M9", 106.896, 227.0], ["M9", 106.896, 231.0], ["M9", 94.096, 219.0], ["M9", 94.096, 223.0], ["M9", 94.096, 227.0], ["M9", 94.096, 231.0], ["M9", 145.296, 19.0], ["M9", 145.296, 23.0], ["M9", 145.296, 27.0], ["M9", 145.296, 31.0], ["M9", 145.296, 69.0], ["M9", 145.296, 73.0], ["M9", 145.296, 77.0], ["M9", 145.296, 81.0], ["M9", 145.296, 119.0], ["M9", 145.296, 123.0], ["M9", 145.296, 127.0], ["M9", 145.296, 131.0], ["M9", 145.296, 169.0], ["M9", 145.296, 173.0], ["M9", 145.296, 177.0], ["M9", 145.296, 181.0], ["M9", 145.296, 219.0], ["M9", 145.296, 223.0], ["M9", 145.296, 227.0], ["M9", 145.296, 231.0], ["M9", 196.496, 19.0], ["M9", 196.496, 23.0], ["M9", 196.496, 27.0], ["M9", 196.496, 31.0], ["M9", 196.496, 69.0], ["M9", 196.496, 73.0], ["M9", 196.496, 77.0], ["M9", 196.496, 81.0], ["M9", 196.496, 119.0], ["M9", 196.496, 123.0], ["M9", 196.496, 127.0], ["M9", 196.496, 131.0], ["M9", 196.496, 169.0], ["M9", 196.496, 173.0], ["M9", 196.496, 177.0], ["M9", 196.496, 181.0], ["M9", 196.496, 219.0], ["M9", 196.496, 223.0], ["M9", 196.496, 227.0], ["M9", 196.496, 231.0]]
+# each pad; the two lines below are written by scripts/power_sources.tcl from the floorplan database
+sources.VDD = [["M9", 20.496, 19.0], ["M9", 20.496, 23.0], ["M9", 20.496, 27.0], ["M9", 20.496, 31.0], ["M9", 20.496, 69.0], ["M9", 20.496, 73.0], ["M9", 20.496, 77.0], ["M9", 20.496, 81.0], ["M9", 20.496, 119.0], ["M9", 20.496, 123.0], ["M9", 20.496, 127.0], ["M9", 20.496, 131.0], ["M9", 20.496, 169.0], ["M9", 20.496, 173.0], ["M9", 20.496, 177.0], ["M9", 20.496, 181.0], ["M9", 20.496, 219.0], ["M9", 20.496, 223.0], ["M9", 71.696, 19.0], ["M9", 71.696, 23.0], ["M9", 71.696, 27.0], ["M9", 71.696, 31.0], ["M9", 71.696, 69.0], ["M9", 71.696, 73.0], ["M9", 71.696, 77.0], ["M9", 71.696, 81.0], ["M9", 71.696, 119.0], ["M9", 71.696, 123.0], ["M9", 71.696, 127.0], ["M9", 71.696, 131.0], ["M9", 71.696, 169.0], ["M9", 71.696, 173.0], ["M9", 71.696, 177.0], ["M9", 71.696, 181.0], ["M9", 71.696, 219.0], ["M9", 71.696, 223.0], ["M9", 122.896, 19.0], ["M9", 122.896, 23.0], ["M9", 122.896, 27.0], ["M9", 122.896, 31.0], ["M9", 122.896, 69.0], ["M9", 122.896, 73.0], ["M9", 122.896, 77.0], ["M9", 122.896, 81.0], ["M9", 122.896, 119.0], ["M9", 122.896, 123.0], ["M9", 122.896, 127.0], ["M9", 122.896, 131.0], ["M9", 122.896, 169.0], ["M9", 122.896, 173.0], ["M9", 122.896, 177.0], ["M9", 122.896, 181.0], ["M9", 122.896, 219.0], ["M9", 122.896, 223.0], ["M9", 174.096, 19.0], ["M9", 174.096, 23.0], ["M9", 174.096, 27.0], ["M9", 174.096, 31.0], ["M9", 174.096, 69.0], ["M9", 174.096, 73.0], ["M9", 174.096, 77.0], ["M9", 174.096, 81.0], ["M9", 174.096, 119.0], ["M9", 174.096, 123.0], ["M9", 174.096, 127.0], ["M9", 174.096, 131.0], ["M9", 174.096, 169.0], ["M9", 174.096, 173.0], ["M9", 174.096, 177.0], ["M9", 174.096, 181.0], ["M9", 174.096, 219.0], ["M9", 174.096, 223.0]]
+sources.VSS = [["M9", 55.696, 19.0], ["M9", 55.696, 23.0], ["M9", 55.696, 27.0], ["M9", 55.696, 31.0], ["M9", 42.896, 19.0], ["M9", 42.896, 23.0], ["M9", 42.896, 27.0], ["M9", 42.896, 31.0], ["M9", 55.696, 69.0], ["M9", 55.696, 73.0], ["M9", 55.696, 77.0], ["M9", 55.696, 81.0], ["M9", 42.896, 69.0], ["M9", 42.896, 73.0], ["M9", 42.896, 77.0], ["M9", 42.896, 81.0], ["M9", 55.696, 119.0], ["M9", 55.696, 123.0], ["M9", 55.696, 127.0], ["M9", 55.696, 131.0], ["M9", 42.896, 119.0], ["M9", 42.896, 123.0], ["M9", 42.896, 127.0], ["M9", 42.896, 131.0], ["M9", 55.696, 169.0], ["M9", 55.696, 173.0], ["M9", 55.696, 177.0], ["M9", 55.696, 181.0], ["M9", 42.896, 169.0], ["M9", 42.896, 173.0], ["M9", 42.896, 177.0], ["M9", 42.896, 181.0], ["M9", 55.696, 219.0], ["M9", 55.696, 223.0], ["M9", 42.896, 219.0], ["M9", 42.896, 223.0], ["M9", 106.896, 19.0], ["M9", 106.896, 23.0], ["M9", 106.896, 27.0], ["M9", 106.896, 31.0], ["M9", 94.096, 19.0], ["M9", 94.096, 23.0], ["M9", 94.096, 27.0], ["M9", 94.096, 31.0], ["M9", 106.896, 69.0], ["M9", 106.896, 73.0], ["M9", 106.896, 77.0], ["M9", 106.896, 81.0], ["M9", 94.096, 69.0], ["M9", 94.096, 73.0], ["M9", 94.096, 77.0], ["M9", 94.096, 81.0], ["M9", 106.896, 119.0], ["M9", 106.896, 123.0], ["M9", 106.896, 127.0], ["M9", 106.896, 131.0], ["M9", 94.096, 119.0], ["M9", 94.096, 123.0], ["M9", 94.096, 127.0], ["M9", 94.096, 131.0], ["M9", 106.896, 169.0], ["M9", 106.896, 173.0], ["M9", 106.896, 177.0], ["M9", 106.896, 181.0], ["M9", 94.096, 169.0], ["M9", 94.096, 173.0], ["M9", 94.096, 177.0], ["M9", 94.096, 181.0], ["M9", 106.896, 219.0], ["M9", 106.896, 223.0], ["M9", 94.096, 219.0], ["M9", 94.096, 223.0], ["M9", 145.296, 19.0], ["M9", 145.296, 23.0], ["M9", 145.296, 27.0], ["M9", 145.296, 31.0], ["M9", 145.296, 69.0], ["M9", 145.296, 73.0], ["M9", 145.296, 77.0], ["M9", 145.296, 81.0], ["M9", 145.296, 119.0], ["M9", 145.296, 123.0], ["M9", 145.296, 127.0], ["M9", 145.296, 131.0], ["M9", 145.296, 169.0], ["M9", 145.296, 173.0], ["M9", 145.296, 177.0], ["M9", 145.296, 181.0], ["M9", 145.296, 219.0], ["M9", 145.296, 223.0], ["M9", 196.496, 19.0], ["M9", 196.496, 23.0], ["M9", 196.496, 27.0], ["M9", 196.496, 31.0], ["M9", 196.496, 69.0], ["M9", 196.496, 73.0], ["M9", 196.496, 77.0], ["M9", 196.496, 81.0], ["M9", 196.496, 119.0], ["M9", 196.496, 123.0], ["M9", 196.496, 127.0], ["M9", 196.496, 131.0], ["M9", 196.496, 169.0], ["M9", 196.496, 173.0], ["M9", 196.496, 177.0], ["M9", 196.496, 181.0], ["M9", 196.496, 219.0], ["M9", 196.496, 223.0]]

@@ -83,11 +83,19 @@ gate drives its 8 to 24 flops directly. Left as the tree builder places it, a
 gate adds its delay to its flops' insertion (about 98 ps for
 ``ICGx1_ASAP7_75t_R`` driving 16 flops at SS), which breaks the insertion and
 skew limits and leaves direct paths into gated flops short of hold at FF.
-The clock tree stage therefore treats every register gate as it treats the
-SRAM gates. Each gate is sized for its load with an LVT cell (about 41 ps at
-SS for 16 flops) and its clock pin is moved to the tree net that leads its
-flops by the gate's delay. Skew is judged at SS and at FF, because the tree
-and the gates scale differently between the corners, and insertion at SS.
+The clock tree stage therefore builds the tree as if the gated flops were
+free. Before the tree is built each register gate's flops are moved to the
+gate's clock net and the gate's clock pin is taken off it, so the builder
+clusters the gated flops into leaves with the ungated ones. Afterwards each
+gate takes the place of the leaf buffer that drives most of its flops. Its
+flops go back behind it, its clock pin goes on that buffer's input net, and it
+becomes the SLVT cell sized for its flops (``ICGx2`` up to 10 flops, ``ICGx3``
+up to 18, ``ICGx4`` above). The gate is then about 15 ps slower than the leaf
+buffer that it replaces. Where more than four gates would load one net, they
+get a ``BUFx12f`` driver of their own on the net above, which stands for one
+buffer level. Leaf buffers left without a load are removed. The SRAM gates are
+led afterwards as before. Skew is judged at SS and at FF, because the tree and
+the gates scale differently between the corners, and insertion at SS.
 
 Both lanes and all four ports are counted together in the table. Each group
 lies in one unit, and a group wider than 24 flops is split by bit ranges over

@@ -253,12 +253,15 @@ paths through led gates were worked again and hold.
        only the SRAM gates are led. At FF, unled gates leave direct paths into
        gated flops short of hold.
      - serious
-     - At most about 24 flops a gate. Each register gate is sized for its
-       load (LVT, about 41 ps at SS) and led from the tree net that precedes
-       its flops by its delay, as the SRAM gates are. Skew is judged at SS and
-       FF. Enable paths are budgeted for the lead and the gate's setup (about
-       65 ps). Models of the gate cells that the flow chooses stand beside the
-       testbench's models.
+     - At most 24 flops a gate. The tree is built with the gated flops free,
+       and each register gate then takes the place of the leaf buffer that
+       drives most of its flops, on the tree net that precedes them, sized for
+       its load (SLVT, about 15 ps slower than the buffer it replaces). Gates
+       that would crowd one net get a driver of their own (Clocking, Register
+       clock gates). Skew is judged at SS and FF. Enable paths are budgeted
+       for the lead and the gate's setup (about 65 ps). Gate-level simulation
+       takes each gate cell's function from its Liberty view, so no model is
+       added beside the testbench's.
      - the clock tree check at SS and FF, insertion at SS, and hold at FF in
        sign-off
    * - A2

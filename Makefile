@@ -356,6 +356,30 @@ handoff-bad:
 	grep "^FAIL: chain 7 position 10: " $(HANDOFF_BAD)/scan_chains.txt
 	@echo "$@: every read-back check failed on its bad view, as it must"
 
+# multipliers against release 1.3's
+# Each configuration of partial products and carry-save tree, as the units instantiate it,
+# is compared with release 1.3's by enumerating every operand value.
+MULTIPLIERS ?= $(BUILD)/multipliers
+MULTIPLIER_RTL ?= rtl/partial_products.sv rtl/carry_save_adder.sv
+MULTIPLIER_BAD := $(MULTIPLIERS)/bad
+
+.PHONY: check-multipliers check-multipliers-bad
+
+check-multipliers:
+	OUT=$(MULTIPLIERS) THREADS=$(THREADS) GATE_RTL="$(MULTIPLIER_RTL)" bash tests/multipliers/check.sh
+
+# A copy whose negated products lose their correction must fail.
+check-multipliers-bad:
+	mkdir -p $(MULTIPLIER_BAD)/rtl
+	cp $(MULTIPLIER_RTL) $(MULTIPLIER_BAD)/rtl/
+	sed -i -f tests/multipliers/bad.sed $(MULTIPLIER_BAD)/rtl/partial_products.sv
+	! cmp -s rtl/partial_products.sv $(MULTIPLIER_BAD)/rtl/partial_products.sv
+	! OUT=$(MULTIPLIER_BAD) THREADS=$(THREADS) GATE_RTL="$(addprefix $(MULTIPLIER_BAD)/rtl/,$(notdir $(MULTIPLIER_RTL)))" \
+	  bash tests/multipliers/check.sh | tee $(MULTIPLIER_BAD)/check.txt
+	grep -q "^iq_imag  *FAIL .*weight_real,y_q differs at" $(MULTIPLIER_BAD)/check.txt
+	grep -q "^multipliers: FAIL" $(MULTIPLIER_BAD)/check.txt
+	@echo "$@: the copy without the negation correction failed, as it must"
+
 STAGE_ODB ?= place.odb
 
 # layout picture for the README

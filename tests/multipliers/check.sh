@@ -1,0 +1,113 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+OUT=${OUT:-build/multipliers}
+THREADS=${THREADS:-2}
+LIMIT=${LIMIT:-600}
+GATE_RTL=${GATE_RTL:-rtl/partial_products.sv rtl/carry_save_adder.sv}
+HERE=tests/multipliers
+REFERENCE=$HERE/reference
+GOLD="$REFERENCE/partial_products.sv $REFERENCE/carry_save_adder.sv $REFERENCE/configurations.sv"
+GATE="$GATE_RTL $HERE/configurations.sv"
+
+mkdir -p "$OUT"
+for tool in yosys gcc timeout; do
+    command -v $tool >/dev/null || { echo "multipliers: FAIL, $tool is missing"; exit 1; }
+done
+gcc -O3 -Wall -pthread -o "$OUT/exhaustive" $HERE/exhaustive.c || { echo "multipliers: FAIL, exhaustive.c does not build"; exit 1; }
+
+passed=0
+failed=0
+
+# carry-save trees
+# A tree keeps the sum of its rows if each 3:2 group does, since the other rows only move.
+# The group is proved by SAT on the module itself, for every width in use.
+tree_started=$SECONDS
+tree_result=pass
+tree_note=""
+for width in 26 28 29 30; do
+    for side in gold gate; do
+        if [ $side = gold ]; then
+            adder=$REFERENCE/carry_save_adder.sv
+        else
+            adder=$(printf '%s\n' $GATE_RTL | grep '/carry_save_adder\.sv$' || true)
+        fi
+        if [ -z "$adder" ] || ! WIDTH=$width ADDER=$adder yosys -q -l "$OUT/group_${side}_$width.log" -c $HERE/group.tcl \
+            > /dev/null 2>&1 || ! grep -q "SAT proof finished - no model found: SUCCESS" "$OUT/group_${side}_$width.log"; then
+            tree_result=FAIL
+            tree_note="$tree_note, group of $side at width $width not proved"
+        fi
+    done
+done
+adder=$(printf '%s\n' $GATE_RTL | grep '/carry_save_adder\.sv$' || true)
+if [ -z "$adder" ] || ! cmp -s "$adder" $REFERENCE/carry_save_adder.sv; then
+    tree_result=FAIL
+    tree_note="$tree_note, ${adder:-carry_save_adder.sv} is not release 1.3's, so its level structure must be shown again"
+fi
+printf '%-18s %-5s %s\n' carry_save_adder $tree_result \
+    "3:2 group kept the sum at widths 26, 28, 29 and 30${tree_note} ($((SECONDS - tree_started)) s)"
+
+# configurations: name, then the ports counted through in each part, the others held at zero
+# Parts split a configuration only between products that feed disjoint rows of one tree,
+# so the parts add up to the whole through the tree's sum.
+configurations=(
+    "iq_real weight_real,y_i weight_imag,y_q"
+    "iq_imag weight_imag,y_i weight_real,y_q"
+    "iq_difference all"
+    "iq_product all"
+    "nco_real cosine,cosine_negative,z_i sine,sine_negative,z_q"
+    "nco_imag cosine,cosine_negative,z_q sine_negated,sine_negative,z_i"
+    "gain_scale all"
+    "power_squares all"
+)
+
+for entry in "${configurations[@]}"; do
+    read -r name parts <<< "$entry"
+    started=$SECONDS
+    result=pass
+    note=""
+    if ! TOP=$name GOLD="$GOLD" GATE="$GATE" AIGER="$OUT/$name.aig" MAP="$OUT/$name.map" \
+        yosys -q -l "$OUT/$name.log" -c $HERE/miter.tcl > /dev/null 2>&1; then
+        result=FAIL
+        note="miter not built, see $OUT/$name.log"
+    else
+        for counted in $parts; do
+            remaining=$((LIMIT - (SECONDS - started)))
+            [ $remaining -lt 1 ] && remaining=1
+            report="$OUT/$name.$counted.txt"
+            list=$counted
+            [ $counted = all ] && list=""
+            timeout $remaining "$OUT/exhaustive" "$OUT/$name.aig" "$OUT/$name.map" "$THREADS" $list > "$report" 2>&1
+            status=$?
+            if [ $status -eq 124 ]; then
+                result=FAIL
+                note="$note; $counted not proved within $LIMIT s"
+                break
+            elif [ $status -ne 0 ]; then
+                result=FAIL
+                note="$note; $counted $(head -1 "$report")"
+            else
+                note="$note; $counted $(sed -n 's/^equal for all \(2^[0-9]*\) values.*/\1 values equal/p' "$report")"
+            fi
+        done
+        if [ "$parts" != all ] && [ $tree_result != pass ]; then
+            result=FAIL
+            note="$note; parts add up only through a proved tree"
+        fi
+    fi
+    if [ $result = pass ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+    printf '%-18s %-5s %s (%d s)\n' "$name" $result "${note#; }" $((SECONDS - started))
+done
+
+if [ $failed -eq 0 ]; then
+    echo "multipliers: pass, $passed of $((passed + failed)) configurations bit-exact with release 1.3"
+else
+    echo "multipliers: FAIL, $failed of $((passed + failed)) configurations not proved"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -5,8 +5,10 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x64.sv",
+    "rtl/arithmetic_pkg.sv",
     "rtl/carry_save_adder.sv",
     "rtl/partial_products.sv",
+    "rtl/square_products.sv",
     "rtl/nco_table.sv",
     "rtl/rx_capture.sv",
     "rtl/cdc_fifo.sv",

@@ -360,7 +360,7 @@ handoff-bad:
 # Each configuration of partial products and carry-save tree, as the units instantiate it,
 # is compared with release 1.3's by enumerating every operand value.
 MULTIPLIERS ?= $(BUILD)/multipliers
-MULTIPLIER_RTL ?= rtl/partial_products.sv rtl/carry_save_adder.sv
+MULTIPLIER_RTL ?= rtl/arithmetic_pkg.sv rtl/partial_products.sv rtl/square_products.sv rtl/carry_save_adder.sv
 MULTIPLIER_BAD := $(MULTIPLIERS)/bad
 
 .PHONY: check-multipliers check-multipliers-bad
@@ -368,7 +368,7 @@ MULTIPLIER_BAD := $(MULTIPLIERS)/bad
 check-multipliers:
 	OUT=$(MULTIPLIERS) THREADS=$(THREADS) GATE_RTL="$(MULTIPLIER_RTL)" bash tests/multipliers/check.sh
 
-# A copy whose negated products lose their correction must fail.
+# A copy whose fourth Booth row drops the +1 of the negative digit before it must fail.
 check-multipliers-bad:
 	mkdir -p $(MULTIPLIER_BAD)/rtl
 	cp $(MULTIPLIER_RTL) $(MULTIPLIER_BAD)/rtl/
@@ -376,9 +376,9 @@ check-multipliers-bad:
 	! cmp -s rtl/partial_products.sv $(MULTIPLIER_BAD)/rtl/partial_products.sv
 	! OUT=$(MULTIPLIER_BAD) THREADS=$(THREADS) GATE_RTL="$(addprefix $(MULTIPLIER_BAD)/rtl/,$(notdir $(MULTIPLIER_RTL)))" \
 	  bash tests/multipliers/check.sh | tee $(MULTIPLIER_BAD)/check.txt
-	grep -q "^iq_imag  *FAIL .*weight_real,y_q differs at" $(MULTIPLIER_BAD)/check.txt
+	grep -q "^gain_scale  *FAIL  *all differs at" $(MULTIPLIER_BAD)/check.txt
 	grep -q "^multipliers: FAIL" $(MULTIPLIER_BAD)/check.txt
-	@echo "$@: the copy without the negation correction failed, as it must"
+	@echo "$@: the copy with one Booth row's negation bit dropped failed, as it must"
 
 STAGE_ODB ?= place.odb
 

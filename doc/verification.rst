@@ -441,6 +441,114 @@ The ``floorplan`` check runs in CI on the placed design. The others run in
 ``make signoff``. Flat timing across a hierarchy does not apply, since the
 block is one flat level.
 
+Multipliers against release 1.3
+-------------------------------
+
+Release 2.0 builds the multiplier rows by radix-4 Booth recoding
+(``partial_products``) and the detectors' squares from folded bit pairs
+(``square_products``), and every product must stay bit-exact with release
+1.3's. ``make check-multipliers`` compares each multiplier configuration, as
+its unit instantiates it, with release 1.3's partial products and carry-save
+tree. Those two files are kept unchanged in ``tests/multipliers/reference``
+(commit 24e238c), so the check needs no history. The compared value is the
+sum of the tree's outputs modulo 2^WIDTH, which the unit registers as its
+parts and adds in the next stage, so equal sums give equal registered
+results. Both lanes instantiate their units with the same parameters, and
+``u_scale_i`` and ``u_scale_q`` are one configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 44 12 14
+
+   * - configuration
+     - unit
+     - products into one tree
+     - tree rows, 1.3 to 2.0
+     - input bits
+   * - ``iq_real``
+     - iq_correct
+     - weight_real * y_i with addend -2^26, weight_imag * y_q, and the y_i row at 2^14; WIDTH 30
+     - 31 to 17
+     - 58, as 2 x 29
+   * - ``iq_imag``
+     - iq_correct
+     - weight_imag * y_i with addend -2^26, ~weight_real * y_q with negate, and the y_q row at 2^14; WIDTH 30
+     - 31 to 17
+     - 58, as 2 x 29
+   * - ``iq_difference``
+     - iq_correct
+     - plus * minus, 15 x 15 bits; WIDTH 28
+     - 17 to 9
+     - 30
+   * - ``iq_product``
+     - iq_correct
+     - held_i * held_q, 14 x 14 bits, SHIFT 1; WIDTH 29
+     - 16 to 8
+     - 28
+   * - ``nco_real``
+     - nco_derotate
+     - cosine * z_i with addend 2^14 and sine * z_q, each with its negate; WIDTH 30, three outputs
+     - 32 to 16
+     - 62, as 2 x 31
+   * - ``nco_imag``
+     - nco_derotate
+     - cosine * z_q with addend 2^14 and sine_negated * z_i, each with its negate; WIDTH 30, three outputs
+     - 32 to 16
+     - 62, as 2 x 31
+   * - ``gain_scale``
+     - digital_gain
+     - gain * value, 16 x 15 bits, addend 2^11; WIDTH 30
+     - 17 to 9
+     - 31
+   * - ``power_squares``
+     - power_detect
+     - y_i^2 and y_q^2, 13 bits; WIDTH 26, three outputs
+     - 30 to 14
+     - 26
+
+Each configuration is built twice in ``tests/multipliers``, once from the
+reference files (``reference/configurations.sv``) and once from the present
+RTL (``configurations.sv``, which follows the units' wiring). Yosys joins the
+two into a miter and writes it as an and-inverter graph, and
+``exhaustive.c`` evaluates the graph for every value of its inputs, 2,048
+values a pass on two threads. The proof is complete because no value is
+left out. SAT does not finish on these miters: on ``iq_product`` (14 x 14
+bits) the Yosys SAT proof and ABC's ``iprove`` both ran past 5 minutes, and
+so did Yosys on a 17-row carry-save tree against a plain sum.
+
+A configuration of up to 31 input bits is enumerated whole. The four with
+two products into one tree (58 to 62 bits) are enumerated in two parts, each
+with one product's operands counted through and the other's held at zero.
+The parts add up to the whole because each product and the extra y row feed
+rows of their own and the tree keeps the sum of its rows modulo 2^WIDTH.
+``carry_save_adder`` keeps that sum because each level turns three rows into
+their exclusive-or and their shifted majority and only moves the others. The
+3:2 group is proved by SAT on the module at widths 26, 28, 29 and 30, and the
+check fails these four configurations if the present module differs from
+release 1.3's other than in attributes. Each configuration must finish within
+600 seconds, and a time-out fails it.
+
+``make check-multipliers-bad`` drops the +1 that the fourth Booth row carries
+for the negative digit before it, in a copy under ``build``, and must fail.
+On the RTL of commit 15b8b31 it fails every configuration of
+``partial_products`` with a counterexample (``gain_scale`` at value 0x820,
+gain 0, gives 0x7f0 against 0x800), and ``power_squares`` passes.
+
+On the RTL of commit 15b8b31 every configuration passed (two threads):
+
+=================  ======  =========
+configuration      result  time (s)
+=================  ======  =========
+``iq_real``        pass    32
+``iq_imag``        pass    32
+``iq_difference``  pass    16
+``iq_product``     pass    4
+``nco_real``       pass    139
+``nco_imag``       pass    138
+``gain_scale``     pass    33
+``power_squares``  pass    2
+=================  ======  =========
+
 What has been run
 -----------------
 

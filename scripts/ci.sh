@@ -33,6 +33,8 @@ signoff_function() {
 signoff_function > build/ci/signoff_function.log 2>&1 &
 function_job=$!
 
+step multipliers make check-multipliers
+step multipliers_bad make check-multipliers-bad
 step flow make check-floorplan NUM_CORES=8
 step floorplan_bad make check-floorplan-bad
 step early make early

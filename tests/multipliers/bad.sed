@@ -1,1 +1,1 @@
-s/{(M-1){negate}} & multiplier\[M-2:0\]/(M-1)'(0)/
+s/1'b0, negative\[k-1\]}/1'b0, negative[k-1] \& (k != 3)}/

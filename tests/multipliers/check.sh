@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 OUT=${OUT:-build/multipliers}
 THREADS=${THREADS:-2}
 LIMIT=${LIMIT:-600}
-GATE_RTL=${GATE_RTL:-rtl/partial_products.sv rtl/carry_save_adder.sv}
+GATE_RTL=${GATE_RTL:-rtl/arithmetic_pkg.sv rtl/partial_products.sv rtl/square_products.sv rtl/carry_save_adder.sv}
 HERE=tests/multipliers
 REFERENCE=$HERE/reference
 GOLD="$REFERENCE/partial_products.sv $REFERENCE/carry_save_adder.sv $REFERENCE/configurations.sv"
@@ -22,31 +22,36 @@ failed=0
 
 # carry-save trees
 # A tree keeps the sum of its rows if each 3:2 group does, since the other rows only move.
-# The group is proved by SAT on the module itself, for every width in use.
+# The group is proved by SAT on the module itself, for every width in use, and the present
+# module must be release 1.3's, so that its levels are built the same way.
 tree_started=$SECONDS
-tree_result=pass
-tree_note=""
+adder=$(printf '%s\n' $GATE_RTL | grep '/carry_save_adder\.sv$' || true)
+problems=""
 for width in 26 28 29 30; do
-    for side in gold gate; do
-        if [ $side = gold ]; then
-            adder=$REFERENCE/carry_save_adder.sv
-        else
-            adder=$(printf '%s\n' $GATE_RTL | grep '/carry_save_adder\.sv$' || true)
-        fi
-        if [ -z "$adder" ] || ! WIDTH=$width ADDER=$adder yosys -q -l "$OUT/group_${side}_$width.log" -c $HERE/group.tcl \
-            > /dev/null 2>&1 || ! grep -q "SAT proof finished - no model found: SUCCESS" "$OUT/group_${side}_$width.log"; then
-            tree_result=FAIL
-            tree_note="$tree_note, group of $side at width $width not proved"
+    for file in $REFERENCE/carry_save_adder.sv $adder; do
+        log="$OUT/group_$(basename "$(dirname "$file")")_$width.log"
+        if ! WIDTH=$width ADDER=$file yosys -q -l "$log" -c $HERE/group.tcl > /dev/null 2>&1 ||
+            ! grep -q "SAT proof finished - no model found: SUCCESS" "$log"; then
+            problems="$problems; 3:2 group of $file not proved at width $width"
         fi
     done
 done
-adder=$(printf '%s\n' $GATE_RTL | grep '/carry_save_adder\.sv$' || true)
-if [ -z "$adder" ] || ! cmp -s "$adder" $REFERENCE/carry_save_adder.sv; then
-    tree_result=FAIL
-    tree_note="$tree_note, ${adder:-carry_save_adder.sv} is not release 1.3's, so its level structure must be shown again"
+
+# attributes such as keep_hierarchy are not compared, since they leave the function alone
+if [ -z "$adder" ]; then
+    problems="$problems; no carry_save_adder.sv given"
+elif ! diff -q <(grep -v '^(\*.*\*)$' "$adder") $REFERENCE/carry_save_adder.sv > /dev/null; then
+    problems="$problems; $adder differs from release 1.3's, so its levels must be shown to keep the sum again"
 fi
-printf '%-18s %-5s %s\n' carry_save_adder $tree_result \
-    "3:2 group kept the sum at widths 26, 28, 29 and 30${tree_note} ($((SECONDS - tree_started)) s)"
+
+if [ -z "$problems" ]; then
+    tree_result=pass
+    note="3:2 group proved at widths 26, 28, 29 and 30, module as in release 1.3"
+else
+    tree_result=FAIL
+    note=${problems#; }
+fi
+printf '%-18s %-5s %s (%d s)\n' carry_save_adder $tree_result "$note" $((SECONDS - tree_started))
 
 # configurations: name, then the ports counted through in each part, the others held at zero
 # Parts split a configuration only between products that feed disjoint rows of one tree,
@@ -64,6 +69,9 @@ configurations=(
 
 for entry in "${configurations[@]}"; do
     read -r name parts <<< "$entry"
+    if [ -n "${ONLY:-}" ] && ! printf '%s\n' $ONLY | grep -qx "$name"; then
+        continue
+    fi
     started=$SECONDS
     result=pass
     note=""

@@ -7,7 +7,9 @@ module iq_real (
   output logic [29:0] total
 );
 
-  logic [30:0][29:0] rows;
+  localparam int CORRECTION_ROWS = arithmetic_pkg::booth_rows(13);
+
+  logic [2*CORRECTION_ROWS:0][29:0] rows;
   logic [1:0][29:0] parts;
 
   partial_products #(
@@ -19,7 +21,7 @@ module iq_real (
     .multiplicand(weight_real),
     .multiplier(y_i),
     .negate(1'b0),
-    .rows(rows[14:0])
+    .rows(rows[CORRECTION_ROWS-1:0])
   );
 
   partial_products #(
@@ -30,13 +32,13 @@ module iq_real (
     .multiplicand(weight_imag),
     .multiplier(y_q),
     .negate(1'b0),
-    .rows(rows[29:15])
+    .rows(rows[2*CORRECTION_ROWS-1:CORRECTION_ROWS])
   );
 
-  assign rows[30] = 30'({~y_i[12], y_i[11:0]}) << 14;
+  assign rows[2*CORRECTION_ROWS] = 30'({~y_i[12], y_i[11:0]}) << 14;
 
   carry_save_adder #(
-    .ROWS(31),
+    .ROWS(2 * CORRECTION_ROWS + 1),
     .WIDTH(30)
   ) u_sum (
     .rows(rows),
@@ -55,7 +57,9 @@ module iq_imag (
   output logic [29:0] total
 );
 
-  logic [30:0][29:0] rows;
+  localparam int CORRECTION_ROWS = arithmetic_pkg::booth_rows(13);
+
+  logic [2*CORRECTION_ROWS:0][29:0] rows;
   logic [1:0][29:0] parts;
 
   partial_products #(
@@ -67,7 +71,7 @@ module iq_imag (
     .multiplicand(weight_imag),
     .multiplier(y_i),
     .negate(1'b0),
-    .rows(rows[14:0])
+    .rows(rows[CORRECTION_ROWS-1:0])
   );
 
   partial_products #(
@@ -78,13 +82,13 @@ module iq_imag (
     .multiplicand(~weight_real),
     .multiplier(y_q),
     .negate(1'b1),
-    .rows(rows[29:15])
+    .rows(rows[2*CORRECTION_ROWS-1:CORRECTION_ROWS])
   );
 
-  assign rows[30] = 30'({~y_q[12], y_q[11:0]}) << 14;
+  assign rows[2*CORRECTION_ROWS] = 30'({~y_q[12], y_q[11:0]}) << 14;
 
   carry_save_adder #(
-    .ROWS(31),
+    .ROWS(2 * CORRECTION_ROWS + 1),
     .WIDTH(30)
   ) u_sum (
     .rows(rows),
@@ -101,7 +105,9 @@ module iq_difference (
   output logic [27:0] total
 );
 
-  logic [16:0][27:0] rows;
+  localparam int DIFFERENCE_ROWS = arithmetic_pkg::booth_rows(15);
+
+  logic [DIFFERENCE_ROWS-1:0][27:0] rows;
   logic [1:0][27:0] parts;
 
   partial_products #(
@@ -116,7 +122,7 @@ module iq_difference (
   );
 
   carry_save_adder #(
-    .ROWS(17),
+    .ROWS(DIFFERENCE_ROWS),
     .WIDTH(28)
   ) u_sum (
     .rows(rows),
@@ -133,7 +139,9 @@ module iq_product (
   output logic [28:0] total
 );
 
-  logic [15:0][28:0] rows;
+  localparam int PRODUCT_ROWS = arithmetic_pkg::booth_rows(14);
+
+  logic [PRODUCT_ROWS-1:0][28:0] rows;
   logic [1:0][28:0] parts;
 
   partial_products #(
@@ -149,7 +157,7 @@ module iq_product (
   );
 
   carry_save_adder #(
-    .ROWS(16),
+    .ROWS(PRODUCT_ROWS),
     .WIDTH(29)
   ) u_sum (
     .rows(rows),
@@ -170,7 +178,9 @@ module nco_real (
   output logic [29:0] total
 );
 
-  logic [31:0][29:0] rows;
+  localparam int PRODUCT_ROWS = arithmetic_pkg::booth_rows(14);
+
+  logic [2*PRODUCT_ROWS-1:0][29:0] rows;
   logic [2:0][29:0] parts;
 
   partial_products #(
@@ -182,7 +192,7 @@ module nco_real (
     .multiplicand(cosine),
     .multiplier(z_i),
     .negate(cosine_negative),
-    .rows(rows[15:0])
+    .rows(rows[PRODUCT_ROWS-1:0])
   );
 
   partial_products #(
@@ -193,11 +203,11 @@ module nco_real (
     .multiplicand(sine),
     .multiplier(z_q),
     .negate(sine_negative),
-    .rows(rows[31:16])
+    .rows(rows[2*PRODUCT_ROWS-1:PRODUCT_ROWS])
   );
 
   carry_save_adder #(
-    .ROWS(32),
+    .ROWS(2 * PRODUCT_ROWS),
     .WIDTH(30),
     .OUTPUTS(3)
   ) u_sum (
@@ -219,7 +229,9 @@ module nco_imag (
   output logic [29:0] total
 );
 
-  logic [31:0][29:0] rows;
+  localparam int PRODUCT_ROWS = arithmetic_pkg::booth_rows(14);
+
+  logic [2*PRODUCT_ROWS-1:0][29:0] rows;
   logic [2:0][29:0] parts;
 
   partial_products #(
@@ -231,7 +243,7 @@ module nco_imag (
     .multiplicand(cosine),
     .multiplier(z_q),
     .negate(cosine_negative),
-    .rows(rows[15:0])
+    .rows(rows[PRODUCT_ROWS-1:0])
   );
 
   partial_products #(
@@ -242,11 +254,11 @@ module nco_imag (
     .multiplicand(sine_negated),
     .multiplier(z_i),
     .negate(~sine_negative),
-    .rows(rows[31:16])
+    .rows(rows[2*PRODUCT_ROWS-1:PRODUCT_ROWS])
   );
 
   carry_save_adder #(
-    .ROWS(32),
+    .ROWS(2 * PRODUCT_ROWS),
     .WIDTH(30),
     .OUTPUTS(3)
   ) u_sum (
@@ -264,7 +276,9 @@ module gain_scale (
   output logic [29:0] total
 );
 
-  logic [16:0][29:0] rows;
+  localparam int SCALE_ROWS = arithmetic_pkg::booth_rows(15);
+
+  logic [SCALE_ROWS-1:0][29:0] rows;
   logic [1:0][29:0] parts;
 
   partial_products #(
@@ -280,7 +294,7 @@ module gain_scale (
   );
 
   carry_save_adder #(
-    .ROWS(17),
+    .ROWS(SCALE_ROWS),
     .WIDTH(30)
   ) u_sum (
     .rows(rows),
@@ -297,33 +311,29 @@ module power_squares (
   output logic [25:0] total
 );
 
-  logic [29:0][25:0] rows;
+  localparam int SQUARE_ROWS = arithmetic_pkg::square_rows(13, 26);
+
+  logic [2*SQUARE_ROWS-1:0][25:0] rows;
   logic [2:0][25:0] parts;
 
-  partial_products #(
+  square_products #(
     .WIDTH(26),
-    .MULTIPLICAND_WIDTH(13),
-    .MULTIPLIER_WIDTH(13)
+    .INPUT_WIDTH(13)
   ) u_square_i (
-    .multiplicand(y_i),
-    .multiplier(y_i),
-    .negate(1'b0),
-    .rows(rows[14:0])
+    .value(y_i),
+    .rows(rows[SQUARE_ROWS-1:0])
   );
 
-  partial_products #(
+  square_products #(
     .WIDTH(26),
-    .MULTIPLICAND_WIDTH(13),
-    .MULTIPLIER_WIDTH(13)
+    .INPUT_WIDTH(13)
   ) u_square_q (
-    .multiplicand(y_q),
-    .multiplier(y_q),
-    .negate(1'b0),
-    .rows(rows[29:15])
+    .value(y_q),
+    .rows(rows[2*SQUARE_ROWS-1:SQUARE_ROWS])
   );
 
   carry_save_adder #(
-    .ROWS(30),
+    .ROWS(2 * SQUARE_ROWS),
     .WIDTH(26),
     .OUTPUTS(3)
   ) u_sum (

@@ -149,7 +149,7 @@ platform, Yosys with read_slang, Verilator 5, Icarus Verilog and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and its failing case, `signoff run --early` on the placed database, the four-state run, and the patched bench of ECO 1 on the patched RTL (`--only design,bench` of `signoff/rxdfe_eco_counters.toml`) |
+| `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and its failing case, `signoff run --early` on the placed database, the four-state run, the multiplier check and its failing case, and the patched bench of ECO 1 on the patched RTL (`--only design,bench` of `signoff/rxdfe_eco_counters.toml`) |
 | `make signoff` | release 1.2: every stage to GDS, the whole `signoff run signoff/rxdfe.toml --record` and the own checks; then release 1.3: `make signoff-eco`; each step counted, and the run fails unless both verdicts are PASS or OPEN and every own check passes |
 | `make signoff-eco` | release 1.3: the ECO stages below, `signoff run signoff/rxdfe_eco_counters.toml --record` and every own check on the ECO's database, the four-state run on the patched RTL |
 | `make eco-sources`, `eco-synth`, `eco-cones`, `eco-counters`, `eco-timing`, `eco-final` | ECO 1 on release 1.2's final database, each step rerun only when its inputs' content changes (`doc/integration.rst`, Release 1.3) |
@@ -162,6 +162,7 @@ platform, Yosys with read_slang, Verilator 5, Icarus Verilog and Python 3.
 | `make own-checks` | the own checks alone on the final database (`CHECK_ODB=` and `CHECK_SPEF=` pick others) |
 | `make own-checks-bad` | each own check on a database with one fault, where it must fail |
 | `make four-state`, `make scan-shift`, `make capture-band`, `make clock-tree`, `make vt-share` | one own check each |
+| `make check-multipliers`, `make check-multipliers-bad` | every multiplier configuration of the units against release 1.3's partial products and carry-save tree, for every operand value (Verification, Multipliers against release 1.3); the same on a copy with one Booth row's negation bit dropped, which must fail |
 
 `build/` holds every result and may be a link to a cache folder. `make`
 rebuilds everything from the committed files.

@@ -531,22 +531,24 @@ release 1.3's other than in attributes. Each configuration must finish within
 ``make check-multipliers-bad`` drops the +1 that the fourth Booth row carries
 for the negative digit before it, in a copy under ``build``, and must fail.
 On the RTL of commit 15b8b31 it fails every configuration of
-``partial_products`` with a counterexample (``gain_scale`` at value 0x820,
-gain 0, gives 0x7f0 against 0x800), and ``power_squares`` passes.
+``partial_products`` with a counterexample, and ``power_squares`` passes.
+Which counterexample is shown depends on the thread that finds one first
+(for ``gain_scale``, value 0x820 and gain 0 give 0x7f0 against 0x800).
 
-On the RTL of commit 15b8b31 every configuration passed (two threads):
+On the RTL of commit 15b8b31 every configuration passed, in 6 minutes 8
+seconds on two threads:
 
 =================  ======  =========
 configuration      result  time (s)
 =================  ======  =========
-``iq_real``        pass    32
-``iq_imag``        pass    32
-``iq_difference``  pass    16
-``iq_product``     pass    4
-``nco_real``       pass    139
-``nco_imag``       pass    138
-``gain_scale``     pass    33
-``power_squares``  pass    2
+``iq_real``        pass    30
+``iq_imag``        pass    30
+``iq_difference``  pass    15
+``iq_product``     pass    3
+``nco_real``       pass    129
+``nco_imag``       pass    128
+``gain_scale``     pass    31
+``power_squares``  pass    1
 =================  ======  =========
 
 What has been run

@@ -516,6 +516,15 @@ left out. SAT does not finish on these miters: on ``iq_product`` (14 x 14
 bits) the Yosys SAT proof and ABC's ``iprove`` both ran past 5 minutes, and
 so did Yosys on a 17-row carry-save tree against a plain sum.
 
+The present configurations must be the units' own. ``wiring.sv`` forces the
+operands inside ``iq_correct``, ``nco_derotate``, ``digital_gain`` and
+``power_detect`` and compares the sum of each unit's tree with its
+configuration's on 200 random draws, the extreme operands first (both
+``digital_gain`` trees are compared). On release 1.3's units the reference
+configurations pass the same comparison. A wrong slice, operand, negate or
+parameter shows on the first draws, which is all that this part needs, since
+the enumeration below proves the arithmetic.
+
 A configuration of up to 31 input bits is enumerated whole. The four with
 two products into one tree (58 to 62 bits) are enumerated in two parts, each
 with one product's operands counted through and the other's held at zero.
@@ -535,18 +544,19 @@ On the RTL of commit 15b8b31 it fails every configuration of
 Which counterexample is shown depends on the thread that finds one first
 (for ``gain_scale``, value 0x820 and gain 0 give 0x7f0 against 0x800).
 
-On the RTL of commit 15b8b31 every configuration passed, in 6 minutes 8
+On the RTL of commit 15b8b31 every configuration passed, in 6 minutes 48
 seconds on two threads:
 
 =================  ======  =========
-configuration      result  time (s)
+check              result  time (s)
 =================  ======  =========
-``iq_real``        pass    30
-``iq_imag``        pass    30
-``iq_difference``  pass    15
-``iq_product``     pass    3
-``nco_real``       pass    129
-``nco_imag``       pass    128
+wiring             pass    51
+``iq_real``        pass    28
+``iq_imag``        pass    29
+``iq_difference``  pass    14
+``iq_product``     pass    4
+``nco_real``       pass    124
+``nco_imag``       pass    124
 ``gain_scale``     pass    31
 ``power_squares``  pass    1
 =================  ======  =========

@@ -12,7 +12,7 @@ GOLD="$REFERENCE/partial_products.sv $REFERENCE/carry_save_adder.sv $REFERENCE/c
 GATE="$GATE_RTL $HERE/configurations.sv"
 
 mkdir -p "$OUT"
-for tool in yosys gcc timeout; do
+for tool in yosys gcc iverilog vvp timeout; do
     command -v $tool >/dev/null || { echo "multipliers: FAIL, $tool is missing"; exit 1; }
 done
 gcc -O3 -Wall -pthread -o "$OUT/exhaustive" $HERE/exhaustive.c || { echo "multipliers: FAIL, exhaustive.c does not build"; exit 1; }
@@ -52,6 +52,27 @@ else
     note=${problems#; }
 fi
 printf '%-18s %-5s %s (%d s)\n' carry_save_adder $tree_result "$note" $((SECONDS - tree_started))
+
+# wiring
+# The present configurations must be the units' own: the operands are forced inside each
+# unit and the sum of its tree compared with the configuration's on random draws.
+wiring_started=$SECONDS
+sources="$GATE_RTL"
+for file in rtl/*.sv; do
+    printf '%s\n' $GATE_RTL | grep -q "/$(basename "$file")\$" || sources="$sources $file"
+done
+if iverilog -g2012 -s wiring -o "$OUT/wiring.vvp" $sources $HERE/configurations.sv $HERE/wiring.sv > "$OUT/wiring.log" 2>&1 &&
+    timeout $LIMIT vvp -n "$OUT/wiring.vvp" >> "$OUT/wiring.log" 2>&1 && grep -q "^wiring: pass" "$OUT/wiring.log"; then
+    wiring_result=pass
+    passed=$((passed + 1))
+    note=$(sed -n 's/^wiring: pass, //p' "$OUT/wiring.log")
+else
+    wiring_result=FAIL
+    failed=$((failed + 1))
+    note=$(grep -m3 "^wiring: \|error" "$OUT/wiring.log" | sed 's/^wiring: //' | paste -sd ';' - | sed 's/;/; /g')
+    note=${note:-no result, see $OUT/wiring.log}
+fi
+printf '%-18s %-5s %s (%d s)\n' wiring $wiring_result "$note" $((SECONDS - wiring_started))
 
 # configurations: name, then the ports counted through in each part, the others held at zero
 # Parts split a configuration only between products that feed disjoint rows of one tree,
@@ -113,9 +134,9 @@ for entry in "${configurations[@]}"; do
 done
 
 if [ $failed -eq 0 ]; then
-    echo "multipliers: pass, $passed of $((passed + failed)) configurations bit-exact with release 1.3"
+    echo "multipliers: pass, every configuration bit-exact with release 1.3 and wired as in its unit"
 else
-    echo "multipliers: FAIL, $failed of $((passed + failed)) configurations not proved"
+    echo "multipliers: FAIL, $failed of $((passed + failed)) checks not passed"
 fi
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

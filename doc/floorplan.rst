@@ -67,26 +67,26 @@ run and put here by ``make outline-doc OUTLINE_RUN=NAME``.
 
 .. begin generated outline
 
-Written by ``flow/outline.py`` for run r11.
+Written by ``flow/outline.py`` for run r24.
 
-=============================================  ====================  ========================================================
-item                                           value                 rule or source
-=============================================  ====================  ========================================================
-standard cells at synthesis                    16,557 um2            synthesis report
-scan swap, 12,146 flops                        885 um2               SDFHx1 over DFFHQNx1, 0.0729 um2 each
-changes at the floorplan                       295 um2               first floorplan less the above
-cells the floorplan holds, 7,055 of them ties  17,737 um2            first floorplan
-16 fakeram_256x64 (16.72 x 42.0 um)            11,236 um2            LEF outline
-core area                                      54,666 um2            cells and SRAMs at 53%
-core height                                    248.400 um            sqrt(core area x 1.125) = 247.99 um, up to 2.16 um steps
-core width                                     220.104 um            core area over height, up to 0.054 um sites
-die                                            222.696 x 252.720 um  core and 1.296 um west and east, 2.16 um south and north
-die area                                       56,280 um2
-aspect ratio                                   1.129                 at most 1.3
-starting utilization                           52.992%               at most 53%, at most 0.013 points below
-band between the banks                         76.368 um             at least 20.0 um
-north bank's west edge with halo               125.440 um            east of the north pins (78.6 um)
-=============================================  ====================  ========================================================
+==========================================  ====================  ========================================================
+item                                        value                 rule or source
+==========================================  ====================  ========================================================
+standard cells at synthesis                 11,286 um2            synthesis report
+scan swap, 11,932 flops                     870 um2               SDFHx1 over DFFHQNx1, 0.0729 um2 each
+changes at the floorplan                    -8 um2                first floorplan less the above
+cells the floorplan holds, 35 of them ties  12,147 um2            first floorplan
+16 fakeram_256x64 (16.72 x 42.0 um)         11,236 um2            LEF outline
+core area                                   44,119 um2            cells and SRAMs at 53%
+core height                                 224.640 um            sqrt(core area x 1.125) = 222.79 um, up to 2.16 um steps
+core width                                  196.452 um            core area over height, up to 0.054 um sites
+die                                         199.044 x 228.960 um  core and 1.296 um west and east, 2.16 um south and north
+die area                                    45,573 um2
+aspect ratio                                1.143                 at most 1.3
+starting utilization                        52.986%               at most 53%, at most 0.015 points below
+band between the banks                      52.608 um             at least 20.0 um
+north bank's west edge with halo            101.788 um            east of the north pins (78.6 um)
+==========================================  ====================  ========================================================
 
 .. end generated outline
 

@@ -594,6 +594,26 @@ multiplier bits then takes ceil(M/2) + 1 rows in place of M + 2. The sum of
 the rows modulo 2^WIDTH equals release 1.3's for every operand value, so the
 registered results are unchanged bit for bit.
 
+The rows and the carry-save bits that enter the trees of one lane, release
+1.3 against release 2.0 (the bits are rows times width):
+
+============================================  =============  =====  ======  =========  ==========
+multiplier                                    operands       width  rows    rows       bits
+                                                                    (1.3)   (2.0)      (1.3, 2.0)
+============================================  =============  =====  ======  =========  ==========
+``iq_correct`` correction, four products      16 x 13        30     15      8          450, 240
+``iq_correct`` ``u_difference``               15 x 15        28     17      9          476, 252
+``iq_correct`` ``u_product``                  14 x 14        29     16      8          464, 232
+``nco_derotate``, four products               16 x 14        30     16      8          480, 240
+``digital_gain`` ``u_scale_i``, ``u_scale_q``  16 x 15        30     17      9          510, 270
+``power_detect`` squares, two                 13 squared     26     15      7          390, 182
+lane total, with the two rows of ``y``                                223     115        6,520, 3,368
+============================================  =============  =====  ======  =========  ==========
+
+Counted in 3:2 compressors, the lane's trees fall from 5,908 to 2,756. Of
+these, 2,542 and 1,235 are full adders once constant inputs are propagated,
+which release 1.3's kept hierarchy did not do.
+
 The power detector's squares fold their symmetric terms: of the products
 ``x[i]*x[j]`` and ``x[j]*x[i]`` one is kept at twice the weight, and
 ``x[i]*x[i]`` is ``x[i]``, which halves the partial product bits of each

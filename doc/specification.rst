@@ -605,7 +605,7 @@ multiplier                                    operands       width  rows    rows
 ``iq_correct`` ``u_difference``               15 x 15        28     17      9          476, 252
 ``iq_correct`` ``u_product``                  14 x 14        29     16      8          464, 232
 ``nco_derotate``, four products               16 x 14        30     16      8          480, 240
-``digital_gain`` ``u_scale_i``, ``u_scale_q``  16 x 15        30     17      9          510, 270
+``digital_gain``, two products                16 x 15        30     17      9          510, 270
 ``power_detect`` squares, two                 13 squared     26     15      7          390, 182
 lane total, with the two rows of ``y``                                223     115        6,520, 3,368
 ============================================  =============  =====  ======  =========  ==========

@@ -143,7 +143,7 @@ clock_tree() {
     ODB=$ODB SPEF=$OUT/rxdfe_$lower.spef CORNER=$corner openroad_run scripts/clock_tree.tcl \
         > "$OUT/clock_tree_$corner.txt" 2>&1
     grep -E "^(pass|FAIL|clock tree)" "$OUT/clock_tree_$corner.txt"
-    clocks=$(grep -cE "^(core_clk|rxclk[0-3]) at $corner: " "$OUT/clock_tree_$corner.txt")
+    clocks=$(grep -cE "^(core_clk|rxclk[0-3]) at $corner: [0-9]+ sinks \(" "$OUT/clock_tree_$corner.txt")
     if [ "$clocks" -ne 5 ]; then
         echo "FAIL: clock figures for $clocks of 5 clocks at $corner"
         return 1

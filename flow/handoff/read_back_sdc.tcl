@@ -21,6 +21,17 @@ if {$warnings} {
   incr misses
 }
 
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in
+# shift every gated register would read as unclocked. The case on scan_en is lifted for the
+# endpoint check, which then also times capture paths, and the scan enable pins that this
+# frees count as reached from the static scan_en.
+set static {}
+if {$::env(MODE) eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  lappend static scan_en
+  puts "note: scan_en is left free for check_setup, since OpenSTA stops the clock at gates whose SE is held at 1"
+}
+
 set periods [dict create func {core_clk 1000 rxclk0 2034.5 rxclk1 2034.5 rxclk2 2034.5 rxclk3 2034.5} \
   shift {core_clk 10000 rxclk0 10000 rxclk1 10000 rxclk2 10000 rxclk3 10000}]
 set found [dict create]
@@ -46,6 +57,7 @@ foreach statement $statements {
   if {![string match set_max_delay* $statement]} continue
   foreach {-> name} [regexp -all -inline {get_ports \{([^\}]+)\}} $statement] { lappend bounded $name }
 }
+set bounded [concat $bounded $static]
 
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks

@@ -49,9 +49,9 @@ buffers, starting utilization 52.986%, scan shift through 16 chains).
 Cause and fix
 -------------
 
-The 174 slow clock pins lie behind 10 register gates whose flops spread
+The 174 slow clock pins lie behind about ten register gates whose flops spread
 over 30 to 45 um (the ``freq_offset`` and ``err_value`` words of the
-register port, lane 0's DC accumulators of one rail and lane 1's NCO phase).
+register port, lane 0's DC accumulators of the Q rail, a few of lane 1's and one NCO phase word).
 An ``ICGx4_ASAP7_75t_SL`` drives 24 such flops with a 90 ps edge at TT, 105
 ps at SS. The clock tree stage now measures, after the gates are placed, the
 slowest edge that each gate gives its flops at SS with the placement

@@ -91,20 +91,22 @@ north bank's west edge with halo            101.788 um            east of the no
 .. end generated outline
 
 The height is set first. The planned aspect ratio of 1.125 gives
-sqrt(54,666 x 1.125) = 247.99 um, which is rounded up to a multiple of 2.16 um
+sqrt(44,119 x 1.125) = 222.79 um, which is rounded up to a multiple of 2.16 um
 (eight rows and 45 M4 tracks) so that the SRAMs of the north bank, flush with
-the north edge, keep their M4 pins on track. This gives 248.400 um. The two
+the north edge, keep their M4 pins on track. This gives 224.640 um. The two
 banks and a 20 um output band would need only 2 x 86.016 + 20 = 192.0 um, so
 the cell area sets the height. The width is the area over the height, rounded
-up to the 0.054 um site, which gives 220.104 um (4,076 sites). The die adds 24
+up to the 0.054 um site, which gives 196.452 um (3,638 sites). The die adds 24
 sites (1.296 um) on the west and east sides and 2.16 um on the south and north
-sides: 222.696 x 252.720 um, 56,280 um2, under the specification's 56,500 um2.
+sides: 199.044 x 228.960 um, 45,573 um2, under the specification's 56,500 um2.
+Release 1.2 and 1.3 (run r11's outline) had a core of 220.104 x 248.400 um
+and a die of 222.696 x 252.720 um (56,280 um2), sized for 17,737 um2 of cells.
 
 Rounding. Because the width is derived from the area at the rounded height,
 height rounding does not move the utilization; only the width's rounding to
-the next site does. It adds less than one site column, 0.054 um x 248.400 um =
-13.4 um2, to the 54,666 um2 core, so the utilization lies at most at 53% and
-below it by at most 53% x 0.054 / 220.104 = 0.013 points. The own check
+the next site does. It adds less than one site column, 0.054 um x 224.640 um =
+12.1 um2, to the 44,119 um2 core, so the utilization lies at most at 53% and
+below it by at most 53% x 0.054 / 196.452 = 0.015 points. The own check
 (``scripts/vt_share.tcl``) holds the floorplan's figure to that band, and
 fails on a floorplan with the tie cells of an outline sized without them
 (``make vt-share-bad``). Before this sizing the ties came after the outline,
@@ -113,24 +115,22 @@ and run r10 started at 53.54%.
 =================================  ==============================  ==================
 figure                             value                           source
 =================================  ==============================  ==================
-core                               1.296, 2.160 to 221.400,        run r11
-                                   250.560 (220.104 x 248.400)
-die                                0, 0 to 222.696, 252.720        run r11
-aspect ratio                       1.129 (at most 1.3)             run r11
-utilization at the start           52.992% (53%, at most 0.013     run r11
+core                               1.296, 2.160 to 197.748,        run r24
+                                   226.800 (196.452 x 224.640)
+die                                0, 0 to 199.044, 228.960        run r24
+aspect ratio                       1.143 (at most 1.3)             run r24
+utilization at the start           52.986% (53%, at most 0.015     run r24
                                    points below)
-free area for cells                43,438 um2                      core less SRAMs
-cell area at sign-off              17,414 um2                      run r11 sign-off
-SLVT share of final cells          0.9% (at most 35%)              run r11
+free area for cells                32,895 um2                      core less SRAMs
+cell area at sign-off              12,366 um2                      run r24 sign-off
+SLVT share of final cells          1.7% (at most 35%)              run r24
 =================================  ==============================  ==================
 
-At the start the synthesized cells and the scan growth (17,442 um2) take 40.7%
-of the free area. Global placement removes the 19,206 buffers that synthesis
-left before it repairs the design (run r3c), so the placed cells take less,
-38.6%. SLVT cells are kept out of synthesis and left to timing repair, which
-needed none at placement. The sign-off tool's ASAP7 notes report cell area
-growing by 8 to 24% from the scan netlist to routing. From the placed cells of
-run r3c that would be 17,870 to 20,510 um2 and a utilization of 54 to 59%.
+At the start the synthesized cells and the scan growth (12,156 um2) take 37.0%
+of the free area. The sign-off tool's ASAP7 notes report cell area growing by
+8 to 24% from the scan netlist to routing. Release 2.0 grew by 1.7%, from
+12,156 um2 after the scan swap to 12,366 um2 at sign-off (run r24), because
+it met timing at placement with 60.9 ps to spare and needed few repairs.
 
 Macro banks
 -----------

@@ -537,6 +537,13 @@ Runs that the locked testbench lacks
 
 Each of these is a run to add once the testbench may change.
 
+- A port reset alone against a gate enable without ``stream_reset``. With
+  ``stream_reset`` taken out of the enable of the NCO phase gate, the
+  ``registers``, ``core_reset`` and ``boundaries`` runs fail, but the
+  ``port_reset`` run passes, because the streams of the reset port are not
+  checked for their phase after the release. The run resets port 1 alone in
+  mid-traffic with the NCO running on streams 2 and 3, and compares their
+  first samples after the release with the model.
 - Mutant 16 (default draw). The survival shows that no run gives a window
   total of 2^33 or more on lane 0. The run sets ``CTRL`` to 0x4 (gain control alone),
   ``WIN_LEN`` to 4096 and the target of ``AGC_TARGET`` to 540 with the default

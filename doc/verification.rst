@@ -540,8 +540,8 @@ Each of these is a run to add once the testbench may change.
 - A port reset alone against a gate enable without ``stream_reset``. With
   ``stream_reset`` taken out of the enable of the NCO phase gate, the
   ``registers``, ``core_reset`` and ``boundaries`` runs fail, but the
-  ``port_reset`` run passes, because the streams of the reset port are not
-  checked for their phase after the release. The run resets port 1 alone in
+  ``port_reset`` run alone passes, so that run does not cover case A2 of the
+  design review by itself. The run to add resets port 1 alone in
   mid-traffic with the NCO running on streams 2 and 3, and compares their
   first samples after the release with the model.
 - Mutant 16 (default draw). The survival shows that no run gives a window

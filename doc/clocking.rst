@@ -93,9 +93,19 @@ becomes the SLVT cell sized for its flops (``ICGx2`` up to 10 flops, ``ICGx3``
 up to 18, ``ICGx4`` above). The gate is then about 15 ps slower than the leaf
 buffer that it replaces. Where more than four gates would load one net, they
 get a ``BUFx12f`` driver of their own on the net above, which stands for one
-buffer level. Leaf buffers left without a load are removed. The SRAM gates are
+buffer level. A gate whose flops see an edge slower than 55 ps at SS with the
+placement estimate drives them through a ``BUFx12f`` of its own (182 gates
+in run r25). Leaf buffers left without a load are removed. The SRAM gates are
 led afterwards as before. Skew is judged at SS and at FF, because the tree and
 the gates scale differently between the corners, and insertion at SS.
+
+Run r25 routed the tree with core_clk insertion 313.2 ps at SS and skew
+61.9 ps at SS and 52.0 ps at FF. Sign-off still reads 58 gated flop clock
+pins over the 60 ps slew limit at TT, at most 68.6 ps (lane 0's DC
+accumulators of the Q rail and one ``freq_offset`` word), where each group of
+24 flops spreads over about 35 um behind one buffer. This is an open item;
+the next attempt splits such a group over two buffers, each at the centroid
+of its half.
 
 Both lanes and all four ports are counted together in the table. Each group
 lies in one unit, and a group wider than 24 flops is split by bit ranges over

@@ -30,3 +30,4 @@ r21,2026-12-25,e188b5b (names),trial sign-off of r20 B: 27 passed; frozen (fille
 r22,2026-12-25,e188b5b+46559c8,ECO 1 to GDS: 2230 cells added; 582 removed; 3675 nets rerouted; one new route session; 0 markers; frozen and goals pass; every own check passes; release 1.3,0.0058,0,0.0082,0,0,17444,130056
 r23,2026-12-25,24e238c,release 1.3 record renewed from run r22's released database: 15 figures equal the earlier rows; lock alone failed (locked testbench now merged),0.005759,0,0.008161,,0,17444,130056
 r24,2026-12-25,02019d8,release 2.0 clean make signoff: flow to GDS in 3599 s; sign-off FAIL on 174 gated flop clock slews over 60 ps at TT (clocks); mutants open; goals and every own check pass,0.012473,0,0.000467,0,0,12366,86995
+r25,2026-12-25,7004087 then e9c3d79,release 2.0 clean make signoff: flow to GDS in 5109 s (ECO repaired -2.3 ps setup and rerouted); final stage again with the scan-out swap; sign-off FAIL on 58 gated flop clock slews over 60 ps at TT (clocks); mutants open; electrical and goals pass; every own check passes; handoff 24/24,0.020677,0,0.005878,0,0,12446,86995

@@ -9,35 +9,55 @@ as 512-sample block-floating-point blocks on a 64-bit AXI4-Stream. The block
 is one flat level, `rxdfe`, in ASAP7 with OpenROAD-flow-scripts, with two
 correction lanes and sixteen `fakeram_256x64` macros.
 
-![routed block of release 2.0, run r24: M2 blue, M3 red, M4 green](doc/layout.png)
+![routed block of release 2.0, run r25: M2 blue, M3 red, M4 green](doc/layout.png)
 
 The specification is in `doc/` (start at `doc/index.rst`), the RTL in `rtl/`,
 the reference model in `model/`, the testbench in `tb/`, constraints by mode
 in `constraints/`, the flow in `flow/` and the `Makefile`, sign-off
 configuration in `signoff/`, and run records in `runs/`.
 
-## Status: release 2.0 (in progress)
+## Status: release 2.0 (run r25)
 
 Release 2.0 is built from RTL again to recover area and power, with the
 function, ports, registers, clocks, modes, budgets and locked limits of
-release 1.3 (the specification's Release 2.0 section). The testbench is
-release 1.3's and is locked for this release. Run r24
-(`runs/r24_release_2_0.rst`), one clean `make signoff` on commit 02019d8,
-met every goal and every own check, and sign-off failed on one item: 174
-gated flop clock pins over the 60 ps clock slew limit at TT. The clock tree
-stage was changed for it (commit 7004087), and run r25, a clean `make
-signoff` on that commit, is the release candidate.
+release 1.3 (the specification's Release 2.0 section). The multipliers take
+radix-4 Booth rows and folded squares, 397 register clock gates replace the
+enable muxes of 7,552 flops, constants propagate through the flattened
+multiplier hierarchy, lane 0's `entry[40]` is held in two kept flops, the
+hold repair margin is 12 ps, the pins lie on their tracks and the outline is
+derived from the new cell area. The testbench is release 1.3's and is locked
+for this release.
 
-| figure | release 1.3 (run r22) | release 2.0 (run r24) | goal or limit |
-|---|---|---|---|
-| cell area at sign-off | 17,444 um2 | 12,366 um2 | at most 15,350 um2 |
-| power on the workload | 76.87 mW | 66.22 mW | at most 69.2 mW |
-| hold buffers | 4,833 | 1,889 | at most 2,400 |
-| synthesized cells | 130,056 | 86,995 | reported |
-| die area | 56,280 um2 | 45,573 um2 | at most 56,500 um2 |
-| setup at SS, hold at FF | +5.8 ps, +8.2 ps | +12.5 ps, +0.5 ps | at least 0 |
-| SLVT share | 0.9% | 1.7% | at most 35% |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (clocks: clock slew); mutants open | SIGNOFF PASS |
+Run r25 (`runs/r25_release_2_0.rst`) is one `make signoff NUM_CORES=12` from
+an empty build on commit 7004087, followed by the final stage, sign-off and
+own checks again in the same build on commit e9c3d79, whose only flow change
+swaps the last flop of each long scan-out link to its SLVT twin. The sign-off gave **SIGNOFF FAIL**: 26 checks passed, `clocks` failed on 58 gated flop clock pins over the 60 ps slew limit at TT (at most 68.6 ps), and `mutants` is open (the default draw catches 25 of 30 with the locked testbench). Both stand in `tb/pending` with their figures. Every goal of the release is met, every own check passes, and `make handoff` passed 24 of 24 steps. Release 2.0 is therefore not signed off.
+
+| figure | release 1.2 (run r16) | release 1.3 (run r22) | release 2.0 (run r25) | goal or limit |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (clocks: 58 gated flop clock slews over 60 ps at TT); mutants open | SIGNOFF PASS |
+| cell area at sign-off | 17,282 um2 | 17,444 um2 | 12,446 um2 | at most 15,350 um2 (goal) |
+| power on the workload | 76.75 mW | 76.87 mW | 66.32 mW | at most 69.2 mW (goal) |
+| hold buffers | 4,833 | 4,833 | 2,327 | at most 2,400 (own check) |
+| synthesized cells | 129,150 | 130,056 | 86,995 | reported |
+| die area | 56,280 um2 | 56,280 um2 | 45,573 um2 (199.044 x 228.960 um) | at most 56,500 um2 |
+| core_clk setup at SS | +21.8 ps | +5.8 ps | +20.7 ps | at least 0 |
+| hold at FF | +10.4 ps | +8.2 ps | +5.9 ps | at least 0 |
+| SLVT share | 0.9% | 0.9% | 1.9% (1,683 cells) | at most 35% |
+| core_clk insertion at SS | 286.7 ps | 290.3 ps | 313.2 ps | at most 350 ps |
+| core_clk skew at SS, FF | 36.1, 37.8 ps | 36.2, 37.8 ps | 61.9, 52.0 ps | at most 80 ps |
+| capture band, 52 lanes | 0.3 ps | 0.3 ps | at most 0.4 ps | within 50 ps |
+| static IR drop, VDD and VSS | 1.89%, 1.31% | 1.89%, 1.31% | 1.42%, 1.08% | at most 3% a rail |
+| routed wire | 494,603 um | 542,000 um | 435,659 um | reported |
+| starting utilization | 52.992% | 52.992% | 52.986% | 53% |
+| throughput, gain latency | 983.03 Msps, 16 cycles | 983.03 Msps, 16 cycles | 983.03 Msps, 16 cycles | at least 983.0 Msps, at most 20 cycles |
+
+Power on the workload by group (sign-off's figures; the SRAMs' share is an
+estimate from their typical-only views): clock network 12.70 to
+11.15 mW, registers 15.47 to 8.26 mW, combinational logic
+12.21 to 10.43 mW, SRAMs 36.48 to 36.49 mW (release 1.3 to
+release 2.0). The area and power by unit before and after are in the run
+record. The setup margin at SS (+20.7 ps) and the SLVT share (1.9%) stand beside release 1.2's (+21.8 ps, 0.9%), so the area was not bought with timing margin.
 
 ## Releases
 
@@ -52,7 +72,7 @@ build is repeatable at a fixed thread count; runs r14 to r16 were built with
 | 1.1 | 9fc146e | run r15, equal to run r16's clean build | `git checkout 9fc146e && make signoff NUM_CORES=12` |
 | 1.2 | c70a2c6 | run r16's database with the extended testbench | `git checkout c70a2c6 && make signoff NUM_CORES=12` |
 | 1.3 | 24e238c | release 1.2 with ECO 1 (run r22) | `git checkout 24e238c && make signoff NUM_CORES=12`, which builds release 1.2 and then the ECO (`make signoff-eco`) |
-| 2.0 | (this branch) | rebuilt from RTL | `make signoff NUM_CORES=12` |
+| 2.0 | e9c3d79 (flow), main | rebuilt from RTL (run r25), not signed off | `make signoff NUM_CORES=12` on main |
 
 ## Tools
 
@@ -84,6 +104,35 @@ rebuilds everything from the committed files. The feed points in
 `signoff/rxdfe.toml` are written by `scripts/power_sources.tcl` from the
 floorplan database, whose grid the later stages keep. The hand-off views are
 built, never committed.
+
+## Open items of release 2.0
+
+They stand in `tb/pending`, and each is still run and printed by sign-off.
+
+- Clock slew (`clocks`): 58 gated flop clock pins over the 60 ps limit at TT,
+  at most 68.6 ps, behind three gates of lane 0's DC accumulators of the Q
+  rail and one `freq_offset` gate, each driving 24 flops over about 35 um
+  through one `BUFx12f`. Two attempts (run r24: 174 pins at 89.9 ps; run r25
+  with slow-edge buffers: 58 at 68.6 ps). The next one splits such a group
+  over two buffers (`doc/clocking.rst`, Register clock gates).
+- Mutants (`mutants`): the default draw catches 25 of 30 against 26 needed
+  with the locked testbench; seeds 2 and 3 pass. Three survivors are argued
+  unreachable, and the runs that would catch the others are written down
+  for when the testbench is unlocked (`doc/verification.rst`, Surviving
+  mutants, release 2.0). The locked `port_reset` run alone does not catch a
+  gate enable stripped of `stream_reset` (other runs do).
+- The hold slack at FF is +5.9 ps, on a direct path into a gated flop; hold
+  buffers are 2,327 against the goal of at most 2,400.
+- Run r25's final stage ran twice in one build: the stages up to the ECO
+  come from an empty build on commit 7004087, and the final stage, sign-off
+  and own checks from commit e9c3d79, which changed only the final stage.
+- The multiplier check proves bit-exactness by enumerating every operand;
+  the carry-save tree's sum rule for the two-product configurations and the
+  unit wiring rest on a SAT proof of the 3:2 group and on simulation
+  (`doc/verification.rst`, Multipliers against release 1.3).
+- Gate-level simulation takes each clock gate cell's function from its
+  Liberty view; no Verilog model beside the testbench's was needed.
+- SRAM paths and power rest on typical-only views and are estimates.
 
 ## Open items of releases 1.2 and 1.3
 

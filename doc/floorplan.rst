@@ -122,14 +122,14 @@ aspect ratio                       1.143 (at most 1.3)             run r24
 utilization at the start           52.986% (53%, at most 0.015     run r24
                                    points below)
 free area for cells                32,895 um2                      core less SRAMs
-cell area at sign-off              12,366 um2                      run r24 sign-off
-SLVT share of final cells          1.7% (at most 35%)              run r24
+cell area at sign-off              12,446 um2                      run r25 sign-off
+SLVT share of final cells          1.9% (at most 35%)              run r25
 =================================  ==============================  ==================
 
 At the start the synthesized cells and the scan growth (12,156 um2) take 37.0%
 of the free area. The sign-off tool's ASAP7 notes report cell area growing by
-8 to 24% from the scan netlist to routing. Release 2.0 grew by 1.7%, from
-12,156 um2 after the scan swap to 12,366 um2 at sign-off (run r24), because
+8 to 24% from the scan netlist to routing. Release 2.0 grew by 2.4%, from
+12,156 um2 after the scan swap to 12,446 um2 at sign-off (run r25), because
 it met timing at placement with 60.9 ps to spare and needed few repairs.
 
 Macro banks

@@ -182,3 +182,8 @@ What failed or went unchecked
   Multipliers section.
 - SRAM paths and the SRAMs' power rest on typical-only views and are
   estimates.
+- ``make vt-share-bad`` on this database first passed the hold buffer bad
+  case, whose 2,401 added buffers were named ``hold_bad<N>`` and so were not
+  counted. They are now named as hold repair names its buffers, and the
+  check reads 4,728 and fails, as it must. ``make handoff-bad`` failed every
+  read-back check on its bad views.

@@ -169,6 +169,19 @@ start                                                  end                      
 ``gain_control/window_total[49]$_DFF_P_``              ``gain_control/total[277]$_DFF_P_``                               +7.3        ``gain_control/window_total[49]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)`` 38.5 ps
 =====================================================  ================================================================  ==========  ======================================================================================
 
+Release run
+-----------
+
+``signoff run signoff/rxdfe.toml --release -j 12`` on commit bfe6b4a with
+this build, where nothing may be open::
+
+    FAIL  mutants      1 of 2 items passed, 870 s
+    FAIL  clocks       32 of 34 items passed, 933 s
+    SIGNOFF FAIL rxdfe (not signed off): 27 passed; failed: mutants, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the figures with ``runs/signoff.csv`` and passed.
+The two failures are the open items of ``tb/pending``.
+
 What failed or went unchecked
 -----------------------------
 

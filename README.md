@@ -31,7 +31,7 @@ for this release.
 Run r25 (`runs/r25_release_2_0.rst`) is one `make signoff NUM_CORES=12` from
 an empty build on commit 7004087, followed by the final stage, sign-off and
 own checks again in the same build on commit e9c3d79, whose only flow change
-swaps the last flop of each long scan-out link to its SLVT twin. The sign-off gave **SIGNOFF FAIL**: 26 checks passed, `clocks` failed on 58 gated flop clock pins over the 60 ps slew limit at TT (at most 68.6 ps), and `mutants` is open (the default draw catches 25 of 30 with the locked testbench). Both stand in `tb/pending` with their figures. Every goal of the release is met, every own check passes, and `make handoff` passed 24 of 24 steps. Release 2.0 is therefore not signed off.
+swaps the last flop of each long scan-out link to its SLVT twin. The sign-off gave **SIGNOFF FAIL**: 26 checks passed, `clocks` failed on 58 gated flop clock pins over the 60 ps slew limit at TT (at most 68.6 ps), and `mutants` is open (the default draw catches 25 of 30 with the locked testbench). Both stand in `tb/pending` with their figures. Every goal of the release is met, every own check passes, and `make handoff` passed 24 of 24 steps. `signoff run signoff/rxdfe.toml --release -j 12` on the same build gave **SIGNOFF FAIL, 27 passed**, failed on exactly those two open items (the record compared and passed). Release 2.0 is therefore not signed off.
 
 | figure | release 1.2 (run r16) | release 1.3 (run r22) | release 2.0 (run r25) | goal or limit |
 |---|---|---|---|---|

@@ -106,8 +106,9 @@ run                checks
 Event counter checks (ECO 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The event counter checks are the second part of the ``registers`` run of the
-patched testbench (``eco/counters/tb.patch``), which runs on the patched RTL. They
+The event counter checks are the second part of the ``registers`` run. Release
+1.3 kept them as a testbench patch, and from release 2.0 they are part of
+``tb/``. They
 check the twelve event counters of release 1.3 against :doc:`interface` (Event
 counters, Requests that meet and Resets). Once the release 1.2 register checks
 have finished, the core and every port are put in reset and every rxclk is

@@ -61,6 +61,8 @@ sources="$GATE_RTL"
 for file in rtl/*.sv; do
     printf '%s\n' $GATE_RTL | grep -q "/$(basename "$file")\$" || sources="$sources $file"
 done
+# the units' register clock gates instantiate the kit's gate cell
+sources="$sources tb/models/ICGx1_ASAP7_75t_R.v"
 if iverilog -g2012 -s wiring -o "$OUT/wiring.vvp" $sources $HERE/configurations.sv $HERE/wiring.sv > "$OUT/wiring.log" 2>&1 &&
     timeout $LIMIT vvp -n "$OUT/wiring.vvp" >> "$OUT/wiring.log" 2>&1 && grep -q "^wiring: pass" "$OUT/wiring.log"; then
     wiring_result=pass

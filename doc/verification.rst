@@ -771,7 +771,8 @@ wiring             pass    51
 =================  ======  =========
 
 On release 2.0's merged RTL (commit 4fe0062, in a trial of CI) every
-configuration passed again with the same figures, and the wiring step failed,
+configuration passed again (``nco_real`` and ``nco_imag`` in 136 and 138 s),
+and the wiring step failed,
 since the units' register clock gates instantiate ``ICGx1_ASAP7_75t_R``,
 which the step did not compile. It now compiles the testbench's model of that
 cell, and the wiring passes on 200 operand sets.

@@ -30,11 +30,27 @@ proc nearest_track {block layer_name position} {
   list $best $step
 }
 
+# pin shapes
+# place_pin centres a shape on its location, so the location stands half a pin length inside
+# the edge. Each shape then runs from the edge inwards and no metal lies outside the die.
+set pin_width 0.024
+set pin_length 0.192
+foreach layer_name {M4 M5} {
+  set layer [[$block getTech] findLayer $layer_name]
+  if {[$layer hasArea] && $pin_width * $pin_length < [$layer getArea]} {
+    utl::error FLW 704 "pin shape $pin_width x $pin_length um is under the minimum area of $layer_name ([$layer getArea] um2)"
+  }
+}
+set inset [expr {$pin_length / 2}]
+set die_left [expr {[$die xMin] / double($dbu)}]
+set die_bottom [expr {[$die yMin] / double($dbu)}]
+
 # Places a row of pins along one edge, from start in steps of pitch. The row starts on the
 # track nearest to start, and the pitch must be a whole number of tracks, so that every
 # pin is centred on a track of its layer.
 proc place_row {names side start pitch} {
-  upvar block block dbu dbu die_width die_width die_height die_height
+  upvar block block dbu dbu die_left die_left die_bottom die_bottom die_width die_width die_height die_height
+  upvar pin_width pin_width pin_length pin_length inset inset
   set layer [expr {$side in {west east} ? "M4" : "M5"}]
   lassign [nearest_track $block $layer $start] first step
   set pitch [expr {round($pitch * $dbu)}]
@@ -45,11 +61,13 @@ proc place_row {names side start pitch} {
   foreach name $names {
     set at [expr {$position / double($dbu)}]
     switch $side {
-      west { place_pin -pin_name $name -layer M4 -location [list 0 $at] -pin_size {0.192 0.024} }
-      east { place_pin -pin_name $name -layer M4 -location [list $die_width $at] -pin_size {0.192 0.024} }
-      north { place_pin -pin_name $name -layer M5 -location [list $at $die_height] -pin_size {0.024 0.192} }
-      south { place_pin -pin_name $name -layer M5 -location [list $at 0] -pin_size {0.024 0.192} }
+      west { set location [list [expr {$die_left + $inset}] $at] }
+      east { set location [list [expr {$die_width - $inset}] $at] }
+      north { set location [list $at [expr {$die_height - $inset}]] }
+      south { set location [list $at [expr {$die_bottom + $inset}]] }
     }
+    set size [expr {$side in {west east} ? [list $pin_length $pin_width] : [list $pin_width $pin_length]}]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
     incr position $pitch
   }
 }

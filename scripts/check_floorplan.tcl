@@ -165,15 +165,14 @@ if {[info exists ::env(STAGE)] && $::env(STAGE) eq "detailed"} {
 }
 
 # pins
-set die_right [$die xMax]
-set die_top [$die yMax]
+# A pin's side is the die edge that its first shape reaches.
 proc side {bterm} {
-  global die_right die_top
-  lassign [pin_centre $bterm] x y
-  if {$x <= 0} { return west }
-  if {$x >= $die_right} { return east }
-  if {$y <= 0} { return south }
-  if {$y >= $die_top} { return north }
+  global die
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
   return inside
 }
 

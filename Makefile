@@ -113,19 +113,26 @@ check-floorplan-bad: global_place
 	! ODB=$(BUILD)/floorplan_bad.odb OUTLINE=$(RESULTS)/outline.mk STAGE=global $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 	@echo "check-floorplan-bad: the check failed on the bad database, as it must"
 
-# Every pin centred on a track of its layer, on the floorplan unless PINS_ODB names another
-# database.
+# Every pin centred on a track of its layer, inside the die with its end on the edge and
+# of its layer's minimum area, on the floorplan unless PINS_ODB names another database.
 PINS_ODB ?= $(BUILD)/floorplan.odb
 check-pins:
 	ODB=$(PINS_ODB) $(OPENROAD) -exit -no_init -threads 1 scripts/check_pins.tcl
 
-# A copy with rx1_data[5] moved half a track step must fail the check.
+# A copy with rx1_data[5] moved half a track step must fail the check, and so must a copy
+# with one pin across the die edge, one off its edge and one under the minimum area.
 check-pins-bad:
-	rm -f $(BUILD)/pins_bad.odb
+	rm -f $(BUILD)/pins_bad.odb $(BUILD)/pins_edge_bad.odb
 	ODB=$(PINS_ODB) BAD=$(BUILD)/pins_bad.odb $(OPENROAD) -exit -no_init -threads 1 tests/cases/pins_bad.tcl
 	! ODB=$(BUILD)/pins_bad.odb $(OPENROAD) -exit -no_init -threads 1 scripts/check_pins.tcl | tee $(BUILD)/pins_bad.txt
 	grep -q "off track: rx1_data\[5\] on M4" $(BUILD)/pins_bad.txt
-	@echo "check-pins-bad: the check failed on the moved pin, as it must"
+	ODB=$(PINS_ODB) BAD=$(BUILD)/pins_edge_bad.odb $(OPENROAD) -exit -no_init -threads 1 tests/cases/pins_edge_bad.tcl
+	! ODB=$(BUILD)/pins_edge_bad.odb $(OPENROAD) -exit -no_init -threads 1 scripts/check_pins.tcl \
+	  | tee $(BUILD)/pins_edge_bad.txt
+	grep -q "outside the die: m_axis_tvalid on M4" $(BUILD)/pins_edge_bad.txt
+	grep -q "off the edge: scan_en on M5" $(BUILD)/pins_edge_bad.txt
+	grep -q "under minimum area: rx3_frame on M4" $(BUILD)/pins_edge_bad.txt
+	@echo "check-pins-bad: the check failed on the moved pin and on the pins off the edge, as it must"
 
 # The outline's derivation table in the floorplan notes, from the second outline pass of the
 # run named in OUTLINE_RUN.

@@ -29,10 +29,10 @@ def main(gds, design_json):
         return 1
     top = layout.top_cells()[0]
 
-    # Pins reach 0.096 um past the die edge, as the database has them.
+    # No shape, the pins included, may reach past the die edge.
     x0, y0, x1, y1 = design["die_um"]
     box = top.dbbox()
-    inside = box.left >= x0 - 0.1 and box.bottom >= y0 - 0.1 and box.right <= x1 + 0.1 and box.top <= y1 + 0.1
+    inside = box.left >= x0 - 0.0005 and box.bottom >= y0 - 0.0005 and box.right <= x1 + 0.0005 and box.top <= y1 + 0.0005
     judge(inside and box.width() > (x1 - x0) * 0.99 and box.height() > (y1 - y0) * 0.99,
           f"extent {box} against the die {x0}, {y0} to {x1}, {y1} um")
 

@@ -68,6 +68,18 @@ judge {![llength $missing] && ![llength $differing] && ![llength $extra]} \
   "$signals signal pins on their edge and layer as in the database\
   (missing: [join [lrange $missing 0 4] ", "]; differing: [join [lrange $differing 0 4] ", "];\
   extra: [join [lrange $extra 0 4] ", "])"
+set outside {}
+dict for {name shapes} $found {
+  if {![dict exists $uses $name] || [dict get $uses $name] ne "signal"} continue
+  foreach shape $shapes {
+    lassign $shape layer x0 y0 x1 y1
+    set inside [expr {$x0 >= 0 && $y0 >= 0 && $x1 <= $width + 0.0005 && $y1 <= $height + 0.0005}]
+    set touching [expr {$x0 == 0 || $y0 == 0 || abs($x1 - $width) < 0.0005 || abs($y1 - $height) < 0.0005}]
+    if {!$inside || !$touching} { lappend outside $name }
+  }
+}
+judge {![llength $outside]} "signal pins inside the outline, each with one end on its edge\
+  ([llength $outside] not: [join [lrange $outside 0 4] ", "])"
 foreach edge {west east north south} {
   set names [lmap name [dict keys $expected] {
     if {[dict get $edges $name] ne $edge || ![dict exists $found $name]} continue

@@ -56,8 +56,15 @@ def pins(handoff, run):
         shapes.add((round(min(right - left, top - bottom), 3), round(max(right - left, top - bottom), 3), round(beyond, 3)))
     if len(shapes) == 1:
         width, length, beyond = shapes.pop()
-        shape = (f"Each signal pin is a rectangle {width:.3f} um wide and {length:.3f} um long across the die "
-                 f"edge, reaching {beyond:.3f} um past it.")
+        if beyond == 0:
+            shape = (f"Each signal pin is a rectangle {width:.3f} um wide and {length:.3f} um long inside the die, "
+                     f"with one end on the die edge.")
+        elif beyond > 0:
+            shape = (f"Each signal pin is a rectangle {width:.3f} um wide and {length:.3f} um long across the die "
+                     f"edge, reaching {beyond:.3f} um past it.")
+        else:
+            shape = (f"Each signal pin is a rectangle {width:.3f} um wide and {length:.3f} um long inside the die, "
+                     f"ending {-beyond:.3f} um short of the die edge.")
     else:
         shape = "The signal pins' rectangles differ in size; pins.csv gives each."
     lines = origin(run, "the final database") + paragraph(

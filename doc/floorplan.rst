@@ -261,10 +261,7 @@ below are those of run r3c. Each group starts on the track of its layer
 nearest to that position, and every pitch is a whole number of tracks, so
 each pin is centred on a routing track of its layer (M4 tracks at
 y = 0.012 + 0.048k um, M5 tracks at x = 0.012 + 0.048k um). A group moves by
-at most half a track (0.024 um). The floorplan stage fails if any pin centre
-lies off its layer's tracks (``scripts/check_pins.tcl``, also run by
-``make check-pins``), and ``make check-pins-bad`` shows the check failing on a
-copy with one pin moved half a track. Release 1.2's pins lay off the tracks,
+at most half a track (0.024 um). Release 1.2's pins lay off the tracks,
 and the router reported each port (``DRT-0421``, ``DRT-0422``).
 
 =====  ======================================  ========================================  ==========
@@ -291,6 +288,22 @@ height, so that each lane's two ports lie in its half of the core. The pitch is
 ``m_axis_tready``. The south pins are ``test_mode``, ``scan_en``, then
 ``scan_in`` and ``scan_out`` of each chain in turn. All north and south pins
 lie west of x = 79 um, well clear of the banks.
+
+Each signal pin is a rectangle 0.024 um wide and 0.192 um long, which lies
+inside the die with one end on its edge. Its area of 0.0046 um2 is over the
+minimum area of M4 and M5 in the kit's technology LEF (0.002 um2). The flow
+places each pin by its centre, so the centre stands 0.096 um inside the edge.
+Up to release 2.0 (run r25) the centre stood on the edge, and every pin
+reached 0.096 um past the die, which an abstract must not do.
+
+The floorplan stage fails if any pin centre lies off its layer's tracks, or if
+any pin shape reaches outside the die, has no end on the west or east edge
+(M4) or the south or north edge (M5), or is under its layer's minimum area
+(``scripts/check_pins.tcl``, also run by ``make check-pins``).
+``make check-pins-bad`` shows the check failing on two copies of the
+floorplan, one with ``rx1_data[5]`` moved half a track and one with
+``m_axis_tvalid`` across the east edge, ``scan_en`` 0.5 um off the south edge
+and ``rx3_frame`` cut to 0.072 um.
 
 Power grid
 ----------

@@ -14,6 +14,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # off the insertion, which LVT leaves at about 390 ps.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx12f_ASAP7_75t_SL
+# Register gates are copied per group of their flops. A group spans at most 16 um (half
+# perimeter), which keeps an ICGx5 edge on 24 flops under 45 ps at SS before routing; six
+# gates load one gate driver as much as a leaf buffer's share of flops.
+export RXDFE_GATE_SPAN = 16
+export RXDFE_GATES_PER_DRIVER = 6
 # Extraction after routing took 11 ps off the fast-corner hold slack seen at global route.
 # Scan links within one leaf net start at about 12.5 ps, so 12 ps covers that loss and
 # leaves those links unbuffered.

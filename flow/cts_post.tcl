@@ -27,59 +27,165 @@ foreach entry $::rxdfe_capture_clocks {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# clock buffers far from their loads
+# The builder leaves some buffers of the last levels at their branch point, up to 60 um from
+# a group of leaf buffers, which then see edges of over 100 ps at SS. A buffer whose farthest
+# load comes 20 um nearer from the centroid of its loads is moved there, so that its input
+# net carries the long wire.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {![llength $loads]} continue
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set cx [expr {round([::tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set cy [expr {round([::tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  lassign [$inst getLocation] x y
+  set reach 0
+  set reach_moved 0
+  foreach load_x $xs load_y $ys {
+    set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+    set reach_moved [expr {max($reach_moved, abs($load_x - $cx) + abs($load_y - $cy))}]
+  }
+  if {$reach - $reach_moved < 20 * $dbu} continue
+  $inst setLocation [expr {$cx - [[$inst getMaster] getWidth] / 2}] $cy
+  incr moved
+}
+puts "cts: $moved clock buffers moved to their loads"
+estimate_parasitics -placement
+
+# Groups items by place, joining the two groups of the smallest joint box first, while a group
+# holds at most limit items and spans at most span (half perimeter). Each item is {x y value}.
+proc rxdfe_groups {items limit span} {
+  set groups [lmap item $items { lassign $item x y value; list $x $y $x $y [list $value] }]
+  while {1} {
+    set best ""
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] ax0 ay0 ax1 ay1 a
+      for {set j [expr {$i + 1}]} {$j < [llength $groups]} {incr j} {
+        lassign [lindex $groups $j] bx0 by0 bx1 by1 b
+        if {[llength $a] + [llength $b] > $limit} continue
+        set box [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
+        set size [expr {[lindex $box 2] - [lindex $box 0] + [lindex $box 3] - [lindex $box 1]}]
+        if {$size > $span} continue
+        if {$best eq "" || $size < [lindex $best 0]} { set best [list $size $i $j $box] }
+      }
+    }
+    if {$best eq ""} break
+    lassign $best size i j box
+    set merged [concat [lindex $groups $i 4] [lindex $groups $j 4]]
+    set groups [lreplace $groups $j $j]
+    set groups [lreplace $groups $i $i [concat $box [list $merged]]]
+  }
+  lmap group $groups { lindex $group 4 }
+}
+
 # register clock gates
-# Each gate takes the place of the leaf buffer that now drives most of its flops: its flops go
-# back behind it and its clock pin goes on that buffer's input net. An SLVT gate sized for its
-# flops is about 15 ps slower than the leaf buffer. Where more than four gates would load one
-# net, they get a driver of their own on the net above, which stands for one buffer level.
+# The builder spreads one gate's flops over about eight of its leaves, so one gate would
+# drive flops from several leaf clusters over 35 um. Each gate's flops are grouped again
+# by place, at most RXDFE_GATE_SPAN um across (half perimeter) and 24 flops, and each
+# group gets a copy of the gate at its centroid, on the enable and scan_en nets of the gate.
 set emptied {}
 set gate_sizes [dict create]
-set feeds [dict create]
+set branches [dict create]
+set copies 0
 foreach entry $::rxdfe_register_gates {
   lassign $entry name pins
   set gate [$block findInst $name]
-  set leaves [dict create]
-  set flops {}
+  set items {}
   foreach pin $pins {
     lassign $pin flop_name mterm
     set iterm [[$block findInst $flop_name] findITerm $mterm]
-    lappend flops $iterm
-    dict incr leaves [[$iterm getNet] getName]
+    lassign [$iterm getAvgXY] found x y
+    lappend items [list $x $y $iterm]
   }
-  set leaf ""
-  dict for {net count} $leaves {
-    if {$leaf eq "" || $count > [dict get $leaves $leaf]} { set leaf $net }
-  }
-  set feed [$block findNet $leaf]
-  foreach iterm [$feed getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set feed [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
-  dict lappend feeds [$feed getName] $gate
 
   set gated [[$gate findITerm GCLK] getNet]
-  foreach iterm $flops {
-    lappend emptied [[$iterm getNet] getName]
-    $iterm disconnect
-    $iterm connect $gated
-  }
-  set size [expr {[llength $flops] <= 10 ? "ICGx2_ASAP7_75t_SL" : ([llength $flops] <= 18 ? "ICGx3_ASAP7_75t_SL" : "ICGx4_ASAP7_75t_SL")}]
-  $gate swapMaster [[$block getDataBase] findMaster $size]
-  dict incr gate_sizes $size
-}
-
-set register_driver [[$block getDataBase] findMaster BUFx12f_ASAP7_75t_SL]
-set drivers 0
-dict for {feed_name gates} $feeds {
-  set feed [$block findNet $feed_name]
-  if {[llength $gates] > 4} {
-    set above $feed
-    foreach iterm [$feed getITerms] {
+  set enable [[$gate findITerm ENA] getNet]
+  set scan_enable [[$gate findITerm SE] getNet]
+  set index 0
+  foreach flops [rxdfe_groups $items 24 [expr {round($::env(RXDFE_GATE_SPAN) * $dbu)}]] {
+    # the net above the leaf buffers of most of the group's flops
+    set leaves [dict create]
+    set sx 0
+    set sy 0
+    foreach iterm $flops {
+      dict incr leaves [[$iterm getNet] getName]
+      lassign [$iterm getAvgXY] found x y
+      incr sx $x
+      incr sy $y
+    }
+    set leaf ""
+    dict for {net count} $leaves {
+      if {$leaf eq "" || $count > [dict get $leaves $leaf]} { set leaf $net }
+    }
+    set branch [$block findNet $leaf]
+    foreach iterm [$branch getITerms] {
       if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set above [[[$iterm getInst] findITerm A] getNet]
+        set branch [[[$iterm getInst] findITerm A] getNet]
       }
     }
+
+    set count [llength $flops]
+    set size [expr {$count <= 5 ? "ICGx2_ASAP7_75t_SL" : ($count <= 10 ? "ICGx3_ASAP7_75t_SL" : ($count <= 16 ? "ICGx4_ASAP7_75t_SL" : "ICGx5_ASAP7_75t_SL"))}]
+    set master [[$block getDataBase] findMaster $size]
+    if {$index == 0} {
+      set copy $gate
+      $copy swapMaster $master
+      set net $gated
+    } else {
+      set copy [odb::dbInst_create $block $master "${name}_copy$index"]
+      [$copy findITerm ENA] connect $enable
+      [$copy findITerm SE] connect $scan_enable
+      set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      incr copies
+    }
+    $copy setLocation [expr {$sx / $count - [[$copy getMaster] getWidth] / 2}] [expr {$sy / $count}]
+    $copy setPlacementStatus PLACED
+    dict incr gate_sizes $size
+    dict lappend branches [$branch getName] [list [expr {$sx / $count}] [expr {$sy / $count}] $copy]
+    foreach iterm $flops {
+      lappend emptied [[$iterm getNet] getName]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr index
+  }
+}
+
+# gate drivers
+# A gate's clock pin goes on the net that feeds the leaf buffer of most of its flops, so the
+# gate takes the place of that buffer. Where more than four gates would load one such net,
+# they hang in groups of at most RXDFE_GATES_PER_DRIVER within 30 um on a BUFx12f of their
+# own at their centroid. The buffer hangs on the net above, in place of the feed buffer.
+set register_driver [[$block getDataBase] findMaster BUFx12f_ASAP7_75t_SL]
+set drivers 0
+dict for {feed_name items} $branches {
+  set feed [$block findNet $feed_name]
+  if {[llength $items] <= 4} {
+    foreach item $items {
+      [[lindex $item 2] findITerm CLK] connect $feed
+    }
+    continue
+  }
+  set above $feed
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set above [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  foreach gates [rxdfe_groups $items $::env(RXDFE_GATES_PER_DRIVER) [expr {30 * $dbu}]] {
     set sx 0
     set sy 0
     foreach gate $gates {
@@ -91,48 +197,23 @@ dict for {feed_name gates} $feeds {
     $driver setLocation [expr {$sx / [llength $gates]}] [expr {$sy / [llength $gates]}]
     $driver setPlacementStatus PLACED
     [$driver findITerm A] connect $above
-    set feed [odb::dbNet_create $block regclk_driver_${drivers}_net]
-    $feed setSigType CLOCK
-    [$driver findITerm Y] connect $feed
+    set net [odb::dbNet_create $block regclk_driver_${drivers}_net]
+    $net setSigType CLOCK
+    [$driver findITerm Y] connect $net
+    foreach gate $gates {
+      [$gate findITerm CLK] connect $net
+    }
     incr drivers
   }
-  foreach gate $gates {
-    [$gate findITerm CLK] connect $feed
-  }
 }
-puts "cts: [llength $::rxdfe_register_gates] register clock gates in place of leaf buffers, $drivers drivers for shared nets, cells $gate_sizes"
+puts "cts: [llength $::rxdfe_register_gates] register clock gates and $copies copies in place of leaf buffers on $drivers drivers, cells $gate_sizes"
 estimate_parasitics -placement
 
-# A gate whose flops spread wide leaves them a slow clock edge (90 ps at TT for 24 flops over
-# 45 um in run r24, where sign-off allows 60 ps). Such a gate drives its flops through a
-# buffer of its own, which takes about the delay that the slow edge cost.
-set gate_buffer [[$block getDataBase] findMaster BUFx12f_ASAP7_75t_SL]
-set buffered 0
-foreach entry $::rxdfe_register_gates {
-  set gate [$block findInst [lindex $entry 0]]
-  set gated [[$gate findITerm GCLK] getNet]
-  set slowest 0.0
-  foreach iterm [$gated getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set vertex [lindex [[sta::find_pin [$iterm getName /]] vertices] 0]
-    set slowest [expr {max($slowest, [$vertex slew rise max] * 1e12)}]
-  }
-  if {$slowest <= 55.0} continue
-  lassign [$gate getLocation] x y
-  set buffer [odb::dbInst_create $block $gate_buffer regclk_buffer_$buffered]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block regclk_buffer_${buffered}_net]
-  $net setSigType CLOCK
-  [$gate findITerm GCLK] disconnect
-  [$gate findITerm GCLK] connect $net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $gated
-  incr buffered
-}
-puts "cts: $buffered register clock gates drive their flops through a buffer"
+# The copies load the enable and scan_en nets, which case analysis keeps from repair.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design_helper
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
-
 
 # clock gate lead
 # The builder takes the gates for macros and gives them a short tree of their own, which

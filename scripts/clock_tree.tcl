@@ -125,19 +125,22 @@ foreach clock {core_clk rxclk0 rxclk1 rxclk2 rxclk3} {
   if {$gates} {
     set gated {}
     set ungated {}
+    set slews {gated {0 ""} ungated {0 ""}}
     foreach pin $sinks {
       set arrival [get_property $pin arrival_max_rise]
-      if {[dict exists $gated_nets [get_full_name [get_nets -of_objects $pin]]]} {
-        lappend gated $arrival
-      } else {
-        lappend ungated $arrival
-      }
+      set kind [expr {[dict exists $gated_nets [get_full_name [get_nets -of_objects $pin]]] ? "gated" : "ungated"}]
+      lappend $kind $arrival
+      if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} continue
+      set slew [expr {[[lindex [$pin vertices] 0] slew rise max] * 1e12}]
+      if {$slew > [lindex [dict get $slews $kind] 0]} { dict set slews $kind [list $slew [get_full_name $pin]] }
     }
     set gated_range [list [tcl::mathfunc::min {*}$gated] [tcl::mathfunc::max {*}$gated]]
     set ungated_range [list [tcl::mathfunc::min {*}$ungated] [tcl::mathfunc::max {*}$ungated]]
     puts [format "%s at %s: %d sinks behind %d clock gates at %.1f to %.1f ps (spread %.1f ps), %d others at %.1f to %.1f ps (spread %.1f ps)" \
       $clock $corner [llength $gated] $gates {*}$gated_range [expr {[lindex $gated_range 1] - [lindex $gated_range 0]}] \
       [llength $ungated] {*}$ungated_range [expr {[lindex $ungated_range 1] - [lindex $ungated_range 0]}]]
+    puts [format "%s at %s: worst flop clock slew %.1f ps behind gates at %s, %.1f ps elsewhere at %s" \
+      $clock $corner {*}[dict get $slews gated] {*}[dict get $slews ungated]]
   }
 
   # Only core_clk has limits. The rxclk figures are reported.

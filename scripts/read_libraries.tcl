@@ -1,6 +1,6 @@
 set corner [string toupper [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]]
-if {$corner ni {SS FF}} {
-  error "CORNER must be SS or FF, not $corner"
+if {$corner ni {SS FF TT}} {
+  error "CORNER must be SS, FF or TT, not $corner"
 }
 
 # standard cells of the three flavors the flow maps to, as the platform names them

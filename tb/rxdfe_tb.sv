@@ -916,7 +916,7 @@ module rxdfe_tb;
   // the first word of an epoch restates the commanded index; its landing names the first sample seen
   function automatic bit try_restate(int a);
     word_t w;
-    int first_index, position, found;
+    int first_index, position, found, expected, near;
     if (dut_words[a].size() == 0) return 1'b0;
     w = dut_words[a][0];
     if (w.epoch < eng_epoch[a]) begin
@@ -950,6 +950,24 @@ module rxdfe_tb;
       if (!found || position > 3)
         fail($sformatf("antenna %0d: restating word names sample %0d as first seen, which is not among the first samples after the reset ends",
                        a, first_index));
+
+      // The write side leaves the core reset at the second rxclkP edge after rst_n rises, and a
+      // sample is written two edges after its Q word, so the first sample written is the first
+      // whose Q word is sampled after the release. Either sample is taken when the edge meets it.
+      expected = -1;
+      near = -1;
+      foreach (ant_samples[a][n]) begin
+        if (ant_samples[a][n].epoch != eng_epoch[a]) continue;
+        if (ant_samples[a][n].t_q > core_release_time + 0.0005) begin
+          expected = ant_samples[a][n].index;
+          break;
+        end
+        if (ant_samples[a][n].t_q > core_release_time - 0.0005) near = ant_samples[a][n].index;
+      end
+      checks++;
+      if (first_index != expected && first_index != near)
+        fail($sformatf("antenna %0d: restating word names sample %0d as first seen, but the first sample written after the core reset is %0d",
+                       a, first_index, expected));
     end
     if (use_vectors && eng_epoch[a] == vector_epoch) begin
       bit [31:0] v = vector_gain[2 * a];

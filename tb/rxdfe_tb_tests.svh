@@ -413,6 +413,20 @@
       check_register(8'h08, data, $sformatf("LOOP_CFG written %0d cycles after the core reset", offset));
       for (int a = 0; a < 4; a++) wait_restated(a);
     end
+
+    // rst_n released 0.6 ns after each antenna's Q1 word is sampled, so that a write side
+    // released one rxclkP edge early would take that carrier 1 sample as the first one seen
+    for (int a = 0; a < 4; a++) begin
+      assert_core_reset();
+      wait_ns(17.0);
+      do begin
+        @(posedge rxclk[a]);
+        #0.001;
+      end while (!(df_started[a] && df_position[a] == 3));
+      #0.599;
+      release_core_reset();
+      for (int b = 0; b < 4; b++) wait_restated(b);
+    end
     wait_all_live(4'hF);
     strobe_and_resolve();
     wait_ns(5000.0);

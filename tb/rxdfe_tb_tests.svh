@@ -222,6 +222,38 @@
     wait_ns(6500.0);
     finish_run(2500.0, 1'b0);
     check_status_registers();
+    full_scale_windows();
+  endtask
+
+  // Complex tones of amplitude 2000 give a 4096-sample window total of about 1.64e10, whose
+  // leading one is bit 33. With gain control alone and a target of 535 the pair (Lg 558) issues a
+  // word, while the same totals without bit 33 (Lg 540) would fall inside the band.
+  task automatic full_scale_windows();
+    int words_before;
+    for (int c = 0; c < 2; c++) begin
+      tone[0][c].amplitude = 2000;
+      tone[0][c].dc_i = 0;
+      tone[0][c].dc_q = 0;
+      tone[0][c].gain_q = 4096;
+      tone[0][c].skew_q = 0;
+    end
+    assert_port_reset(0);
+    rx_running[0] = 1'b1;
+    cfg_write_register(8'h01, 32'h4);
+    cfg_write_register(8'h03, 4096);
+    cfg_write_register(8'h05, (16 << 16) | 535);
+    release_port_reset(0, 2, gen_frame[0] + 64);
+    wait_live(0);
+    words_before = words_expected;
+    strobe_and_resolve();
+
+    // both windows close 4096 frames after the strobe, and the word lands RF_LAT frames later
+    wait_ns(4096 * 4 * 2.0345 + 1500.0);
+    checks++;
+    if (words_expected != words_before + 1)
+      fail($sformatf("full-scale windows of antenna 0 gave %0d gain words, expected one", words_expected - words_before));
+    finish_run(2500.0, 1'b0);
+    check_status_registers();
   endtask
 
   // ready patterns, a receiver that waits for valid, and a stall long enough to drop blocks

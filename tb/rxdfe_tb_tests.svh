@@ -228,17 +228,26 @@
   // Complex tones of amplitude 2000 give a 4096-sample window total of about 1.64e10, whose
   // leading one is bit 33. With gain control alone and a target of 535 the pair (Lg 558) issues a
   // word, while the same totals without bit 33 (Lg 540) would fall inside the band.
+  // Antenna 3 is released after that strobe and sees none for more than 4096 samples, during which
+  // no window of stream 7 may open. The next strobe opens 256-sample windows with carrier 0 closing
+  // first, and the pair of antenna 3 (tones of 900, Lg 456) lies inside a band around 456, so that
+  // a total left by a window opened without a strobe would issue a word.
   task automatic full_scale_windows();
     int words_before;
+    int tries = 0;
     for (int c = 0; c < 2; c++) begin
       tone[0][c].amplitude = 2000;
-      tone[0][c].dc_i = 0;
-      tone[0][c].dc_q = 0;
-      tone[0][c].gain_q = 4096;
-      tone[0][c].skew_q = 0;
+      tone[3][c].amplitude = 900;
+      for (int a = 0; a < 4; a += 3) begin
+        tone[a][c].dc_i = 0;
+        tone[a][c].dc_q = 0;
+        tone[a][c].gain_q = 4096;
+        tone[a][c].skew_q = 0;
+      end
     end
     assert_port_reset(0);
     rx_running[0] = 1'b1;
+    rx_running[3] = 1'b1;
     cfg_write_register(8'h01, 32'h4);
     cfg_write_register(8'h03, 4096);
     cfg_write_register(8'h05, (16 << 16) | 535);
@@ -246,12 +255,32 @@
     wait_live(0);
     words_before = words_expected;
     strobe_and_resolve();
+    release_port_reset(3, 2, gen_frame[3] + 64);
+    port_used = 4'h9;
+    wait_live(3);
 
     // both windows close 4096 frames after the strobe, and the word lands RF_LAT frames later
     wait_ns(4096 * 4 * 2.0345 + 1500.0);
     checks++;
     if (words_expected != words_before + 1)
       fail($sformatf("full-scale windows of antenna 0 gave %0d gain words, expected one", words_expected - words_before));
+
+    // stream 7 past 4096 samples without a strobe
+    while (st_samples[7] < 4100) @(negedge core_clk);
+
+    // no window is open, so the reference takes the new settings at once
+    cfg_write_register(8'h03, 256);
+    cfg_write_register(8'h05, (16 << 16) | 456);
+    eng_cfg[0] = current_settings();
+    eng_cfg[3] = current_settings();
+    do begin
+      strobe_and_resolve();
+      tries++;
+    end while (last_strobe_index[6] != last_strobe_index[7] && tries < 8);
+    checks++;
+    if (last_strobe_index[6] != last_strobe_index[7])
+      fail("no strobe reached carrier 0 of antenna 3 before carrier 1 in eight tries");
+    wait_ns(256 * 4 * 2.0345 + 1000.0);
     finish_run(2500.0, 1'b0);
     check_status_registers();
   endtask

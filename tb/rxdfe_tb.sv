@@ -570,6 +570,8 @@ module rxdfe_tb;
   int st_sequence [8] = '{default: 0};
   int st_samples [8] = '{default: 0};
   int gain_clipped_i [8] = '{default: 0};
+  int gain_top_digit_q [8] = '{default: 0};
+  int block_top_digit_q [8] = '{default: 0};
   int exponent_four [8] = '{default: 0};
 
   word_t exp_words [4][$];
@@ -642,6 +644,7 @@ module rxdfe_tb;
     st_block_count[s] = 0;
     st_sequence[s] = 0;
     st_samples[s] = 0;
+    block_top_digit_q[s] = 0;
     drops_since_reset[s] = 0;
     last_block_end[s] = -1.0e9;
     counter_clear(s);
@@ -674,6 +677,8 @@ module rxdfe_tb;
     end
     exponent = block_exponent(peak);
     if (exponent == 4) exponent_four[s]++;
+    gain_top_digit_q[s] += block_top_digit_q[s];
+    block_top_digit_q[s] = 0;
     for (int k = 0; k < 256; k++)
       exp_store[s][slot][k] = pack_beat(st_block_i[s][2*k], st_block_q[s][2*k], st_block_i[s][2*k+1],
                                         st_block_q[s][2*k+1], exponent, s, k == 0, st_sequence[s]);
@@ -892,6 +897,8 @@ module rxdfe_tb;
     v_q = saturate((u_q + (1 << 14)) >>> 15, 15);
     st_phase[s] = (st_phase[s] + st_freq[s]) & 32'hFFFFFF;
 
+    // the top Booth digit of a 15-bit value is nonzero from 8192 up and below -8192
+    if ((v_q >= 8192 || v_q < -8192) && gain_table[rf_index] >= 16384) block_top_digit_q[s]++;
     o_i = (v_i * gain_table[rf_index] + (1 << 11)) >>> 12;
     o_q = (v_q * gain_table[rf_index] + (1 << 11)) >>> 12;
     if (o_i > 32767) gain_clipped_i[s]++;

@@ -989,6 +989,51 @@
     $display("boundaries: samples dropped by full FIFOs %0d %0d %0d %0d", fifo_drops[0], fifo_drops[1],
              fifo_drops[2], fifo_drops[3]);
     gain_saturation();
+    derotated_extremes();
+  endtask
+
+  // Ports 2 and 3 send words of 2047 or -2047. One sample in every 16 of each carrier has Q = -I,
+  // and every other sample has I = Q.
+  function automatic void rail_pattern();
+    for (int p = 2; p < 4; p++)
+      for (int frame = 0; frame < pattern_frames; frame++)
+        for (int c = 0; c < 2; c++) begin
+          int i = ((frame >> 1) & 1) ? -2047 : 2047;
+          int q = (frame + 5 * p + 3 * c) % 16 == 0 ? -i : i;
+          pattern_words[(p * pattern_frames + frame) * 4 + 2 * c] = 12'(i);
+          pattern_words[(p * pattern_frames + frame) * 4 + 2 * c + 1] = 12'(q);
+        end
+  endfunction
+
+  // Antennas 2 and 3 restart at RF index 0 with IQ estimation over 16 samples at IQ_MU 8. The
+  // I = Q samples take wi to its negative rail in the first block and keep it there, and wr stays
+  // 0 because |I| = |Q| in every sample, so IQ correction turns a Q = -I sample into 6141 - 6141j
+  // or its negative. An NCO word of 2^16 moves the phase 22.5 degrees from one such sample of a
+  // stream to the next, so each stream meets 45 and 225 degrees within 11.25 degrees, where the
+  // derotated Q value exceeds 8192 in magnitude and uses the top Booth digit of the gain product.
+  task automatic derotated_extremes();
+    int top_before [8];
+    for (int s = 0; s < 8; s++) top_before[s] = gain_top_digit_q[s];
+    rail_pattern();
+    for (int p = 0; p < 4; p++) assert_port_reset(p);
+    port_used = 4'hC;
+    rx_running[2] = 1'b1;
+    rx_running[3] = 1'b1;
+    for (int s = 4; s < 8; s++) cfg_write_register(8'h10 + s, 32'h010000);
+    release_ports(4'hC, 2);
+    wait_all_live(4'hC);
+    strobe_and_resolve();
+    wait_ns(4500.0);
+    finish_run(2500.0, 1'b0);
+    check_status_registers();
+    for (int s = 4; s < 8; s++) begin
+      checks++;
+      if (gain_top_digit_q[s] == top_before[s])
+        fail($sformatf("stream %0d: no block sent with a derotated Q value beyond 8192 at RF index 0", s));
+    end
+    $display("boundaries: derotated Q values beyond 8192 at RF index 0 in blocks sent: %0d %0d %0d %0d",
+             gain_top_digit_q[4] - top_before[4], gain_top_digit_q[5] - top_before[5],
+             gain_top_digit_q[6] - top_before[6], gain_top_digit_q[7] - top_before[7]);
   endtask
 
   // an access performed at core edge target, its request raised a quarter cycle before an edge

@@ -499,9 +499,17 @@
   task automatic test_port_reset();
     strong_tones();
     power_on(4'hF, 2);
+
+    // Every NCO turns from the first strobe, so a phase that a port reset failed to clear would
+    // rotate the first samples after the release.
+    for (int s = 0; s < 8; s++) cfg_write_register(8'h10 + s, 32'h100000 + $urandom_range(32'hDFFFFF, 0));
     release_ports(4'hF, 2);
     wait_ns(100.0);
     strobe_and_resolve();
+    for (int s = 0; s < 8; s++) begin
+      checks++;
+      if (loop_word[s] == 0) fail($sformatf("stream %0d: NCO word 0 in the port reset run", s));
+    end
 
     // antenna 1 with a gain word issued and not landed
     begin
@@ -560,6 +568,25 @@
     end
     wait_all_live(4'hF);
     strobe_and_resolve();
+
+    // Port 1 idle for 100 ns and then reset alone while every NCO turns. No sample of streams 2
+    // and 3 is in flight when the reset reaches the lane, so only the reset itself can clear
+    // their state, and the first samples after the release show a phase that it left.
+    wait_ns(1000.0);
+    rx_running[1] = 1'b0;
+    wait_ns(100.0);
+    for (int s = 2; s < 4; s++) begin
+      checks++;
+      if (st_freq[s] == 0 || ((st_phase[s] >> 14) & 32'h3FF) == 0)
+        fail($sformatf("stream %0d: NCO word 0x%06h and phase 0x%06h before the idle port reset", s,
+                       st_freq[s] & 32'hFFFFFF, st_phase[s]));
+    end
+    assert_port_reset(1);
+    wait_ns(45.0);
+    @(negedge core_clk);
+    rx_running[1] = 1'b1;
+    release_port_reset(1, 2, gen_frame[1] + 64);
+    wait_live(1);
     wait_ns(5200.0);
     finish_run(2500.0, 1'b0);
     check_status_registers();

@@ -302,6 +302,15 @@ the head word's landing index takes the word's RF index before it is scaled,
 and the word leaves the queue. Both carriers of the antenna use the same
 index from the landing sample on.
 
+The second entry holds a word that is issued before the antenna's previous
+word has landed, so that no word ever replaces one that the RF block may
+already apply. Gain control decides a window pair only when its last index is
+at or after the antenna's last landing index, and by then the previous word
+has left the queue, so no legal input fills the second entry. Mutants 25 and
+28 of the default draw sit in its RF index and change no output. The entry
+stays in this release, and its removal is listed for the next RTL change
+(:doc:`verification`, Open items).
+
 Gain control
 ------------
 

@@ -24,7 +24,8 @@ Testbench runs
 Each run is selected by ``+test=NAME``. All twelve together must finish in
 under 40 seconds (the ``registers`` run of the patched testbench takes about
 a second more for its counter part). A run passes when every beat, gain word and register read
-matches the model and its own checks hold.
+matches the model and its own checks hold. The sign-off tool accepts at most
+twelve runs, so checks added after the first twelve are parts of these runs.
 
 =================  ==========================================================================
 run                checks
@@ -38,7 +39,8 @@ run                checks
                    output register to the edge that registers the gain word. Checks
                    ``rf_gain_sample`` against ``iw + RF_LAT``, the clamp of ``RF_LAT`` to 16,
                    the digital gain from the landing sample on, and four antennas closing
-                   together.
+                   together. A last part takes 4096-sample windows of full-scale tones on
+                   antenna 0 and leaves antenna 3 without a strobe for 4096 samples.
 ``backpressure``   random and single-cycle ``m_axis_tready`` patterns, and a receiver that
                    raises ``m_axis_tready`` only after ``m_axis_tvalid``. Every beat once and in
                    order. Long backpressure until a block is dropped, with ``OVERFLOW`` and the
@@ -51,13 +53,16 @@ run                checks
                    after a slip.
 ``core_reset``     ``rst_n`` alone in mid-traffic and with a port idle before it. Sample indices
                    unchanged, restating words for every antenna, no transfer accepted during
-                   the reset, and a register access in the first cycle after it.
+                   the reset, and a register access in the first cycle after it. ``rst_n`` is
+                   also released 0.6 ns after a Q1 word of each antenna, and every restating
+                   word must name exactly the first sample written after the reset.
 ``port_reset``     each ``rxP_rst_n`` alone in mid-traffic, with a gain step pending and with a
                    decision queued, and with the port idle before it. The other ports continue
                    unchanged, index 0 falls on the frame that the interface's edge rule gives,
                    the FIFO is emptied, and a register access in the first cycle after it.
                    Every port is also released just before an I0 word, which is sampled at the
-                   first edge and so must not start index 0.
+                   first edge and so must not start index 0. Every NCO turns from the first
+                   strobe, and port 1 is reset once more after 100 ns without a sample.
 ``min_reset``      each reset at exactly its minimum length, alone and together in every order
                    and overlap, from random start states, and in each cycle of a FIFO transfer
                    between clocks. Outputs match the model afterwards.
@@ -100,7 +105,9 @@ run                checks
                    there, ``wi`` stays 0, and IQ correction triples the I-only samples (6140
                    and -6144). The I output of the digital gain saturates both ways on every
                    stream, and every block takes exponent 4, the only exponent whose
-                   mantissas keep the sign bit of the gain stage's values.
+                   mantissas keep the sign bit of the gain stage's values. A final part at
+                   RF index 0 takes derotated Q values of antennas 2 and 3 past 8192 in
+                   magnitude.
 =================  ==========================================================================
 
 Event counter checks (ECO 1)
@@ -182,6 +189,99 @@ A lost event at the writing edge is caught only when a read at the event's
 own edge returns the old count, as the registered read of ``cfg_port`` does.
 Were it to return the new count, a design that lost the event would look like
 one whose event arrives an edge later.
+
+Parts added in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five parts were added to the runs for the reachable mutant survivors of
+release 2.0 and for case A2 of the design review. Each was seen to fail on
+its mutant or on the bad enable, as given under Surviving mutants, release
+2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 54 16
+
+   * - part
+     - run
+     - stimulus and judgement
+     - catches
+   * - exact first sample
+     - ``core_reset``, and every run with a core reset
+     - The write side of each port FIFO leaves the core reset at the second
+       rxclkP edge after ``rst_n`` rises, and a sample is written two edges
+       after its Q word is sampled. The first sample seen after a core reset
+       is therefore the first whose Q word is sampled after the release, and
+       the restating word must name exactly that sample (either of two when
+       an rxclkP edge lies within 0.5 ps of the release). The earlier rule,
+       one of the first four samples, is still checked. ``core_reset`` also
+       releases ``rst_n`` 0.6 ns after a Q1 word of each antenna, where a
+       write side released one edge early would take that carrier 1 sample
+       first. The rule follows from the two-flop ``reset_sync`` that
+       releases each FIFO write side (:doc:`clocking`, Resets), and it holds
+       in zero-delay simulation, where the release meets no metastability.
+     - default draw, mutant 29
+   * - full-scale windows
+     - ``agc_latency``
+     - Port 0 is reset and restarted with gain control alone, ``WIN_LEN``
+       4096 and a target of 535 with the band of 16. Complex tones of
+       amplitude 2000 give each window total about 1.64e10, whose leading one
+       is bit 33, and the pair (``Lg`` about 558) issues a word four indices
+       down. The same totals without bit 33 give about 540, inside the band. The
+       part checks that the reference expects exactly one word.
+     - default draw, mutant 16
+   * - strobe-free stream 7
+     - ``agc_latency``
+     - Port 3 is held in reset through the strobe of the part above and
+       released after it, and stream 7 runs past 4096 samples with no strobe.
+       ``WIN_LEN`` then goes to 256 and the target to 456, and strobes are
+       repeated until ``STROBE_INDEX`` of streams 6 and 7 are equal, so that
+       carrier 0 closes first. Tones of 900 put the pair of antenna 3 at
+       ``Lg`` 456, inside the band. A window of stream 7 opened without a
+       strobe closes at its 4096th sample, and its total, 16 times a
+       256-sample one, then completes the pair and issues a word.
+     - ``--seed 2`` draw, mutant 104
+   * - derotated extremes
+     - ``boundaries``
+     - After the part at RF index 0, ports 2 and 3 restart with words of
+       2047 or -2047, ``I = Q`` in every sample but one in 16 of each
+       carrier, where ``Q = -I``. With IQ estimation over 16 samples at
+       ``IQ_MU`` 8, ``wi`` reaches its negative rail in the first block and
+       stays there while ``wr`` stays 0, so a ``Q = -I`` sample leaves IQ
+       correction as 6141 - 6141j or its negative. An NCO word of 2^16 turns
+       the phase 22.5 degrees from one such sample to the next, so every
+       stream meets 45 and 225 degrees within 11.25 degrees, where the
+       derotated Q value exceeds 8192 in magnitude (about 8500 to 8684) and
+       the correct output saturates. The part checks that every stream of
+       antennas 2 and 3 sends a block that holds such a value.
+     - ``--seed 2`` draw, mutant 29
+   * - idle port reset
+     - ``port_reset``
+     - ``FREQ_OFFSET`` of every stream is written with a random word of
+       magnitude 2^20 or more, so every NCO turns from the first strobe. At
+       the end rxclk1 stops for 100 ns, so that no sample of streams 2 and 3
+       is in flight, port 1 is reset alone for 45 ns and released, and its
+       next blocks are compared with the model. The part checks that the
+       reference phase of both streams is away from angle 0 before the
+       reset.
+     - case A2 of the design review: ``stream_reset`` taken out of the enable
+       of the NCO phase gate
+
+The parts add 52 us of simulated time. Run r26 bench measured the runs
+that changed, before and after, in the tool's bench check with four jobs
+(simulated time as Verilator prints it, to 1 us). Wall times move by about
+10% with the load on the machine.
+
+===============  ===============  ===============  =============  =============
+run              simulated        simulated        wall before    wall after
+                 before (us)      after (us)       (s)            (s)
+===============  ===============  ===============  =============  =============
+``agc_latency``  12               54               0.80           1.44
+``boundaries``   26               34               0.97           1.09
+``core_reset``   24               24               1.17           1.02
+``port_reset``   22               24               1.04           1.01
+all twelve       337              389              15.7           14.6
+===============  ===============  ===============  =============  =============
 
 Sign-off
 --------
@@ -398,8 +498,8 @@ Surviving mutants, release 2.0
 
 Release 2.0 changes the arithmetic (radix-4 Booth rows, folded squares, the
 multiplier hierarchy flattened into its units) and loads 7,552 flops through
-397 register clock gates. The testbench is release 1.3's and does not change
-in this release. The draws ran with signoff 1.6d on the RTL of commit 28c0e62:
+397 register clock gates. The first draws ran with signoff 1.6d on the RTL of
+commit 28c0e62 and release 1.3's testbench:
 
 =============  ==========================================================  ======  ===============  ================
 draw           command                                                     time    all modules      control logic
@@ -420,29 +520,54 @@ branches are the tail selection of the gain queue (``advance ? tail_index[p] :
 gain_index`` and the same for the landing) and the test-mode select of
 ``reset_sync``.
 
-Ten mutants survive in the three draws. Five of them change no output under
-the rules of :doc:`interface`, and five need a run that the locked testbench
-does not have.
+Run r26 bench repeated the three draws with ``-j 4`` on the same RTL, first
+on the testbench of commit e73167d (release 1.3's, run folders ``before`` and
+``before_s2``) and then on that of commit 84982ea, which adds the five parts
+above (run folders ``after``, ``after_s2`` and ``after_s3``). The default
+draw ran as ``signoff run signoff/rxdfe.toml --only
+lock,design,bench,coverage,mutants -j 4``, the others as ``--only mutants``
+with ``--seed 2`` or ``--seed 3``:
+
+============  ===========================  ===========================  ========================
+draw          commit e73167d               commit 84982ea               survivors at 84982ea
+============  ===========================  ===========================  ========================
+default       25 of 30, 20 of 20 (326 s)   27 of 30, 20 of 20 (266 s)   9, 25, 28
+``--seed 2``  28 of 30, 19 of 20 (317 s)   29 of 30, 20 of 20 (262 s)   24
+``--seed 3``  not run                      28 of 30, 20 of 20 (194 s)   4, 16
+============  ===========================  ===========================  ========================
+
+Every draw now meets the bars of 26 of 30 and 14 of 20, and the default draw
+no longer stands in the pending list. The ``--seed 3`` draw on the new
+testbench has the same survivors as on release 1.3's. The whole default run
+took 327 s before and 268 s after, of which the bench check took 75 s and
+84 s. Its bench and coverage pass, with the goals at 983.03 Msps and 16
+cycles and coverage at 1056 of 1056 lines and 576 of 579 branches, as
+before.
+
+Ten mutants survived in the three draws on release 1.3's testbench. Six of
+them change no output under the rules of :doc:`interface`, and the parts of
+run r26 bench catch the other four. The last column gives the run that the
+tool recorded as catching the mutant.
 
 =====  ======  ==============================================================  ===========  =================================
-draw   mutant  change                                                          verdict      argument or missing run
+draw   mutant  change                                                          verdict      argument or catching run
 =====  ======  ==============================================================  ===========  =================================
 1      9       ``value < -25'sd8388608`` of ``saturate24`` stuck at 0 for the  unreachable  as mutant 6 of the default draw
                Q accumulators of lane 0's ``dc_remove``                                     above
-1      16      bit 33 of lane 0's window total stuck at 0 in the transfer      reachable    full-scale 4096-sample windows
-               register of ``agc``                                                          on antenna 0 or 1
+1      16      bit 33 of lane 0's window total stuck at 0 in the transfer      caught       ``agc_latency``, full-scale
+               register of ``agc``                                                          windows
 1      25      bit 3 of the tail RF index of antenna 3's gain queue stuck at   unreachable  the second queue entry is never
                1                                                                            used
 1      28      bit 3 of the tail RF index of antenna 0's gain queue stuck at   unreachable  as mutant 25
                0
-1      29      first stage of antenna 3's ``rst_n`` synchronizer in rxclk3     reachable    exact first sample after a core
-               held at 1                                                                    reset on antenna 3
+1      29      first stage of antenna 3's ``rst_n`` synchronizer in rxclk3     caught       ``min_reset``, exact first
+               held at 1                                                                    sample
 2      24      core reset of lane 1's live flags held off                      unreachable  as mutant 23 of the ``--seed 2``
                                                                                             draw above
-2      29      bit 14 of the gain stuck at 0 in Booth digit 7 of the Q         reachable    a derotated Q value above 2^13
-               product of lane 1's digital gain                                             at RF index 0 to 3
-2      104     the strobe term of the window gate enable of lane 1's stream 3  reachable    4096 samples of stream 7 without
-               held at 1                                                                    a strobe
+2      29      bit 14 of the gain stuck at 0 in Booth digit 7 of the Q         caught       ``boundaries``, derotated
+               product of lane 1's digital gain                                             extremes
+2      104     the strobe term of the window gate enable of lane 1's stream 3  caught       ``agc_latency``, strobe-free
+               held at 1                                                                    stream 7
 3      4       bit 1 of the loaded value of an IQ block count of lane 0        unreachable  even counts are never decoded
                inverted
 3      16      ``core_clk`` inverted at the clock pin of the gate of lane 1's  unreachable  the register is not read in the
@@ -533,63 +658,64 @@ and a read in the first cycle of the reset feeds an update that the stream
 reset also writes as 0. The value is therefore never used in the half cycle
 that the mutant moves.
 
-Runs that the locked testbench lacks
-""""""""""""""""""""""""""""""""""""
+Runs for the reachable survivors
+""""""""""""""""""""""""""""""""
 
-Each of these is a run to add once the testbench may change.
+The parts that catch these mutants are given in Parts added in release 2.0.
+The runs that fail on each mutant alone were found by repeating all twelve
+runs of the mutant benches of run r26 bench (run folders ``after`` and
+``after_s2``) with ``+signoff_mutant=NUMBER``. Every other run passes on it,
+and every run passes with no mutant on.
 
-- A port reset alone against a gate enable without ``stream_reset``. With
-  ``stream_reset`` taken out of the enable of the NCO phase gate, the
-  ``registers``, ``core_reset`` and ``boundaries`` runs fail, but the
-  ``port_reset`` run alone passes, so that run does not cover case A2 of the
-  design review by itself. The run to add resets port 1 alone in
-  mid-traffic with the NCO running on streams 2 and 3, and compares their
-  first samples after the release with the model.
-- Mutant 16 (default draw). The survival shows that no run gives a window
-  total of 2^33 or more on lane 0. The run sets ``CTRL`` to 0x4 (gain control alone),
-  ``WIN_LEN`` to 4096 and the target of ``AGC_TARGET`` to 540 with the default
-  band of 16, and drives antenna 0 with complex tones of amplitude 2000 on
-  both carriers. Each window total is then about 1.64e10, with bit 33 as its
-  leading one. The correct design computes ``Lg`` 558 and issues a word with
-  RF index 13. The mutant clears bit 33 of both totals, computes 541, which is
-  inside the band, and issues no word. Release 1.3's transfer register and
-  testbench are the same.
-- Mutant 29 (default draw). After a core reset the testbench accepts any of the
-  first four samples that arrive after the release as the first sample seen,
-  because ``rst_n`` is asynchronous to rxclk3. The mutant releases FIFO 3's
-  write side at the first rxclk3 edge after ``rst_n`` rises instead of the
-  second, so a sample whose Q word is written at the second edge is taken as
-  well and becomes the first sample seen. The run releases ``rst_n`` at a known
-  phase of rxclk3 with a Q word of antenna 3 at the second edge, and checks
-  that the restating word names the first sample written at the third edge or
-  later. The mutant's ``rf_gain_sample`` is one sample lower, and so are the
-  first live sample and every block of streams 6 and 7. Release 1.3's
-  synchronizer, FIFO reset and testbench are the same.
+- Mutant 16 (default draw). No run of release 1.3's testbench gave a window
+  total of 2^33 or more on lane 0. The full-scale part of ``agc_latency``
+  gives about 1.64e10 on both carriers of antenna 0. The mutant clears bit 33
+  of both totals, its pair reads an ``Lg`` of about 540 inside the band, and
+  the word that the reference expects is never issued. Only ``agc_latency``
+  fails. Release 1.3's transfer register is the same.
+- Mutant 29 (default draw). Release 1.3's testbench accepted any of the first
+  four samples after the release as the first sample seen. The mutant
+  releases FIFO 3's write side at the first rxclk3 edge after ``rst_n`` rises
+  instead of the second, so the sample whose Q word was sampled at the last
+  edge before the release is written as well and is seen first. When that is
+  a carrier 1 sample, the restating word names an index one lower than the
+  first sample written by the correct design, which the exact rule rejects.
+  ``core_reset`` releases ``rst_n`` at that phase for every antenna, and
+  ``registers`` and ``min_reset`` fail as well, since some of their core
+  resets meet it. Release 1.3's synchronizer and FIFO reset are the same.
 - Mutant 29 (``--seed 2`` draw). Booth digit 7 of the 15-bit multiplier
   ``v`` is nonzero only for ``v`` of 8192 and above or below -8192, and bit
-  14 of the gain is set only for RF indices 0 to 3. The last part of
-  ``boundaries`` runs at RF index 0, but its values of ``v`` stay near 6144
-  and below, and no other run reaches the digit for lane 1's Q values at these
-  indices. The run repeats that part on antenna 2 or 3 with a sample enlarged
-  past 2^13 after derotation, for example ``wi`` at its negative rail, which
-  takes a sample with ``Q = -I = -2047`` to ``z`` of 6141 - 6141j, and an NCO
-  phase near 45 degrees, which gives ``v_q`` near -8684. The correct Q output saturates at -32768, and the
-  mutant's is off by 2^16 before saturation. Release 1.3's array multiplier
-  reached bit 14 of the gain through its sign row with every negative value,
-  so this gap comes with the Booth rows.
+  14 of the gain is set only for RF indices 0 to 3. In the derotated extremes
+  of ``boundaries`` every stream of lane 1 sends such values at RF index 0
+  (4, 8, 8 and 8 of them in the four blocks compared), where the correct Q
+  output saturates and the mutant's differs by 2^16 before saturation. Only
+  ``boundaries`` fails. Release 1.3's array multiplier reached bit 14 of the
+  gain through its sign row with every negative value, so this gap came with
+  the Booth rows.
 - Mutant 104 (``--seed 2`` draw). The gate enable of a stream's detector
   window is ``sample_strobe | open``, and release 2.0 writes
   ``remaining_read - 1`` whenever the gate opens without a strobe. With the
-  strobe term held at 1 the gate opens for every sample of stream 7, a sample
-  that arrives with no window open loads 0xFFF, and a window closes at the
-  4096th sample unless a strobe comes first. The testbench strobes every
-  stream well within 4096 samples. The run leaves stream 7 without a strobe
-  for more than 4096 samples (about 33 us) after its window closes, with gain
-  control on and ``WIN_LEN`` 256, and then strobes again with carrier 0's
-  window closing first. The mutant's stale total, about 17 times the correct
-  one, then completes antenna 3's next pair, and a gain word appears that the
-  model does not expect. In release 1.3 the same load came from ``else if
-  (open)``, which a stuck condition there would have reached in the same way.
+  strobe term held at 1 the gate opens for every live sample of stream 7, a
+  sample that arrives with no window open loads 0xFFF, and a window closes at
+  the 4096th sample unless a strobe comes first. In the strobe-free part of
+  ``agc_latency`` that total waits for carrier 0 of antenna 3, whose next
+  window closes first, and the pair issues a word with RF index 7 that the
+  reference does not expect. Only ``agc_latency`` fails. In release 1.3 the
+  same load came from ``else if (open)``, which a stuck condition there would
+  have reached in the same way.
+- Case A2 of the design review. With ``stream_reset`` taken out of the enable
+  of the NCO phase gate, release 1.3's ``port_reset`` run passed, while
+  ``registers``, ``core_reset`` and ``boundaries`` failed. A port reset in
+  mid-traffic often meets a sample of the port still in the lane, whose
+  update opens the gate while ``stream_reset`` already selects 0 in the data,
+  and in that run every NCO word was 0, so a phase left standing was 0 as
+  well. With the idle port reset the run fails on that RTL (a local edit,
+  never committed) on streams 2 and 3, and also on streams 0 and 6, where
+  other port resets of the run met no sample in flight. It passes
+  on the real RTL. The run alone also fails, with the same RTL otherwise,
+  when ``stream_reset`` is taken out of the enable of the NCO frequency gate,
+  the detector window gates, the DC accumulator gates, or the IQ count,
+  coefficient, statistic and update gates.
 
 Release 2.0 introduced no RTL bug among these survivors. Every clock gate
 enable that they touch carries all the conditions of the load it replaced,
@@ -600,6 +726,15 @@ by itself, so a fault in such an enable is no longer a harmless extra load.
 Mutant 29 of the same draw sits in the top Booth digit, which every
 odd-width multiplier (``MULTIPLIER_WIDTH`` 13 or 15) uses only in the top
 quarter of its range.
+
+Open items
+""""""""""
+
+- The second entry of each antenna's gain queue in ``digital_gain`` (84
+  flops and four clock gates) is never filled by a legal input, as shown
+  above for mutants 25 and 28. It stays in release 2.0 and is to be removed
+  at the next RTL change, together with the tail selection that coverage
+  never reaches. Those two mutants then leave the draw.
 
 The project's own checks
 ------------------------
@@ -798,6 +933,12 @@ SS, 37.8 ps at FF). Results are in the run records and in the README's table.
 Run r16 (``runs/r16_clean.rst``), one clean ``make signoff`` from an empty
 build on commit 9fc146e, gave the same databases and the same results as run
 r15, the same single survivor of the default draw included.
+
+Run r26 bench ran ``signoff run signoff/rxdfe.toml --only
+lock,design,bench,coverage,mutants -j 4`` and the ``--seed 2`` and ``--seed 3``
+mutant draws on the testbench of commit 84982ea, with the figures given under
+Parts added in release 2.0 and Surviving mutants, release 2.0. Gate-level
+simulation was not run on that testbench.
 
 On the testbench of commit c70a2c6, whose ``boundaries`` run ends with the
 part at RF index 0, ``signoff run signoff/rxdfe.toml --only bench,coverage -j 3``

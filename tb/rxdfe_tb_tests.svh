@@ -222,6 +222,67 @@
     wait_ns(6500.0);
     finish_run(2500.0, 1'b0);
     check_status_registers();
+    full_scale_windows();
+  endtask
+
+  // Complex tones of amplitude 2000 give a 4096-sample window total of about 1.64e10, whose
+  // leading one is bit 33. With gain control alone and a target of 535 the pair (Lg 558) issues a
+  // word, while the same totals without bit 33 (Lg 540) would fall inside the band.
+  // Antenna 3 is released after that strobe and sees none for more than 4096 samples, during which
+  // no window of stream 7 may open. The next strobe opens 256-sample windows with carrier 0 closing
+  // first, and the pair of antenna 3 (tones of 900, Lg 456) lies inside a band around 456, so that
+  // a total left by a window opened without a strobe would issue a word.
+  task automatic full_scale_windows();
+    int words_before;
+    int tries = 0;
+    for (int c = 0; c < 2; c++) begin
+      tone[0][c].amplitude = 2000;
+      tone[3][c].amplitude = 900;
+      for (int a = 0; a < 4; a += 3) begin
+        tone[a][c].dc_i = 0;
+        tone[a][c].dc_q = 0;
+        tone[a][c].gain_q = 4096;
+        tone[a][c].skew_q = 0;
+      end
+    end
+    assert_port_reset(0);
+    rx_running[0] = 1'b1;
+    rx_running[3] = 1'b1;
+    cfg_write_register(8'h01, 32'h4);
+    cfg_write_register(8'h03, 4096);
+    cfg_write_register(8'h05, (16 << 16) | 535);
+    release_port_reset(0, 2, gen_frame[0] + 64);
+    wait_live(0);
+    words_before = words_expected;
+    strobe_and_resolve();
+    release_port_reset(3, 2, gen_frame[3] + 64);
+    port_used = 4'h9;
+    wait_live(3);
+
+    // both windows close 4096 frames after the strobe, and the word lands RF_LAT frames later
+    wait_ns(4096 * 4 * 2.0345 + 1500.0);
+    checks++;
+    if (words_expected != words_before + 1)
+      fail($sformatf("full-scale windows of antenna 0 gave %0d gain words, expected one", words_expected - words_before));
+
+    // stream 7 past 4096 samples without a strobe
+    while (st_samples[7] < 4100) @(negedge core_clk);
+
+    // no window is open, so the reference takes the new settings at once
+    cfg_write_register(8'h03, 256);
+    cfg_write_register(8'h05, (16 << 16) | 456);
+    eng_cfg[0] = current_settings();
+    eng_cfg[3] = current_settings();
+    do begin
+      strobe_and_resolve();
+      tries++;
+    end while (last_strobe_index[6] != last_strobe_index[7] && tries < 8);
+    checks++;
+    if (last_strobe_index[6] != last_strobe_index[7])
+      fail("no strobe reached carrier 0 of antenna 3 before carrier 1 in eight tries");
+    wait_ns(256 * 4 * 2.0345 + 1000.0);
+    finish_run(2500.0, 1'b0);
+    check_status_registers();
   endtask
 
   // ready patterns, a receiver that waits for valid, and a stall long enough to drop blocks
@@ -413,6 +474,20 @@
       check_register(8'h08, data, $sformatf("LOOP_CFG written %0d cycles after the core reset", offset));
       for (int a = 0; a < 4; a++) wait_restated(a);
     end
+
+    // rst_n released 0.6 ns after each antenna's Q1 word is sampled, so that a write side
+    // released one rxclkP edge early would take that carrier 1 sample as the first one seen
+    for (int a = 0; a < 4; a++) begin
+      assert_core_reset();
+      wait_ns(17.0);
+      do begin
+        @(posedge rxclk[a]);
+        #0.001;
+      end while (!(df_started[a] && df_position[a] == 3));
+      #0.599;
+      release_core_reset();
+      for (int b = 0; b < 4; b++) wait_restated(b);
+    end
     wait_all_live(4'hF);
     strobe_and_resolve();
     wait_ns(5000.0);
@@ -424,9 +499,17 @@
   task automatic test_port_reset();
     strong_tones();
     power_on(4'hF, 2);
+
+    // Every NCO turns from the first strobe, so a phase that a port reset failed to clear would
+    // rotate the first samples after the release.
+    for (int s = 0; s < 8; s++) cfg_write_register(8'h10 + s, 32'h100000 + $urandom_range(32'hDFFFFF, 0));
     release_ports(4'hF, 2);
     wait_ns(100.0);
     strobe_and_resolve();
+    for (int s = 0; s < 8; s++) begin
+      checks++;
+      if (loop_word[s] == 0) fail($sformatf("stream %0d: NCO word 0 in the port reset run", s));
+    end
 
     // antenna 1 with a gain word issued and not landed
     begin
@@ -485,6 +568,25 @@
     end
     wait_all_live(4'hF);
     strobe_and_resolve();
+
+    // Port 1 idle for 100 ns and then reset alone while every NCO turns. No sample of streams 2
+    // and 3 is in flight when the reset reaches the lane, so only the reset itself can clear
+    // their state, and the first samples after the release show a phase that it left.
+    wait_ns(1000.0);
+    rx_running[1] = 1'b0;
+    wait_ns(100.0);
+    for (int s = 2; s < 4; s++) begin
+      checks++;
+      if (st_freq[s] == 0 || ((st_phase[s] >> 14) & 32'h3FF) == 0)
+        fail($sformatf("stream %0d: NCO word 0x%06h and phase 0x%06h before the idle port reset", s,
+                       st_freq[s] & 32'hFFFFFF, st_phase[s]));
+    end
+    assert_port_reset(1);
+    wait_ns(45.0);
+    @(negedge core_clk);
+    rx_running[1] = 1'b1;
+    release_port_reset(1, 2, gen_frame[1] + 64);
+    wait_live(1);
     wait_ns(5200.0);
     finish_run(2500.0, 1'b0);
     check_status_registers();
@@ -914,6 +1016,51 @@
     $display("boundaries: samples dropped by full FIFOs %0d %0d %0d %0d", fifo_drops[0], fifo_drops[1],
              fifo_drops[2], fifo_drops[3]);
     gain_saturation();
+    derotated_extremes();
+  endtask
+
+  // Ports 2 and 3 send words of 2047 or -2047. One sample in every 16 of each carrier has Q = -I,
+  // and every other sample has I = Q.
+  function automatic void rail_pattern();
+    for (int p = 2; p < 4; p++)
+      for (int frame = 0; frame < pattern_frames; frame++)
+        for (int c = 0; c < 2; c++) begin
+          int i = ((frame >> 1) & 1) ? -2047 : 2047;
+          int q = (frame + 5 * p + 3 * c) % 16 == 0 ? -i : i;
+          pattern_words[(p * pattern_frames + frame) * 4 + 2 * c] = 12'(i);
+          pattern_words[(p * pattern_frames + frame) * 4 + 2 * c + 1] = 12'(q);
+        end
+  endfunction
+
+  // Antennas 2 and 3 restart at RF index 0 with IQ estimation over 16 samples at IQ_MU 8. The
+  // I = Q samples take wi to its negative rail in the first block and keep it there, and wr stays
+  // 0 because |I| = |Q| in every sample, so IQ correction turns a Q = -I sample into 6141 - 6141j
+  // or its negative. An NCO word of 2^16 moves the phase 22.5 degrees from one such sample of a
+  // stream to the next, so each stream meets 45 and 225 degrees within 11.25 degrees, where the
+  // derotated Q value exceeds 8192 in magnitude and uses the top Booth digit of the gain product.
+  task automatic derotated_extremes();
+    int top_before [8];
+    for (int s = 0; s < 8; s++) top_before[s] = gain_top_digit_q[s];
+    rail_pattern();
+    for (int p = 0; p < 4; p++) assert_port_reset(p);
+    port_used = 4'hC;
+    rx_running[2] = 1'b1;
+    rx_running[3] = 1'b1;
+    for (int s = 4; s < 8; s++) cfg_write_register(8'h10 + s, 32'h010000);
+    release_ports(4'hC, 2);
+    wait_all_live(4'hC);
+    strobe_and_resolve();
+    wait_ns(4500.0);
+    finish_run(2500.0, 1'b0);
+    check_status_registers();
+    for (int s = 4; s < 8; s++) begin
+      checks++;
+      if (gain_top_digit_q[s] == top_before[s])
+        fail($sformatf("stream %0d: no block sent with a derotated Q value beyond 8192 at RF index 0", s));
+    end
+    $display("boundaries: derotated Q values beyond 8192 at RF index 0 in blocks sent: %0d %0d %0d %0d",
+             gain_top_digit_q[4] - top_before[4], gain_top_digit_q[5] - top_before[5],
+             gain_top_digit_q[6] - top_before[6], gain_top_digit_q[7] - top_before[7]);
   endtask
 
   // an access performed at core edge target, its request raised a quarter cycle before an edge

@@ -86,26 +86,41 @@ skew limits and leaves direct paths into gated flops short of hold at FF.
 The clock tree stage therefore builds the tree as if the gated flops were
 free. Before the tree is built each register gate's flops are moved to the
 gate's clock net and the gate's clock pin is taken off it, so the builder
-clusters the gated flops into leaves with the ungated ones. Afterwards each
-gate takes the place of the leaf buffer that drives most of its flops. Its
-flops go back behind it, its clock pin goes on that buffer's input net, and it
-becomes the SLVT cell sized for its flops (``ICGx2`` up to 10 flops, ``ICGx3``
-up to 18, ``ICGx4`` above). The gate is then about 15 ps slower than the leaf
-buffer that it replaces. Where more than four gates would load one net, they
-get a ``BUFx12f`` driver of their own on the net above, which stands for one
-buffer level. A gate whose flops see an edge slower than 55 ps at SS with the
-placement estimate drives them through a ``BUFx12f`` of its own (182 gates
-in run r25). Leaf buffers left without a load are removed. The SRAM gates are
-led afterwards as before. Skew is judged at SS and at FF, because the tree and
-the gates scale differently between the corners, and insertion at SS.
+clusters the gated flops into leaves with the ungated ones.
 
-Run r25 routed the tree with core_clk insertion 313.2 ps at SS and skew
-61.9 ps at SS and 52.0 ps at FF. Sign-off still reads 58 gated flop clock
-pins over the 60 ps slew limit at TT, at most 68.6 ps (lane 0's DC
-accumulators of the Q rail and one ``freq_offset`` word), where each group of
-24 flops spreads over about 35 um behind one buffer. This is an open item;
-the next attempt splits such a group over two buffers, each at the centroid
-of its half.
+The builder spreads one gate's flops over about eight of its leaves. In
+release 2.0 as first built (runs r24 and r25) each gate took the place of the
+leaf buffer of most of its flops and drove all of them, up to 24 flops over
+about 35 um, and 182 gates drove their flops through a ``BUFx12f`` of their
+own. The far flops saw slow edges (sign-off read 58 gated flop clock pins over
+the 60 ps limit at TT in run r25, at most 68.6 ps), and the extra level left
+gated flops up to 30 ps later than ungated ones.
+
+From run r26 each gate's flops are grouped again by place after the tree is
+built, each group at most 16 um across (half perimeter) and at most 24 flops.
+Each group gets a copy of the gate at its centroid, on the enable and
+``scan_en`` nets of the gate, so that every flop sits one cell below a gate
+near it, as the ungated flops sit below their leaf buffer. A copy is the SLVT
+cell sized for its group (``ICGx2`` up to 5 flops, ``ICGx3`` up to 10,
+``ICGx4`` up to 16 and ``ICGx5`` above). Its clock pin goes on the net that
+feeds the leaf buffer of most of its flops, so the copy takes the place of
+that buffer. Where more than four copies would load one such net, they hang in
+groups of at most six within 30 um on a ``BUFx12f`` of their own, which sits
+at their centroid on the net above in place of the feed buffer. Leaf buffers
+left without a load are removed. Before the gates go in, each tree buffer
+whose farthest load comes 20 um nearer from its loads' centroid is moved
+there, because the builder leaves some buffers of the last levels at their
+branch point up to 60 um from their loads. The SRAM gates are led afterwards
+as before. Skew is judged at SS and at FF, because the tree and the gates
+scale differently between the corners, and insertion at SS.
+
+The copies add load to each gate's enable and to ``scan_en``. Before hold
+repair, on run r25's placement, 397 gates became 850 cells on 174 drivers,
+the worst clock gating setup slack on an enable pin fell from 213.8 to
+181.2 ps at SS, at most 56 gates shared one ``scan_en`` net (18 before) and at
+most 11 one enable net (8 before), with no slew, capacitance or fanout
+violation on either. The stage's hold repair inserted 1,300 buffers
+(1,583 in run r25).
 
 Both lanes and all four ports are counted together in the table. Each group
 lies in one unit, and a group wider than 24 flops is split by bit ranges over

@@ -301,3 +301,41 @@ paths through led gates were worked again and hold.
      - 12 ps, since links within a clock-tree leaf start at about 12.5 ps.
      - hold buffers per stage and the FF hold slack after routing, in the run
        record
+
+Release 2.0 sign-off
+--------------------
+
+Run r25 built release 2.0 with every goal met but failed sign-off on gated
+clock slews, left reachable mutants alive and placed pins across the die edge.
+Rows S1 to S5 are those findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 36 18
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - S1
+     - Each register gate took the place of one leaf buffer and drove flops
+       from about eight leaves, up to 24 flops over 35 um, and 182 gates drove
+       them through a ``BUFx12f`` of their own. Sign-off read 58 gated flop
+       clock pins over 60 ps at TT (68.6 ps at lane 0's DC accumulators), and
+       the extra level made gated flops up to 30 ps later than ungated ones.
+     - major
+     - Each gate is copied per group of its flops (at most 16 um across and
+       24 flops) in place of a leaf buffer, with no buffer below it
+       (Clocking, Register clock gates).
+     - sign-off ``clocks`` and the clock tree report's worst gated and
+       ungated flop slews at SS, FF and TT, in the run record
+   * - S2
+     - Every signal pin was centred on the die edge, so each 0.192 um shape
+       reached 0.096 um outside the die and the LEF abstract had pins outside
+       its boundary, which chip integration's checks reject.
+     - major
+     - Each shape lies inside the die with one end on its edge, still on its
+       track and above its layer's minimum area (Floorplan, Pins).
+     - ``make check-pins`` (a second bad case with a pin across the edge),
+       and the hand-off's LEF and GDS read-backs

@@ -339,3 +339,36 @@ Rows S1 to S5 are those findings.
        track and above its layer's minimum area (Floorplan, Pins).
      - ``make check-pins`` (a second bad case with a pin across the edge),
        and the hand-off's LEF and GDS read-backs
+   * - S3
+     - Four reachable mutants survived because no run reached their case:
+       bit 33 of lane 0's window total (default draw, 16) needs full-scale
+       4096-sample windows, antenna 3's first reset synchronizer stage
+       (default draw, 29) needs the exact first sample after a core reset,
+       Booth digit 7 of lane 1's Q gain product (``--seed 2``, 29) needs a
+       derotated Q value above 2^13 at RF index 0 to 3, and the strobe term of
+       a window gate enable (``--seed 2``, 104) needs 4096 samples of a stream
+       without a strobe.
+     - major
+     - ``agc_latency`` ends with full-scale 4096-sample windows on antenna 0
+       and a stream run past 4096 samples without a strobe, ``boundaries``
+       ends with derotated Q values past 8192 at RF index 0, and after a core
+       reset the restating word must name exactly the first sample written
+       (Verification, Surviving mutants).
+     - each mutant run alone against the run that catches it, and the
+       ``mutants`` draws, in run r26
+   * - S4
+     - With ``stream_reset`` taken out of the NCO phase gate's enable
+       (case A2), ``port_reset`` alone passed, because every NCO word was 0
+       and a sample still in the lane cleared the phase through the gate.
+     - minor
+     - ``port_reset`` turns every NCO from the first strobe and ends with
+       port 1 idle for 100 ns and then reset alone.
+     - ``port_reset`` alone fails on that RTL and on seven other gate enables
+       stripped of ``stream_reset``, and passes on the released RTL
+   * - S5
+     - Run r25's final stage ran twice in one build on two commits, so no
+       single clean build stood behind the release.
+     - minor
+     - One ``make signoff`` from an empty build on the release commit, with
+       no stage run again after a later commit.
+     - run r26's record

@@ -90,7 +90,10 @@ proc rxdfe_check_decaps {block decaps report} {
   }
   puts $report "eco: [dict size $decaps] decap cells kept in place"
 }
-if {$setup >= 0 && $hold >= 0 && $slews == 0} {
+# Sign-off's extraction read 1.1 ps less hold slack at FF than this one on a scan_in link in
+# run r26 (-0.04 ps against +1.1 ps), so hold under 5 ps at FF is repaired here, to 5 ps.
+set hold_margin 5.0
+if {$setup >= 0 && $hold >= $hold_margin && $slews == 0} {
   rxdfe_remove_fillers $block
   filler_placement $fillers
   global_connect
@@ -137,6 +140,7 @@ global_connect
 
 set hold_before [rxdfe_hold_names $block]
 set ::env(SLEW_MARGIN) 10
+set ::env(HOLD_SLACK_MARGIN) $hold_margin
 repair_design_helper
 repair_timing_helper
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -122,6 +122,13 @@ most 11 one enable net (8 before), with no slew, capacitance or fanout
 violation on either. The stage's hold repair inserted 1,300 buffers
 (1,583 in run r25).
 
+Run r27 routed the tree with 830 register gate cells on 176 drivers. The
+worst gated flop clock edge is 42.4 ps at SS, 31.5 ps at TT and 26.6 ps at
+FF (68.6 ps at TT in run r25), core_clk insertion is 299.9 ps at SS, and skew
+is 47.6 ps at SS and 39.9 ps at FF. Gated sinks arrive at 252.2 to 299.9 ps
+and the others at 254.0 to 297.9 ps at SS, so the gates no longer make their
+flops later than the rest.
+
 Both lanes and all four ports are counted together in the table. Each group
 lies in one unit, and a group wider than 24 flops is split by bit ranges over
 several gates. Per-stream arrays gated element by element are packed vectors,

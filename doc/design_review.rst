@@ -355,7 +355,7 @@ Rows S1 to S5 are those findings.
        reset the restating word must name exactly the first sample written
        (Verification, Surviving mutants).
      - each mutant run alone against the run that catches it, and the
-       ``mutants`` draws, in run r26
+       ``mutants`` draws, in runs r27 and r28
    * - S4
      - With ``stream_reset`` taken out of the NCO phase gate's enable
        (case A2), ``port_reset`` alone passed, because every NCO word was 0
@@ -371,4 +371,4 @@ Rows S1 to S5 are those findings.
      - minor
      - One ``make signoff`` from an empty build on the release commit, with
        no stage run again after a later commit.
-     - run r26's record
+     - run r27's record

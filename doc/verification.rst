@@ -267,7 +267,7 @@ its mutant or on the bad enable, as given under Surviving mutants, release
      - case A2 of the design review: ``stream_reset`` taken out of the enable
        of the NCO phase gate
 
-The parts add 52 us of simulated time. Run r26 bench measured the runs
+The parts add 52 us of simulated time. Run r28 measured the runs
 that changed, before and after, in the tool's bench check with four jobs
 (simulated time as Verilator prints it, to 1 us). Wall times move by about
 10% with the load on the machine.
@@ -520,7 +520,7 @@ branches are the tail selection of the gain queue (``advance ? tail_index[p] :
 gain_index`` and the same for the landing) and the test-mode select of
 ``reset_sync``.
 
-Run r26 bench repeated the three draws with ``-j 4`` on the same RTL, first
+Run r28 repeated the three draws with ``-j 4`` on the same RTL, first
 on the testbench of commit e73167d (release 1.3's, run folders ``before`` and
 ``before_s2``) and then on that of commit 84982ea, which adds the five parts
 above (run folders ``after``, ``after_s2`` and ``after_s3``). The default
@@ -546,7 +546,7 @@ before.
 
 Ten mutants survived in the three draws on release 1.3's testbench. Six of
 them change no output under the rules of :doc:`interface`, and the parts of
-run r26 bench catch the other four. The last column gives the run that the
+run r28 catch the other four. The last column gives the run that the
 tool recorded as catching the mutant.
 
 =====  ======  ==============================================================  ===========  =================================
@@ -663,7 +663,7 @@ Runs for the reachable survivors
 
 The parts that catch these mutants are given in Parts added in release 2.0.
 The runs that fail on each mutant alone were found by repeating all twelve
-runs of the mutant benches of run r26 bench (run folders ``after`` and
+runs of the mutant benches of run r28 (run folders ``after`` and
 ``after_s2``) with ``+signoff_mutant=NUMBER``. Every other run passes on it,
 and every run passes with no mutant on.
 
@@ -934,11 +934,13 @@ Run r16 (``runs/r16_clean.rst``), one clean ``make signoff`` from an empty
 build on commit 9fc146e, gave the same databases and the same results as run
 r15, the same single survivor of the default draw included.
 
-Run r26 bench ran ``signoff run signoff/rxdfe.toml --only
+Run r28 ran ``signoff run signoff/rxdfe.toml --only
 lock,design,bench,coverage,mutants -j 4`` and the ``--seed 2`` and ``--seed 3``
 mutant draws on the testbench of commit 84982ea, with the figures given under
 Parts added in release 2.0 and Surviving mutants, release 2.0. Gate-level
-simulation was not run on that testbench.
+simulation was not run there. Sign-off's gate-level simulation ran that
+testbench on run r27's netlists and passed 24 of 24, and run r27's sign-off
+caught 27 of 30 and 20 of 20 in the default draw, as in run r28.
 
 On the testbench of commit c70a2c6, whose ``boundaries`` run ends with the
 part at RF index 0, ``signoff run signoff/rxdfe.toml --only bench,coverage -j 3``

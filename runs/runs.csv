@@ -31,3 +31,6 @@ r22,2026-12-25,e188b5b+46559c8,ECO 1 to GDS: 2230 cells added; 582 removed; 3675
 r23,2026-12-25,24e238c,release 1.3 record renewed from run r22's released database: 15 figures equal the earlier rows; lock alone failed (locked testbench now merged),0.005759,0,0.008161,,0,17444,130056
 r24,2026-12-25,02019d8,release 2.0 clean make signoff: flow to GDS in 3599 s; sign-off FAIL on 174 gated flop clock slews over 60 ps at TT (clocks); mutants open; goals and every own check pass,0.012473,0,0.000467,0,0,12366,86995
 r25,2026-12-25,7004087 then e9c3d79,release 2.0 clean make signoff: flow to GDS in 5109 s (ECO repaired -2.3 ps setup and rerouted); final stage again with the scan-out swap; sign-off FAIL on 58 gated flop clock slews over 60 ps at TT (clocks); mutants open; electrical and goals pass; every own check passes; handoff 24/24,0.020677,0,0.005878,0,0,12446,86995
+r26,2026-12-26,a24b2b2,release 2.0 candidate clean make signoff (gates copied per flop group; pins inside the die): flow to GDS; ECO not run at +1.1 ps hold; sign-off FAIL on one scan_in hold endpoint at FF (-0.035 ps) and on the stale slew pending row; goals pass,0.041044,0,-0.000035,0,0,12519,86995
+r27,2026-12-26,c2e6af6,release 2.0 clean make signoff: flow to GDS in 4687 s (ECO repaired hold to 5 ps and rerouted); SIGNOFF PASS 28 passed; every own check passes; gated flop clock slew 31.5 ps at TT,0.035235,0,0.005397,0,0,12520,86995
+r28,2026-12-25,84982ea,testbench runs for the reachable mutant survivors: default draw 27/30 and 20/20; seed 2 29/30 and 20/20; seed 3 28/30 and 20/20 (bench and mutants only),,,,,,,

@@ -1,19 +1,19 @@
 name,figure,value
 rxdfe,bench_agc_latency_cycles,16
 rxdfe,bench_throughput_msps,983.032
-rxdfe,cell_area_um2,12446.1
+rxdfe,cell_area_um2,12519.8
 rxdfe,core_area_um2,44131
 rxdfe,die_area_um2,45573.1
-rxdfe,excepted_endpoints,3666
+rxdfe,excepted_endpoints,3762
 rxdfe,exceptions,27
-rxdfe,hold_slack_ns,0.005878
+rxdfe,hold_slack_ns,0.005397
 rxdfe,max_delays_ns,1
 rxdfe,period_ns,1
-rxdfe,power_mw,66.3242
-rxdfe,setup_slack_ns,0.020677
+rxdfe,power_mw,67.8932
+rxdfe,setup_slack_ns,0.035235
 rxdfe,synth_cells,86995
-rxdfe,timed_endpoints,51549
-rxdfe,wire_length_um,435659
+rxdfe,timed_endpoints,52415
+rxdfe,wire_length_um,439838
 rxdfe-eco_counters,bench_agc_latency_cycles,16
 rxdfe-eco_counters,bench_throughput_msps,983.032
 rxdfe-eco_counters,cell_area_um2,17444.2

@@ -9,14 +9,14 @@ as 512-sample block-floating-point blocks on a 64-bit AXI4-Stream. The block
 is one flat level, `rxdfe`, in ASAP7 with OpenROAD-flow-scripts, with two
 correction lanes and sixteen `fakeram_256x64` macros.
 
-![routed block of release 2.0, run r25: M2 blue, M3 red, M4 green](doc/layout.png)
+![routed block of release 2.0, run r27: M2 blue, M3 red, M4 green](doc/layout.png)
 
 The specification is in `doc/` (start at `doc/index.rst`), the RTL in `rtl/`,
 the reference model in `model/`, the testbench in `tb/`, constraints by mode
 in `constraints/`, the flow in `flow/` and the `Makefile`, sign-off
 configuration in `signoff/`, and run records in `runs/`.
 
-## Status: release 2.0 (run r25)
+## Status: release 2.0 (run r27), signed off
 
 Release 2.0 is built from RTL again to recover area and power, with the
 function, ports, registers, clocks, modes, budgets and locked limits of
@@ -24,47 +24,54 @@ release 1.3 (the specification's Release 2.0 section). The multipliers take
 radix-4 Booth rows and folded squares, 397 register clock gates replace the
 enable muxes of 7,552 flops, constants propagate through the flattened
 multiplier hierarchy, lane 0's `entry[40]` is held in two kept flops, the
-hold repair margin is 12 ps, the pins lie on their tracks and the outline is
-derived from the new cell area. The testbench is release 1.3's and is locked
-for this release.
+hold repair margin is 12 ps, the pins lie on their tracks inside the die and
+the outline is derived from the new cell area. The clock tree stage copies
+each register gate per group of its flops, so that every gated flop sits one
+cell below a gate near it (`doc/clocking.rst`, Register clock gates). The
+testbench is release 1.3's with runs added for the reachable mutant
+survivors (`doc/verification.rst`, Surviving mutants, release 2.0).
 
-Run r25 (`runs/r25_release_2_0.rst`) is one `make signoff NUM_CORES=12` from
-an empty build on commit 7004087, followed by the final stage, sign-off and
-own checks again in the same build on commit e9c3d79, whose only flow change
-swaps the last flop of each long scan-out link to its SLVT twin. The sign-off gave **SIGNOFF FAIL**: 26 checks passed, `clocks` failed on 58 gated flop clock pins over the 60 ps slew limit at TT (at most 68.6 ps), and `mutants` is open (the default draw catches 25 of 30 with the locked testbench). Both stand in `tb/pending` with their figures. Every goal of the release is met, every own check passes, and `make handoff` passed 24 of 24 steps. `signoff run signoff/rxdfe.toml --release -j 12` on the same build gave **SIGNOFF FAIL, 27 passed**, failed on exactly those two open items (the record compared and passed). Release 2.0 is therefore not signed off.
+Run r27 (`runs/r27_release_2_0_signoff.rst`) is one `make signoff
+NUM_CORES=14` from an empty build on commit c2e6af6, with no stage run again
+after it; later commits change only documents and run records. Its sign-off gave **SIGNOFF PASS, 28 passed**, every own check passed (`7 passed, 0 failed`), `make handoff` passed 24 of 24 steps, and `signoff run signoff/rxdfe.toml --release -j 8` on the same build gave **SIGNOFF PASS, 29 passed**, with the record compared. Every goal of the release is met. Run r26, the same flow without the ECO's hold trigger, missed one scan_in hold endpoint at FF by 0.035 ps.
 
-| figure | release 1.2 (run r16) | release 1.3 (run r22) | release 2.0 (run r25) | goal or limit |
-|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (clocks: 58 gated flop clock slews over 60 ps at TT); mutants open | SIGNOFF PASS |
-| cell area at sign-off | 17,282 um2 | 17,444 um2 | 12,446 um2 | at most 15,350 um2 (goal) |
-| power on the workload | 76.75 mW | 76.87 mW | 66.32 mW | at most 69.2 mW (goal) |
-| hold buffers | 4,833 | 4,833 | 2,327 | at most 2,400 (own check) |
-| synthesized cells | 129,150 | 130,056 | 86,995 | reported |
-| die area | 56,280 um2 | 56,280 um2 | 45,573 um2 (199.044 x 228.960 um) | at most 56,500 um2 |
-| core_clk setup at SS | +21.8 ps | +5.8 ps | +20.7 ps | at least 0 |
-| hold at FF | +10.4 ps | +8.2 ps | +5.9 ps | at least 0 |
-| SLVT share | 0.9% | 0.9% | 1.9% (1,683 cells) | at most 35% |
-| core_clk insertion at SS | 286.7 ps | 290.3 ps | 313.2 ps | at most 350 ps |
-| core_clk skew at SS, FF | 36.1, 37.8 ps | 36.2, 37.8 ps | 61.9, 52.0 ps | at most 80 ps |
-| capture band, 52 lanes | 0.3 ps | 0.3 ps | at most 0.4 ps | within 50 ps |
-| static IR drop, VDD and VSS | 1.89%, 1.31% | 1.89%, 1.31% | 1.42%, 1.08% | at most 3% a rail |
-| routed wire | 494,603 um | 542,000 um | 435,659 um | reported |
-| starting utilization | 52.992% | 52.992% | 52.986% | 53% |
-| throughput, gain latency | 983.03 Msps, 16 cycles | 983.03 Msps, 16 cycles | 983.03 Msps, 16 cycles | at least 983.0 Msps, at most 20 cycles |
+| figure | release 1.2 (run r16) | release 1.3 (run r22) | release 2.0, first build (run r25) | release 2.0 (run r27) | goal or limit |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (58 gated flop clock slews over 60 ps at TT) | SIGNOFF PASS (28 passed) | SIGNOFF PASS |
+| worst flop clock slew at TT, gated and ungated | not read | not read | 68.6, 20.1 ps | 31.5, 21.9 ps | at most 60 ps |
+| cell area at sign-off | 17,282 um2 | 17,444 um2 | 12,446 um2 | 12,520 um2 | at most 15,350 um2 (goal) |
+| power on the workload | 76.75 mW | 76.87 mW | 66.32 mW | 67.89 mW | at most 69.2 mW (goal) |
+| hold buffers | 4,833 | 4,833 | 2,327 | 1,789 | at most 2,400 (own check) |
+| synthesized cells | 129,150 | 130,056 | 86,995 | 86,995 | reported |
+| die area | 56,280 um2 | 56,280 um2 | 45,573 um2 | 45,573 um2 (199.044 x 228.960 um) | at most 56,500 um2 |
+| core_clk setup at SS | +21.8 ps | +5.8 ps | +20.7 ps | +35.2 ps | at least 0 |
+| hold at FF | +10.4 ps | +8.2 ps | +5.9 ps | +5.4 ps | at least 0 |
+| SLVT share | 0.9% | 0.9% | 1.9% | 2.4% (2,074 cells) | at most 35% |
+| core_clk insertion at SS | 286.7 ps | 290.3 ps | 313.2 ps | 299.9 ps | at most 350 ps |
+| core_clk skew at SS, FF | 36.1, 37.8 ps | 36.2, 37.8 ps | 61.9, 52.0 ps | 47.6, 39.9 ps | at most 80 ps |
+| capture band, 52 lanes | 0.3 ps | 0.3 ps | at most 0.4 ps | at most 0.4 ps | within 50 ps |
+| static IR drop, VDD and VSS | 1.89%, 1.31% | 1.89%, 1.31% | 1.42%, 1.08% | 1.47%, 1.74% | at most 3% a rail |
+| routed wire | 494,603 um | 542,000 um | 435,659 um | 439,838 um | reported |
+| starting utilization | 52.992% | 52.992% | 52.986% | 52.986% | 53% |
+| throughput, gain latency | 983.03 Msps, 16 cycles | 983.03 Msps, 16 cycles | 983.03 Msps, 16 cycles | 983.03 Msps, 16 cycles | at least 983.0 Msps, at most 20 cycles |
+| mutants caught, default draw and seed 2 | 29/30, 28/30 | 29/30 | 25/30, 28/30 | 27/30, 29/30 (seed 3: 28/30) | at least 26 of 30 |
 
 Power on the workload by group (sign-off's figures; the SRAMs' share is an
-estimate from their typical-only views): clock network 12.70 to
-11.15 mW, registers 15.47 to 8.26 mW, combinational logic
-12.21 to 10.43 mW, SRAMs 36.48 to 36.49 mW (release 1.3 to
-release 2.0). The area and power by unit before and after are in the run
-record. The setup margin at SS (+20.7 ps) and the SLVT share (1.9%) stand beside release 1.2's (+21.8 ps, 0.9%), so the area was not bought with timing margin.
+estimate from their typical-only views), release 1.3 to run r25 to run r27:
+clock network 12.70, 11.15 and 12.79 mW, registers 15.47, 8.26 and
+8.24 mW, combinational logic 12.21, 10.43 and 10.38 mW, SRAMs 36.48,
+36.49 and 36.49 mW. The register gate copies and their drivers cost about
+1.6 mW of clock power over run r25, inside the goal. The setup margin at
+SS (+35.2 ps) and the SLVT share (2.4%) stand beside release 1.2's (+21.8 ps,
+0.9%), so the area was not bought with timing margin.
 
 ## Releases
 
 The repository carries no tags. Each release is named by its commit, and each
 is rebuilt from its own commit with `make signoff` in a clean checkout (the
 build is repeatable at a fixed thread count; runs r14 to r16 were built with
-`NUM_CORES=12`).
+`NUM_CORES=12`, and runs r26 and r27 gave the same timing at every stage up to
+the routed database at 10 and 14 threads).
 
 | release | commit | what it is | how it is rebuilt |
 |---|---|---|---|
@@ -72,7 +79,7 @@ build is repeatable at a fixed thread count; runs r14 to r16 were built with
 | 1.1 | 9fc146e | run r15, equal to run r16's clean build | `git checkout 9fc146e && make signoff NUM_CORES=12` |
 | 1.2 | c70a2c6 | run r16's database with the extended testbench | `git checkout c70a2c6 && make signoff NUM_CORES=12` |
 | 1.3 | 24e238c | release 1.2 with ECO 1 (run r22) | `git checkout 24e238c && make signoff NUM_CORES=12`, which builds release 1.2 and then the ECO (`make signoff-eco`) |
-| 2.0 | e9c3d79 (flow), main | rebuilt from RTL (run r25), not signed off | `make signoff NUM_CORES=12` on main |
+| 2.0 | c2e6af6 (flow), main | rebuilt from RTL, run r27 (first build e9c3d79, run r25, not signed off) | `git checkout c2e6af6 && make signoff NUM_CORES=14`, or on main |
 
 ## Tools
 
@@ -92,8 +99,9 @@ platform, Yosys with read_slang, Verilator 5, Icarus Verilog and Python 3.
 | `make own-checks` | the own checks alone on the final database (`CHECK_ODB=` and `CHECK_SPEF=` pick others) |
 | `make own-checks-bad` | each own check on a database with one fault, where it must fail |
 | `make four-state`, `make scan-shift`, `make capture-band`, `make clock-tree`, `make vt-share` | one own check each; `vt-share` also counts hold buffers (at most 2,400) |
-| `make check-pins`, `make check-pins-bad` | every port's pin centred on a track of its layer; the same on a copy with one pin half a track off, which must fail |
+| `make check-pins`, `make check-pins-bad` | every port's pin centred on a track of its layer, inside the die with one end on its edge and above its layer's minimum area; the same on a copy with one pin half a track off and on a copy with pins across and off the edge and one too small, each of which must fail |
 | `make check-multipliers`, `make check-multipliers-bad` | every multiplier configuration of the units against release 1.3's partial products and carry-save tree, for every operand value (Verification, Multipliers against release 1.3); the same on a copy with one Booth row's negation bit dropped, which must fail |
+| `python3 scripts/compare_pins.py BEFORE AFTER` | two hand-offs' pin tables (`pins.csv`) compared: same pins, directions, edges, layers and positions along the edge, with each shape's move across its edge counted |
 | `make breakdown` | cell area by unit and group of the final database, and power by group and unit from the sign-off run's power folder (`BREAKDOWN_ODB=`, `BREAKDOWN_POWER=`) |
 | `make outline-doc OUTLINE_RUN=NAME` | the outline derivation table of `doc/floorplan.rst` from a run's floorplan |
 | `make handoff` | the hand-off views from the final database into `build/rxdfe/handoff`, each read back in a fresh session (`doc/integration.rst`, Hand-off views) |
@@ -107,25 +115,24 @@ built, never committed.
 
 ## Open items of release 2.0
 
-They stand in `tb/pending`, and each is still run and printed by sign-off.
+Nothing stands in a pending list. What is not done or rests on estimates:
 
-- Clock slew (`clocks`): 58 gated flop clock pins over the 60 ps limit at TT,
-  at most 68.6 ps, behind three gates of lane 0's DC accumulators of the Q
-  rail and one `freq_offset` gate, each driving 24 flops over about 35 um
-  through one `BUFx12f`. Two attempts (run r24: 174 pins at 89.9 ps; run r25
-  with slow-edge buffers: 58 at 68.6 ps). The next one splits such a group
-  over two buffers (`doc/clocking.rst`, Register clock gates).
-- Mutants (`mutants`): the default draw catches 25 of 30 against 26 needed
-  with the locked testbench; seeds 2 and 3 pass. Three survivors are argued
-  unreachable, and the runs that would catch the others are written down
-  for when the testbench is unlocked (`doc/verification.rst`, Surviving
-  mutants, release 2.0). The locked `port_reset` run alone does not catch a
-  gate enable stripped of `stream_reset` (other runs do).
-- The hold slack at FF is +5.9 ps, on a direct path into a gated flop; hold
-  buffers are 2,327 against the goal of at most 2,400.
-- Run r25's final stage ran twice in one build: the stages up to the ECO
-  come from an empty build on commit 7004087, and the final stage, sign-off
-  and own checks from commit e9c3d79, which changed only the final stage.
+- Hold at FF is +5.9 ps after the ECO. The worst hold endpoints are the
+  scan_in links to each chain's first flop, whose input budget follows the
+  built tree; run r26 missed one by 0.035 ps at sign-off with +1.1 ps on the
+  flow's extraction, and the ECO now repairs the fast corner to 5 ps.
+- The register gate copies and their drivers add about 1.6 mW of clock
+  power over run r25. Their scan_en load reached 56 gates on one net on run
+  r25's placement, with no slew or capacitance violation; the scan_en tree is
+  not rebuilt for them.
+- Gated clock nets are routed mostly on M2 and M3, since nothing keeps clock
+  leaf nets on M4 and above. The copies keep those nets short instead.
+- The gain queue's second entry is never filled by a legal input (mutants 25
+  and 28 of the default draw sit there); it stays in this release and is
+  listed for the next RTL change (`doc/verification.rst`).
+- The added testbench runs ran in RTL simulation and, through sign-off's
+  gate-level simulation, on run r27's netlists; the exact first sample after
+  a core reset is accepted within 0.5 ps of an rxclk edge.
 - The multiplier check proves bit-exactness by enumerating every operand;
   the carry-save tree's sum rule for the two-product configurations and the
   unit wiring rest on a SAT proof of the 3:2 group and on simulation

@@ -102,6 +102,7 @@ platform, Yosys with read_slang, Verilator 5, Icarus Verilog and Python 3.
 | `make check-pins`, `make check-pins-bad` | every port's pin centred on a track of its layer, inside the die with one end on its edge and above its layer's minimum area; the same on a copy with one pin half a track off and on a copy with pins across and off the edge and one too small, each of which must fail |
 | `make check-multipliers`, `make check-multipliers-bad` | every multiplier configuration of the units against release 1.3's partial products and carry-save tree, for every operand value (Verification, Multipliers against release 1.3); the same on a copy with one Booth row's negation bit dropped, which must fail |
 | `python3 scripts/compare_pins.py BEFORE AFTER` | two hand-offs' pin tables (`pins.csv`) compared: same pins, directions, edges, layers and positions along the edge, with each shape's move across its edge counted |
+| `ODB=... SPEF=... CORNER=FF openroad -exit scripts/hold_by_gating.tcl` | the worst flop-to-flop hold paths into gated and into ungated flops of a database (`CORNER=TT` also works for `scripts/clock_tree.tcl`, which reports each clock's worst flop clock slew behind gates and elsewhere) |
 | `make breakdown` | cell area by unit and group of the final database, and power by group and unit from the sign-off run's power folder (`BREAKDOWN_ODB=`, `BREAKDOWN_POWER=`) |
 | `make outline-doc OUTLINE_RUN=NAME` | the outline derivation table of `doc/floorplan.rst` from a run's floorplan |
 | `make handoff` | the hand-off views from the final database into `build/rxdfe/handoff`, each read back in a fresh session (`doc/integration.rst`, Hand-off views) |

@@ -384,14 +384,18 @@ gain word into the lane's gain queue                 1
 total                                                47.1
 ===================================================  ==========
 
-47.1 ns is 23 antenna words or 5.8 frames of 8.14 ns. When the word reaches the
-lane, no word of sample ``iw + 7`` or later has reached the pins. The first
-word of sample ``iw + 16`` reaches them 61 words (124.1 ns) after the last word
-of ``iw``, 77 ns after the word is in the queue. The lane's gain stage lags the
+47.1 ns is 23 antenna words or 5.8 frames of 8.14 ns. While the port frames
+without deframing errors, no word of sample ``iw + 7`` or later has reached
+the pins when the word reaches the lane. The first word of sample ``iw + 16``
+reaches them 61 words (124.1 ns) after the last word of ``iw``, 77 ns after the
+word is in the queue. The lane's gain stage lags the
 pins by a further 7 ns of capture and crossing and 15 to 20 cycles of lane
 depth. ``RF_LAT`` is therefore clamped to at least 16, which leaves the RF
 control block 77 ns for its own path and keeps a wide margin at the lane. The
-register's reset value of 64 leaves 468 ns. A restating word after a reset is
+register's reset value of 64 leaves 468 ns. Every landing comparison is taken
+modulo 2^16 over half the range, so ``RF_LAT`` must be below 2^15. From
+2^15 + 1 on, a word would count as landed at once at the lane, while the RF
+block applies it ``RF_LAT`` samples later. A restating word after a reset is
 issued within a few cycles of the lane's first-sample report, and the reset
 has emptied the FIFO, so the same bound holds for ``i0 + RF_LAT``.
 

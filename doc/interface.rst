@@ -110,7 +110,8 @@ registers.
 Registers
 ~~~~~~~~~
 
-Addresses are word addresses. Fields not listed read 0.
+Addresses are word addresses. Fields not listed read 0. A clamped field reads
+back as written, and the clamp applies where the field is used.
 
 =========  ===================  ====  ==========================  ================================================
 address    name                 type  reset                       fields
@@ -121,7 +122,7 @@ address    name                 type  reset                       fields
 0x03       ``WIN_LEN``          RW    256                         12:0 window samples, clamped to 16..4096
 0x04       ``IQ_CFG``           RW    0x1208                      3:0 ``IQ_LOG2`` (4..10), 12:8 ``IQ_MU`` (8..31)
 0x05       ``AGC_TARGET``       RW    0x001001C0                  9:0 target (1/16 log2), 23:16 hysteresis
-0x06       ``RF_LAT``           RW    64                          15:0 landing latency in samples, used as at least 16
+0x06       ``RF_LAT``           RW    64                          15:0 landing latency in samples, used as at least 16, must be below 2^15
 0x07       ``RF_RESET``         RW    16                          4:0 RF index after a core reset
 0x08       ``LOOP_CFG``         RW    0x84                        3:0 ``KP``, 7:4 ``KI``
 0x10+s     ``FREQ_OFFSET[s]``   RW    0                           23:0 signed
@@ -141,7 +142,9 @@ values through a port reset. ``IQ_COEF`` reads the newest computed
 coefficient, which can be up to three samples ahead of the one in use. Slot
 strobes must be at least four core cycles apart. After a core
 reset ``GAIN_COMMANDED`` holds ``RF_RESET`` in every field (0x84210 for the
-reset value 16) and ``GAIN_APPLIED`` holds 16 in every field. The configuration registers ``CTRL`` to ``LOOP_CFG`` are
+reset value 16) and ``GAIN_APPLIED`` holds 16 in every field. A port reset
+sets the antenna's ``GAIN_APPLIED`` field to 16 and keeps its ``GAIN_COMMANDED``
+field. The configuration registers ``CTRL`` to ``LOOP_CFG`` are
 meant to be written while no stream is live. A change takes effect at the next
 sample that uses it, and the reference model assumes them constant through a
 run.
@@ -192,6 +195,8 @@ gain word against a port reset                    no word for the antenna while 
                                                   flight is dropped; a restating word follows the reset
 gain word against a core reset                    no word while in reset; restating words for all antennas
                                                   follow
+``RF_RESET`` write as a restating word is issued  the word carries either value; ``GAIN_COMMANDED`` and
+                                                  later words follow the one issued
 two antennas' pairs complete in one cycle         lower antenna decided first, the other one cycle later
 ``m_axis_tready`` low with the skid buffer full   the block stalls; no SRAM read is issued until it drains
 block closes while its other SRAM is unread       the new block is dropped and ``OVERFLOW[s]`` counts it
@@ -213,7 +218,9 @@ reset          what it clears                                                   
 ``rst_n``      the whole core: register file, lanes, ``agc``, ``freq_loop``,        16 core_clk cycles and 4 cycles of each
                ``bfp``, ``stream_out``, FIFO read sides; holds each FIFO write      running rxclkP
                side until released in that rxclkP domain. Sample indices and
-               deframers are not touched.
+               deframers are not touched. Each port's first sample after the
+               reset is the first whose Q word is sampled at the first rxclkP
+               edge after ``rst_n`` rises or later.
 ``rxP_rst_n``  port P's capture domain (deframer, index), both sides of its FIFO,   32 core_clk cycles and 4 rxclkP cycles
                and its two streams' state in every core unit. The other ports
                and all registers continue.

@@ -118,7 +118,9 @@ passed since the port's last grant, and either the head's carrier differs from
 the carrier of the port's last grant or at least four cycles have passed since
 that grant. Among eligible ports the one granted least recently wins. Two
 samples of one stream therefore enter the lane at least four cycles apart,
-which every per-stream loop below relies on.
+which every per-stream loop below relies on. A tie before either port has
+been granted since a core reset goes either way. A port reset leaves the
+arbiter's history as it is.
 
 Antenna admission
 -----------------
@@ -149,7 +151,9 @@ high. For every stream, the first live sample of that stream that the arbiter
 grants after edge ``E`` is flagged as the strobe sample. Its index is stored in
 the stream's ``STROBE_INDEX`` register. The flag opens the stream's detector
 window and loads the stream's new NCO frequency. A second strobe before the
-flag has been used leaves one flag.
+flag has been used leaves one flag. A port reset clears the flags of the
+port's streams, and a strobe registered while the port is in reset flags no
+sample of its streams.
 
 DC removal
 ----------
@@ -214,6 +218,8 @@ The update loop takes up to eight cycles, and a stream's samples arrive at
 least four cycles apart, so this rule gives the same result whatever the
 arrival times. While ``CTRL.iq_en`` is 0 the statistic is not accumulated, no
 update happens at a block end and ``w`` holds, but the block count goes on.
+A new ``IQ_LOG2`` ends the stream's blocks at the multiples of the new N,
+counted from its first live sample.
 
 NCO derotation
 --------------
@@ -346,10 +352,10 @@ A window pair whose ``iw`` lies before the landing index of the antenna's last
 word is discarded, so no word ever replaces an earlier one outside resets.
 ``RF_LAT`` is clamped to at least 16 (its derivation is in :doc:`clocking`).
 
-Restating words. After a core reset ``rc`` is ``RF_RESET.index`` for every
-antenna. After a core reset or the antenna's port reset, ``agc`` waits for the
-lane's first-sample report ``i0`` and then issues ``(antenna, rc, (i0 +
-RF_LAT) mod 2^16)``. A port reset also drops that antenna's waiting totals and
+Restating words. After a core reset ``rc`` of every antenna follows
+``RF_RESET.index`` until the antenna's restating word is issued. After a core
+reset or the antenna's port reset, ``agc`` waits for the lane's first-sample
+report ``i0`` and then issues ``(antenna, rc, (i0 + RF_LAT) mod 2^16)``. A port reset also drops that antenna's waiting totals and
 its decision in flight, and no word is issued for an antenna in reset.
 
 Latency. From the core edge that loads the window's last sample into the FIFO
@@ -492,7 +498,9 @@ The register port's fields reach every unit as registered outputs of
 
 A port reset returns the port's two streams to the state after a core reset
 in every unit: DC, IQ, NCO, loop filter, detector, gain queue, antenna state,
-block, sequence number and overflow count. Its registers keep their values.
+block, sequence number and overflow count. Of the registers, only ``OVERFLOW``,
+``IQ_COEF`` and ``FREQ_INT`` of its streams and the antenna's ``GAIN_APPLIED``
+field return to their reset values, and the others keep theirs.
 The partial block being written is dropped. Blocks that had already closed,
 whether waiting or being read out, are still sent in full, so a readout is
 never cut off inside a block.

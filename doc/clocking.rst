@@ -282,7 +282,7 @@ steps, so at most one bit of a pointer is ever in flight. A storage word is
 written at the edge that steps the write pointer and is loaded into the output
 register at least two core edges after the first synchronizer flop has seen
 that step, so 1.0 ns settles it with a full cycle to spare. The register port's
-address and data are used at the edge that raises ``cfg_ack``, two to three
+address and data are used at the edge that raises ``cfg_ack``, at least two
 cycles after ``cfg_req`` rises. ``rxP_rst_n`` is not a crossing at the
 ``rxclkP`` reset synchronizer, where its release is timed against the pin like
 the data.

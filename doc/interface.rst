@@ -102,8 +102,11 @@ rises. For a read, ``cfg_rdata`` is loaded at that edge and holds until
 falls two to three core cycles after that. A new request may start once
 ``cfg_ack`` is low.
 
-While the core is in reset ``cfg_ack`` is 0 and no access is performed. A
-request that is high when the core reset ends is served as a new request.
+While the core is in reset ``cfg_ack`` is 0 and no access is performed.
+Counting core edges from the rise of ``rst_n``, a request that is high while
+``rst_n`` is low, or that rises before the first edge, is performed at the
+fourth edge, which raises ``cfg_ack``. A request that rises after the first
+edge is served as usual, so no access is performed before the fourth edge.
 Unmapped addresses read 0 and ignore writes, as do writes to read-only
 registers.
 

@@ -271,7 +271,7 @@ FIFO read pointer (4-bit Gray) x 4          core_clk, rxclkP    two-flop ``sync_
 FIFO storage (8 x 42 bits) x 4              rxclkP, core_clk    qualified by the synced pointer   1.0 ns
 port reset as released in rxclkP x 4        rxclkP, core_clk    two-flop ``sync_cell``            1.0 ns
 ``cfg_req``                                 pin, core_clk       two-flop ``sync_cell``            1.0 ns
-``cfg_write``, ``cfg_addr``, ``cfg_wdata``  pin, core_clk       held while ``cfg_req`` is high    1.0 ns
+``cfg_write``, ``cfg_addr``, ``cfg_wdata``  pin, core_clk       held until ``cfg_ack`` is seen    1.0 ns
 ``cfg_ack``, ``cfg_rdata``                  core_clk, pin       registered, held under the ack    1.0 ns
 ``rst_n``                                   pin, each domain    ``reset_sync``                    1.0 ns
 ==========================================  ==================  ================================  ==========

@@ -94,7 +94,8 @@ Register port
 -------------
 
 The requester drives ``cfg_addr``, ``cfg_write`` and ``cfg_wdata`` and then
-raises ``cfg_req``. These stay stable while ``cfg_req`` is high. ``cfg_req``
+raises ``cfg_req``. These stay stable until the requester has seen ``cfg_ack``
+high after the last core reset. ``cfg_req``
 passes through a two-flop synchronizer. The access is performed at the core
 edge that raises ``cfg_ack``, two to three core cycles after ``cfg_req``
 rises. For a read, ``cfg_rdata`` is loaded at that edge and holds until
@@ -193,6 +194,8 @@ counter event while the count is 0xFFFF           the count stays 0xFFFF
                                                   rises as usual
 ``DEFRAME[p]`` write while its port is in reset   loaded as outside a reset, since a port reset keeps
                                                   ``DEFRAME[p]``
+``ERR_REPORT[s]`` write in its port's reset       no flag is set if the port reset still holds at the edge
+                                                  after the access; the reset also clears a flag set before it
 read of ``STROBE_INDEX`` as it is updated         either value; the order is free
 gain word against a port reset                    no word for the antenna while in reset; a decision in
                                                   flight is dropped; a restating word follows the reset

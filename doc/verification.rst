@@ -53,9 +53,13 @@ run                checks
                    after a slip.
 ``core_reset``     ``rst_n`` alone in mid-traffic and with a port idle before it. Sample indices
                    unchanged, restating words for every antenna, no transfer accepted during
-                   the reset, and a register access in the first cycle after it. ``rst_n`` is
-                   also released 0.6 ns after a Q1 word of each antenna, and every restating
-                   word must name exactly the first sample written after the reset.
+                   the reset, and a register access in the first cycle after it. Every
+                   ``OVERFLOW[s]`` is written once by a request already high while ``rst_n``
+                   is low and once by one raised between the rise of ``rst_n`` and the next
+                   core edge, with every port streaming and ``m_axis_tready`` high, and must
+                   read back the written value. ``rst_n`` is also released 0.6 ns after a Q1
+                   word of each antenna, and every restating word must name exactly the first
+                   sample written after the reset.
 ``port_reset``     each ``rxP_rst_n`` alone in mid-traffic, with a gain step pending and with a
                    decision queued, and with the port idle before it. The other ports continue
                    unchanged, index 0 falls on the frame that the interface's edge rule gives,

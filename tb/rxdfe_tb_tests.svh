@@ -92,6 +92,65 @@
     return -1;
   endfunction
 
+  // a write whose request rises while rst_n is low, or after rst_n rises and before the next core edge
+  task automatic write_at_release(int address, int unsigned data, bit raised_in_reset);
+    int first_edge, waited, performed;
+    real lag, t_drop;
+    while (cfg_busy) @(negedge core_clk);
+    cfg_busy = 1'b1;
+    assert_core_reset();
+    wait_ns(0.1 + $urandom_range(900, 0) / 1000.0);
+    cfg_addr = address;
+    cfg_write = 1'b1;
+    cfg_wdata = data;
+    if (raised_in_reset) begin
+      wait_ns(0.1);
+      cfg_req = 1'b1;
+    end
+
+    repeat (17 + $urandom_range(3, 0)) begin
+      @(negedge core_clk);
+      if (!rst_seen && cfg_ack === 1'b1) fail("cfg_ack high while the core is in reset");
+    end
+    #(core_period * 0.3);
+    release_core_reset();
+    first_edge = cyc + 1;
+    if (!raised_in_reset) begin
+      #(core_period * 0.15);
+      cfg_req = 1'b1;
+      checks++;
+      if (cyc >= first_edge) fail("cfg_req raised after the first core edge following the core reset");
+    end
+
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+      if (!rst_seen && cfg_ack === 1'b1) fail("cfg_ack high while the core is in reset");
+    end while (cfg_ack !== 1'b1 && waited < 100);
+    checks++;
+    if (cfg_ack !== 1'b1) fail($sformatf("write to 0x%02h across the core reset never acknowledged", address));
+    performed = cyc;
+    lag = (edge_time(performed) - core_release_time) / core_period;
+    if (lag > 7.0 + 1.0e-3) fail($sformatf("cfg_ack rose %0.2f cycles after the core reset ended", lag));
+    shadow_write(address, data, performed);
+
+    #($urandom_range(2500, 100) / 1000.0);
+    cfg_req = 1'b0;
+    t_drop = $realtime;
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+    end while (cfg_ack === 1'b1 && waited < 100);
+    checks++;
+    lag = (edge_time(cyc) - t_drop) / core_period;
+    if (cfg_ack === 1'b1) fail("cfg_ack never fell");
+    else if (lag < 2.0 - 1.0e-3 || lag > 3.0 + 1.0e-3)
+      fail($sformatf("cfg_ack fell %0.2f cycles after cfg_req", lag));
+    cfg_busy = 1'b0;
+  endtask
+
   // window close of one antenna after a strobe, for timing the crossing
   function automatic void watch_second_window(int a);
     int last0 = last_strobe_index[2 * a];
@@ -474,6 +533,20 @@
       check_register(8'h08, data, $sformatf("LOOP_CFG written %0d cycles after the core reset", offset));
       for (int a = 0; a < 4; a++) wait_restated(a);
     end
+
+    // every OVERFLOW counter written by a request already high while rst_n is low, and by one
+    // raised before the first core edge after rst_n rises, with every port streaming and
+    // m_axis_tready high, so that no block is dropped
+    for (int s = 0; s < 8; s++)
+      for (int raised_in_reset = 1; raised_in_reset >= 0; raised_in_reset--) begin
+        automatic int unsigned data = $urandom();
+        automatic string request = raised_in_reset ? "high through the core reset"
+                                                   : "raised before the first core edge after the core reset";
+        if (data[15:0] == 16'h0 || data[15:0] == 16'hFFFF) data ^= 32'h692E;
+        write_at_release(8'h28 + s, data, raised_in_reset);
+        check_register(8'h28 + s, data & 32'hFFFF, $sformatf("OVERFLOW[%0d] written with cfg_req %s", s, request));
+        for (int a = 0; a < 4; a++) wait_restated(a);
+      end
 
     // rst_n released 0.6 ns after each antenna's Q1 word is sampled, so that a write side
     // released one rxclkP edge early would take that carrier 1 sample as the first one seen

@@ -47,13 +47,26 @@ module cfg_port (
     .sync_out (request)
   );
 
-  assign access = request & !cfg_ack;
+  // The units that the port writes leave the core reset one edge after the port, with the
+  // port resets. The port performs no access until the edge after its own release, so that
+  // every unit it writes is out of reset at its first access.
+  logic live;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      live <= 1'b0;
+    end else begin
+      live <= 1'b1;
+    end
+  end
+
+  assign access = request & live & !cfg_ack;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       cfg_ack <= 1'b0;
     end else begin
-      cfg_ack <= request;
+      cfg_ack <= request & live;
     end
   end
 

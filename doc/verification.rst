@@ -224,7 +224,7 @@ its mutant or on the bad enable, as given under Surviving mutants, release
        first. The rule follows from the two-flop ``reset_sync`` that
        releases each FIFO write side (:doc:`clocking`, Resets), and it holds
        in zero-delay simulation, where the release meets no metastability.
-     - default draw, mutant 29
+     - default draw, mutant 30
    * - full-scale windows
      - ``agc_latency``
      - Port 0 is reset and restarted with gain control alone, ``WIN_LEN``
@@ -271,21 +271,20 @@ its mutant or on the bad enable, as given under Surviving mutants, release
      - case A2 of the design review: ``stream_reset`` taken out of the enable
        of the NCO phase gate
 
-The parts add 52 us of simulated time. Run r28 measured the runs
-that changed, before and after, in the tool's bench check with four jobs
-(simulated time as Verilator prints it, to 1 us). Wall times move by about
-10% with the load on the machine.
+The parts add 52 us of simulated time, 42 us of it in ``agc_latency``. The
+runs that hold them were timed in run r29, in the tool's bench check with
+four jobs (simulated time as Verilator prints it, to 1 us). Wall times move by
+about 10% with the load on the machine.
 
-===============  ===============  ===============  =============  =============
-run              simulated        simulated        wall before    wall after
-                 before (us)      after (us)       (s)            (s)
-===============  ===============  ===============  =============  =============
-``agc_latency``  12               54               0.80           1.44
-``boundaries``   26               34               0.97           1.09
-``core_reset``   24               24               1.17           1.02
-``port_reset``   22               24               1.04           1.01
-all twelve       337              389              15.7           14.6
-===============  ===============  ===============  =============  =============
+===============  ===============  =============
+run              simulated (us)   wall (s)
+===============  ===============  =============
+``agc_latency``  54               1.33
+``boundaries``   34               1.27
+``core_reset``   25               1.14
+``port_reset``   24               0.96
+all twelve       390              14.9
+===============  ===============  =============
 
 Sign-off
 --------
@@ -524,34 +523,36 @@ branches are the tail selection of the gain queue (``advance ? tail_index[p] :
 gain_index`` and the same for the landing) and the test-mode select of
 ``reset_sync``.
 
-Run r28 repeated the three draws with ``-j 4`` on the same RTL, first
-on the testbench of commit e73167d (release 1.3's, run folders ``before`` and
-``before_s2``) and then on that of commit 84982ea, which adds the five parts
-above (run folders ``after``, ``after_s2`` and ``after_s3``). The default
-draw ran as ``signoff run signoff/rxdfe.toml --only
-lock,design,bench,coverage,mutants -j 4``, the others as ``--only mutants``
-with ``--seed 2`` or ``--seed 3``:
+Run r29 ran the three draws with ``-j 4`` on the RTL and testbench of commit
+5b57005, which holds the five parts above, each draw in a run folder of its
+own (``r29_default``, ``r29_seed2`` and ``r29_seed3``). The default draw ran
+as ``signoff run signoff/rxdfe.toml --only bench,coverage,mutants -j 4``, the
+others as ``--only mutants`` with ``--seed 2`` or ``--seed 3``. The time is
+that of the mutant check.
 
-============  ===========================  ===========================  ========================
-draw          commit e73167d               commit 84982ea               survivors at 84982ea
-============  ===========================  ===========================  ========================
-default       25 of 30, 20 of 20 (326 s)   27 of 30, 20 of 20 (266 s)   9, 25, 28
-``--seed 2``  28 of 30, 19 of 20 (317 s)   29 of 30, 20 of 20 (262 s)   24
-``--seed 3``  not run                      28 of 30, 20 of 20 (194 s)   4, 16
-============  ===========================  ===========================  ========================
+============  ===================  ======  ===========
+draw          caught               time    survivors
+============  ===================  ======  ===========
+default       27 of 30, 20 of 20   278 s   9, 26, 29
+``--seed 2``  29 of 30, 20 of 20   280 s   24
+``--seed 3``  28 of 30, 20 of 20   228 s   4, 16
+============  ===================  ======  ===========
 
-Every draw now meets the bars of 26 of 30 and 14 of 20, and the default draw
-no longer stands in the pending list. The ``--seed 3`` draw on the new
-testbench has the same survivors as on release 1.3's. The whole default run
-took 327 s before and 268 s after, of which the bench check took 75 s and
-84 s. Its bench and coverage pass, with the goals at 983.03 Msps and 16
-cycles and coverage at 1056 of 1056 lines and 576 of 579 branches, as
-before.
+Every draw meets the bars of 26 of 30 and 14 of 20, and nothing stands in the
+pending list. The tool proved one more mutant of the default draw equivalent
+(a Booth digit term in lane 0's ``iq_correct``). In the ``--seed 2`` draw it
+proved four mutants over all modules and one in control logic equivalent, and
+set one of each set aside as idle SRAM enables. The whole default run took
+279 s, with the bench check (93 s) and coverage (100 s) running beside the
+mutant check. Its bench and coverage pass, with the goals at 983.03 Msps and
+16 cycles and coverage at 1061 of 1061 lines and 578 of 581 branches. The
+three branches left are the two of the gain queue's tail selection and the
+test-mode select of ``reset_sync``.
 
-Ten mutants survived in the three draws on release 1.3's testbench. Six of
-them change no output under the rules of :doc:`interface`, and the parts of
-run r28 catch the other four. The last column gives the run that the
-tool recorded as catching the mutant.
+Ten mutants of the three draws are answered in this section. Six of them
+survive and change no output under the rules of :doc:`interface`, and the
+parts above catch the other four. The last column gives the run that the tool
+recorded as catching the mutant.
 
 =====  ======  ==============================================================  ===========  =================================
 draw   mutant  change                                                          verdict      argument or catching run
@@ -560,11 +561,11 @@ draw   mutant  change                                                          v
                Q accumulators of lane 0's ``dc_remove``                                     above
 1      16      bit 33 of lane 0's window total stuck at 0 in the transfer      caught       ``agc_latency``, full-scale
                register of ``agc``                                                          windows
-1      25      bit 3 of the tail RF index of antenna 3's gain queue stuck at   unreachable  the second queue entry is never
+1      26      bit 3 of the tail RF index of antenna 3's gain queue stuck at   unreachable  the second queue entry is never
                1                                                                            used
-1      28      bit 3 of the tail RF index of antenna 0's gain queue stuck at   unreachable  as mutant 25
+1      29      bit 3 of the tail RF index of antenna 0's gain queue stuck at   unreachable  as mutant 26
                0
-1      29      first stage of antenna 3's ``rst_n`` synchronizer in rxclk3     caught       ``min_reset``, exact first
+1      30      first stage of antenna 3's ``rst_n`` synchronizer in rxclk3     caught       ``min_reset``, exact first
                held at 1                                                                    sample
 2      24      core reset of lane 1's live flags held off                      unreachable  as mutant 23 of the ``--seed 2``
                                                                                             draw above
@@ -600,7 +601,7 @@ window, the IQ block count, coefficient and statistic, and the NCO phase and
 frequency. The gain queue's valid flags and applied index are ungated and reset
 as before. The argument of that section holds unchanged.
 
-Second entry of the gain queue (default draw, mutants 25 and 28)
+Second entry of the gain queue (default draw, mutants 26 and 29)
 """"""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""
 
 The tail word of an antenna's gain queue reaches the head only when a sample
@@ -667,8 +668,8 @@ Runs for the reachable survivors
 
 The parts that catch these mutants are given in Parts added in release 2.0.
 The runs that fail on each mutant alone were found by repeating all twelve
-runs of the mutant benches of run r28 (run folders ``after`` and
-``after_s2``) with ``+signoff_mutant=NUMBER``. Every other run passes on it,
+runs of the mutant benches of run r29 (run folders ``r29_default`` and
+``r29_seed2``) with ``+signoff_mutant=NUMBER``. Every other run passes on it,
 and every run passes with no mutant on.
 
 - Mutant 16 (default draw). No run of release 1.3's testbench gave a window
@@ -677,7 +678,7 @@ and every run passes with no mutant on.
   of both totals, its pair reads an ``Lg`` of about 540 inside the band, and
   the word that the reference expects is never issued. Only ``agc_latency``
   fails. Release 1.3's transfer register is the same.
-- Mutant 29 (default draw). Release 1.3's testbench accepted any of the first
+- Mutant 30 (default draw). Release 1.3's testbench accepted any of the first
   four samples after the release as the first sample seen. The mutant
   releases FIFO 3's write side at the first rxclk3 edge after ``rst_n`` rises
   instead of the second, so the sample whose Q word was sampled at the last
@@ -736,9 +737,9 @@ Open items
 
 - The second entry of each antenna's gain queue in ``digital_gain`` (84
   flops and four clock gates) is never filled by a legal input, as shown
-  above for mutants 25 and 28. It stays in release 2.0 and is to be removed
-  at the next RTL change, together with the tail selection that coverage
-  never reaches. Those two mutants then leave the draw.
+  above for mutants 26 and 29. It is still in the RTL and is to be removed
+  together with the tail selection that coverage never reaches. Those two
+  mutants then leave the draw.
 
 The project's own checks
 ------------------------
@@ -938,13 +939,12 @@ Run r16 (``runs/r16_clean.rst``), one clean ``make signoff`` from an empty
 build on commit 9fc146e, gave the same databases and the same results as run
 r15, the same single survivor of the default draw included.
 
-Run r28 ran ``signoff run signoff/rxdfe.toml --only
-lock,design,bench,coverage,mutants -j 4`` and the ``--seed 2`` and ``--seed 3``
-mutant draws on the testbench of commit 84982ea, with the figures given under
+Run r29 ran ``signoff run signoff/rxdfe.toml --only
+bench,coverage,mutants -j 4`` and the ``--seed 2`` and ``--seed 3`` mutant
+draws on the RTL and testbench of commit 5b57005, with the figures given under
 Parts added in release 2.0 and Surviving mutants, release 2.0. Gate-level
-simulation was not run there. Sign-off's gate-level simulation ran that
-testbench on run r27's netlists and passed 24 of 24, and run r27's sign-off
-caught 27 of 30 and 20 of 20 in the default draw, as in run r28.
+simulation was not run there. The last netlists, run r27's, predate the
+register port's hold of its first access after a core reset.
 
 On the testbench of commit c70a2c6, whose ``boundaries`` run ends with the
 part at RF index 0, ``signoff run signoff/rxdfe.toml --only bench,coverage -j 3``

@@ -34,3 +34,4 @@ r25,2026-12-25,7004087 then e9c3d79,release 2.0 clean make signoff: flow to GDS 
 r26,2026-12-26,a24b2b2,release 2.0 candidate clean make signoff (gates copied per flop group; pins inside the die): flow to GDS; ECO not run at +1.1 ps hold; sign-off FAIL on one scan_in hold endpoint at FF (-0.035 ps) and on the stale slew pending row; goals pass,0.041044,0,-0.000035,0,0,12519,86995
 r27,2026-12-26,c2e6af6,release 2.0 clean make signoff: flow to GDS in 4687 s (ECO repaired hold to 5 ps and rerouted); SIGNOFF PASS 28 passed; every own check passes; gated flop clock slew 31.5 ps at TT,0.035235,0,0.005397,0,0,12520,86995
 r28,2026-12-25,84982ea,testbench runs for the reachable mutant survivors: default draw 27/30 and 20/20; seed 2 29/30 and 20/20; seed 3 28/30 and 20/20 (bench and mutants only),,,,,,,
+r29,2026-12-26,5b57005,testbench and mutant draws on the register port that holds its first access after a core reset: default draw 27/30 and 20/20 (survivors 9 26 29); seed 2 29/30 and 20/20 (24); seed 3 28/30 and 20/20 (4 16); coverage 1061/1061 lines and 578/581 branches (bench coverage and mutants only),,,,,,,

@@ -47,15 +47,20 @@ is built and put back on the register tree afterwards, because the tree
 builder otherwise gives the SRAMs a tree of their own and clocks them far
 from their flops. Clock gates are placed next to their registers.
 
-Each SRAM's clock comes through its own clock gate. After the tree is built,
-the clock tree stage moves that gate's clock pin to the tree net whose arrival
-leads the flops' middle arrival by the gate's delay, and corrects the choice
-with the arrival seen after each move. It makes six such passes, keeps for
-each gate the net of its best pass (the last move can overshoot), and fails
-(``FLW-0731``) if an SRAM's clock pin stays more than 10 ps from the flops'
-middle. With three passes and the last choice kept, release 1.0 (run r11)
-clocked one SRAM 150 ps before the latest flop; with the best choice kept, the
-SRAMs of run r14 lie within 8.5 ps of the middle after the tree.
+Each SRAM's clock comes through its own clock gate, which the clock tree stage
+clocks from the register tree once the tree is built. The gate takes its clock
+through a ``BUFx12f`` driver of its own, placed beside the driver of a tree
+net, and a repeater beside the gate, so that no two gates load each other and
+each gate sees a sharp edge at the end of a wire of up to 150 um. The
+repeater's cell can delay the SRAM by about 25 ps but can't hasten it, so the
+stage first hangs each driver on the tree net that puts the SRAM 2 to 24 ps
+ahead of the flops' middle arrival with the fastest repeater (``BUFx6f``). It
+reads the arrivals again after each pass of moves, since every driver loads
+its net, and keeps each SRAM's best net over up to eight passes. It then gives
+each repeater the buffer (``BUFx2`` to ``BUFx16f`` in the three flavors) that
+brings its SRAM nearest to the middle with an edge of at most 40 ps at the
+gate, and fails (``FLW-0731``) if an SRAM's clock pin stays more than 10 ps
+from the flops' middle.
 
 =================  =============  ============  ================================
 figure             limit          corner        measured over
@@ -111,7 +116,7 @@ left without a load are removed. Before the gates go in, each tree buffer
 whose farthest load comes 20 um nearer from its loads' centroid is moved
 there, because the builder leaves some buffers of the last levels at their
 branch point up to 60 um from their loads. The SRAM gates are led afterwards
-as before. Skew is judged at SS and at FF, because the tree and the gates
+as above. Skew is judged at SS and at FF, because the tree and the gates
 scale differently between the corners, and insertion at SS.
 
 The copies add load to each gate's enable and to ``scan_en``. Before hold

@@ -217,19 +217,22 @@ estimate_parasitics -placement
 
 # clock gate lead
 # The builder takes the gates for macros and gives them a short tree of their own, which
-# clocks the SRAMs a gate tree and a gate delay after their flops. Each gate's clock pin is
-# moved to the register tree net whose arrival leads the middle of the flops' arrivals by
-# the gate's delay, and the emptied gate tree is removed.
-set flop_latest 0.0
-set flop_earliest 1e30
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
-  if {[string match ICG* $master] || [string match fakeram* $master]} continue
-  set arrival [get_property $pin arrival_max_rise]
-  set flop_latest [expr {max($flop_latest, $arrival)}]
-  set flop_earliest [expr {min($flop_earliest, $arrival)}]
+# clocks the SRAMs a gate tree and a gate delay after their flops. Each gate is clocked
+# instead from the register tree net whose arrival leads the middle of the flops' arrivals
+# by the gate's delay, and the emptied gate tree is removed.
+proc rxdfe_flop_middle {} {
+  set latest 0.0
+  set earliest 1e30
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || [string match fakeram* $master]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    set latest [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $arrival)}]
+  }
+  expr {($latest + $earliest) / 2}
 }
-set flop_middle [expr {($flop_latest + $flop_earliest) / 2}]
+set flop_middle [rxdfe_flop_middle]
 
 # register tree nets, which are those with a flop below them
 set order {}
@@ -272,113 +275,176 @@ foreach net $order {
   }
 }
 
-# Each chosen net gets one buffer of its own beside its driver, which drives the wire to the
-# gates, so that the tree below that net keeps its load. The gate delay depends on the slew
-# it sees, so the choice is made again with the delay seen after the last one, until the
-# SRAM lies within 10 ps of the middle. The buffer is taken at 20 ps and the wire at 0.5 ps/um.
-set driver_master [[$block getDataBase] findMaster BUFx12f_ASAP7_75t_SL]
-set gate_drivers [dict create]
-# Returns the clock gate of an SRAM clock entry.
+# Each SRAM gate takes its clock through a driver of its own, placed beside the chosen tree
+# net's driver so that the tree keeps its load, and a repeater beside the gate, since the
+# gate's delay grows with the edge it sees and the wire can run 150 um. Gates that shared a
+# driver moved each other's delay.
 proc rxdfe_sram_gate {block net_name} {
   foreach iterm [[$block findNet $net_name] getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
 }
-# Each SRAM's best choice so far: its distance from the flops' middle and the gate's clock net.
-set best_choice [dict create]
-proc rxdfe_note_choices {block flop_middle} {
-  upvar best_choice best_choice
-  foreach entry $::rxdfe_sram_clocks {
-    lassign $entry name net_name
-    set gate [rxdfe_sram_gate $block $net_name]
-    set distance [expr {abs([get_property [get_pins $name/clk] arrival_max_rise] - $flop_middle)}]
-    set clock_net [[$gate findITerm CLK] getNet]
-    if {![dict exists $best_choice $name] || $distance < [lindex [dict get $best_choice $name] 0]} {
-      dict set best_choice $name [list $distance [$clock_net getName]]
-    }
-  }
-}
-foreach pass {1 2 3 4 5 6} {
-  rxdfe_note_choices $block $flop_middle
-  foreach entry $::rxdfe_sram_clocks {
-    lassign $entry name net_name
-    set gate [rxdfe_sram_gate $block $net_name]
-    set gate_arrival [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
-    set sram_arrival [get_property [get_pins $name/clk] arrival_max_rise]
-    if {$pass > 1 && abs($sram_arrival - $flop_middle) < 10.0} continue
-    set target [expr {$flop_middle - ($sram_arrival - $gate_arrival)}]
-    lassign [$gate getLocation] gate_x gate_y
 
-    # From the second pass on, the error of the estimate for the present net corrects it.
-    set error 0.0
-    if {[info exists chosen($name)]} {
-      lassign $chosen($name) arrival x y
-      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
-      set error [expr {$gate_arrival - ($arrival + 20.0 + 0.5 * $distance)}]
-    }
-
-    set best ""
-    foreach candidate $tree_nets {
-      lassign $candidate net arrival x y
-      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
-      set cost [expr {abs($arrival + 20.0 + 0.5 * $distance + $error - $target)}]
-      if {$best eq "" || $cost < [lindex $best 1]} { set best [list $net $cost $arrival $x $y] }
-    }
-    lassign $best net cost arrival x y
-    set chosen($name) [list $arrival $x $y]
-
-    if {![dict exists $gate_drivers [$net getName]]} {
-      set driver_name clkgate_driver_[dict size $gate_drivers]
-      set driver [odb::dbInst_create $block $driver_master $driver_name]
-      $driver setLocation $x $y
-      $driver setPlacementStatus PLACED
-      [$driver findITerm A] connect $net
-      set driver_net [odb::dbNet_create $block ${driver_name}_net]
-      $driver_net setSigType CLOCK
-      [$driver findITerm Y] connect $driver_net
-      dict set gate_drivers [$net getName] $driver_net
-    }
-    set driver_net [dict get $gate_drivers [$net getName]]
-    set clock_iterm [$gate findITerm CLK]
-    if {[$clock_iterm getNet] eq $driver_net} continue
-    lappend emptied [[$clock_iterm getNet] getName]
-    $clock_iterm disconnect
-    $clock_iterm connect $driver_net
-    puts [format "cts: pass %d, %s clock from %s (driver at %.1f ps, target %.1f ps, SRAM was at %.1f ps, flops' middle %.1f ps)" \
-      $pass [$gate getName] [$net getName] $arrival $target $sram_arrival $flop_middle]
-  }
-  estimate_parasitics -placement
-}
-
-# The passes can overshoot, and the last one is not seen: each gate goes back to the clock net
-# of its best pass, and the stage fails if an SRAM stays more than 15 ps from the middle.
-rxdfe_note_choices $block $flop_middle
-set restored 0
+set database [$block getDataBase]
+set index 0
 foreach entry $::rxdfe_sram_clocks {
   lassign $entry name net_name
   set gate [rxdfe_sram_gate $block $net_name]
   set clock_iterm [$gate findITerm CLK]
-  lassign [dict get $best_choice $name] distance best_net
-  if {[[$clock_iterm getNet] getName] ne $best_net} {
-    lappend emptied [[$clock_iterm getNet] getName]
-    $clock_iterm disconnect
-    $clock_iterm connect [$block findNet $best_net]
-    incr restored
+  lappend emptied [[$clock_iterm getNet] getName]
+  $clock_iterm disconnect
+
+  set driver [odb::dbInst_create $block [$database findMaster BUFx12f_ASAP7_75t_SL] clkgate_driver_$index]
+  set driver_net [odb::dbNet_create $block clkgate_driver_${index}_net]
+  $driver_net setSigType CLOCK
+  [$driver findITerm Y] connect $driver_net
+
+  set repeater [odb::dbInst_create $block [$database findMaster BUFx6f_ASAP7_75t_SL] clkgate_repeater_$index]
+  lassign [$gate getLocation] x y
+  $repeater setLocation [expr {$x - [[$repeater getMaster] getWidth]}] $y
+  $repeater setPlacementStatus PLACED
+  [$repeater findITerm A] connect $driver_net
+  set repeater_net [odb::dbNet_create $block clkgate_repeater_${index}_net]
+  $repeater_net setSigType CLOCK
+  [$repeater findITerm Y] connect $repeater_net
+  $clock_iterm connect $repeater_net
+
+  set chain($name) [list $driver $repeater $gate]
+  incr index
+}
+
+# Moves an SRAM's driver onto a tree net, beside the net's driver.
+proc rxdfe_hang {driver candidate} {
+  lassign $candidate net arrival x y
+  set input [$driver findITerm A]
+  if {[$input getNet] ne "NULL"} { $input disconnect }
+  $input connect $net
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+}
+
+# nearest tree net as a start
+foreach entry $::rxdfe_sram_clocks {
+  lassign $entry name net_name
+  lassign $chain($name) driver repeater gate
+  lassign [$gate getLocation] gate_x gate_y
+  set best ""
+  foreach candidate $tree_nets {
+    lassign $candidate net arrival x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $candidate] }
   }
+  rxdfe_hang $driver [lindex $best 1]
+  set current($name) [lindex $best 1]
 }
 estimate_parasitics -placement
+
+# The repeater's cell can delay an SRAM by up to about 25 ps and can't hasten it, so each
+# SRAM is first led by 2 to 24 ps with the fastest repeater. Each pass reads the tree nets'
+# arrivals and the middle again, since every driver loads its net, and each SRAM keeps the
+# net of its best pass.
+set best_choice [dict create]
+foreach pass {1 2 3 4 5 6 7 8} {
+  set flop_middle [rxdfe_flop_middle]
+  set tree_nets [lmap candidate $tree_nets {
+    lassign $candidate net arrival x y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set arrival [get_property [get_pins [[$iterm getInst] getName]/Y] arrival_max_rise] }
+    }
+    list $net $arrival $x $y
+  }]
+  foreach candidate $tree_nets { set arrival_of([lindex $candidate 0]) [lindex $candidate 1] }
+  set moved 0
+  foreach entry $::rxdfe_sram_clocks {
+    lassign $entry name net_name
+    lassign $chain($name) driver repeater gate
+    set error [expr {[get_property [get_pins $name/clk] arrival_max_rise] - $flop_middle}]
+    set miss [expr {abs($error + 13.0)}]
+    if {![dict exists $best_choice $name] || $miss < [lindex [dict get $best_choice $name] 0]} {
+      dict set best_choice $name [list $miss $current($name)]
+    }
+    if {$error >= -24.0 && $error <= -2.0} continue
+
+    # The SRAM moves with the net's arrival and with 0.5 ps/um of wire to the gate.
+    lassign $current($name) net arrival x y
+    set arrival $arrival_of($net)
+    lassign [$gate getLocation] gate_x gate_y
+    set wire [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+    set best ""
+    foreach candidate $tree_nets {
+      lassign $candidate other other_arrival other_x other_y
+      set other_wire [expr {(abs($other_x - $gate_x) + abs($other_y - $gate_y)) / double($dbu)}]
+      set cost [expr {abs($error + $other_arrival - $arrival + 0.5 * ($other_wire - $wire) + 13.0)}]
+      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $candidate] }
+    }
+    set candidate [lindex $best 1]
+    if {[lindex $candidate 0] eq $net} continue
+    rxdfe_hang $driver $candidate
+    set current($name) $candidate
+    incr moved
+  }
+  puts "cts: SRAM clock pass $pass, $moved drivers moved"
+  estimate_parasitics -placement
+  if {!$moved} break
+}
+foreach entry $::rxdfe_sram_clocks {
+  set name [lindex $entry 0]
+  set candidate [lindex [dict get $best_choice $name] 1]
+  if {[lindex $candidate 0] eq [lindex $current($name) 0]} continue
+  rxdfe_hang [lindex $chain($name) 0] $candidate
+  set current($name) $candidate
+}
+estimate_parasitics -placement
+
+# The repeater's cell then trims the lead, at an edge of at most 40 ps on the gate's clock
+# pin. A repeater loads only its own driver, so every repeater takes each cell of the ladder
+# at once and the parasitics are estimated once a cell.
+set ladder {}
+foreach vt {SL L R} {
+  foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f} {
+    set master [$database findMaster BUFx${size}_ASAP7_75t_$vt]
+    if {$master ne "NULL"} { lappend ladder $master }
+  }
+}
+set trim [dict create]
+foreach master $ladder {
+  foreach entry $::rxdfe_sram_clocks {
+    lassign $chain([lindex $entry 0]) driver repeater gate
+    $repeater swapMaster $master
+  }
+  estimate_parasitics -placement
+  set flop_middle [rxdfe_flop_middle]
+  foreach entry $::rxdfe_sram_clocks {
+    set name [lindex $entry 0]
+    lassign $chain($name) driver repeater gate
+    set error [expr {[get_property [get_pins $name/clk] arrival_max_rise] - $flop_middle}]
+    set slew [get_property [get_pins [$gate getName]/CLK] slew_max]
+    if {$slew > 40.0} continue
+    if {![dict exists $trim $name] || abs($error) < abs([lindex [dict get $trim $name] 0])} {
+      dict set trim $name [list $error $master]
+    }
+  }
+}
+foreach entry $::rxdfe_sram_clocks {
+  set name [lindex $entry 0]
+  lassign $chain($name) driver repeater gate
+  $repeater swapMaster [lindex [dict get $trim $name] 1]
+}
+estimate_parasitics -placement
+
+set flop_middle [rxdfe_flop_middle]
 set worst 0.0
 foreach entry $::rxdfe_sram_clocks {
   lassign $entry name net_name
+  lassign $chain($name) driver repeater gate
   set distance [expr {[get_property [get_pins $name/clk] arrival_max_rise] - $flop_middle}]
-  puts [format "cts: %s clocked %+.1f ps from the flops' middle" $name $distance]
+  puts [format "cts: %s clocked %+.1f ps from the flops' middle, from %s through %s, edge %.1f ps at the gate" \
+    $name $distance [[lindex $current($name) 0] getName] [[$repeater getMaster] getName] [get_property [get_pins [$gate getName]/CLK] slew_max]]
   set worst [expr {max($worst, abs($distance))}]
 }
-puts [format "cts: %d gates returned to their best net; SRAMs within %.1f ps of the flops' middle" $restored $worst]
-# The register gates leave the gated flops up to about 30 ps after the ungated ones, so
-# 15 ps keeps an SRAM inside the flops' spread.
-if {$worst > 15.0} {
-  utl::error FLW 731 [format "an SRAM clock lies %.1f ps from the flops' middle (at most 15 ps)" $worst]
+puts [format "cts: SRAMs within %.1f ps of the flops' middle" $worst]
+if {$worst > 10.0} {
+  utl::error FLW 731 [format "an SRAM clock lies %.1f ps from the flops' middle (at most 10 ps)" $worst]
 }
 
 # Buffers left without loads are removed from the leaves up.

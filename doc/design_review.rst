@@ -372,3 +372,45 @@ Rows S1 to S5 are those findings.
      - One ``make signoff`` from an empty build on the release commit, with
        no stage run again after a later commit.
      - run r27's record
+
+Release 2.1
+-----------
+
+Release 2.1 repairs two faults of release 2.0 in one new layout. Rows R1 and
+R2 are those faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 36 18
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R1
+     - A write of ``OVERFLOW[s]`` whose ``cfg_req`` was high as the core reset
+       ended, or rose before the first core edge after ``rst_n`` rose, was
+       acknowledged and lost, and the counter read 0. ``cfg_port`` left the
+       core reset one edge before ``bfp``, which takes it through the
+       registered port resets, so the counter's reset won over the write.
+     - major
+     - ``cfg_port`` performs no access until one edge after its own release
+       from the core reset, so that every unit it writes is out of reset at
+       its first access, the fourth core edge after ``rst_n`` rises
+       (Interface, Register port).
+     - ``core_reset`` writes every ``OVERFLOW[s]`` both ways and reads each
+       back (Verification, Testbench runs); it fails on the release 2.0 RTL on all
+       eight streams
+   * - R2
+     - The clock tree stage let an SRAM's clock pin lie up to 15 ps from the
+       flops' middle, against the 10 ps that the clocking notes give, and
+       run r27 put two SRAMs 14.5 ps late. Gates that shared one driver on
+       wires of up to 177 um moved each other's delay at every pass and saw
+       edges of up to 178 ps.
+     - minor
+     - Each SRAM gate has a driver and a repeater of its own, the net choice
+       leads the SRAM with the fastest repeater and the repeater's cell trims
+       the lead; the stage fails beyond 10 ps (Clocking, The core_clk tree).
+     - the clock tree stage's ``FLW-0731`` check, with each SRAM's lead in
+       the stage log of the run record

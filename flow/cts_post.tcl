@@ -309,7 +309,7 @@ foreach entry $::rxdfe_sram_clocks {
   [$repeater findITerm Y] connect $repeater_net
   $clock_iterm connect $repeater_net
 
-  set chain($name) [list $driver $repeater $gate]
+  set sram_chain($name) [list $driver $repeater $gate]
   incr index
 }
 
@@ -326,7 +326,7 @@ proc rxdfe_hang {driver candidate} {
 # nearest tree net as a start
 foreach entry $::rxdfe_sram_clocks {
   lassign $entry name net_name
-  lassign $chain($name) driver repeater gate
+  lassign $sram_chain($name) driver repeater gate
   lassign [$gate getLocation] gate_x gate_y
   set best ""
   foreach candidate $tree_nets {
@@ -357,7 +357,7 @@ foreach pass {1 2 3 4 5 6 7 8} {
   set moved 0
   foreach entry $::rxdfe_sram_clocks {
     lassign $entry name net_name
-    lassign $chain($name) driver repeater gate
+    lassign $sram_chain($name) driver repeater gate
     set error [expr {[get_property [get_pins $name/clk] arrival_max_rise] - $flop_middle}]
     set miss [expr {abs($error + 13.0)}]
     if {![dict exists $best_choice $name] || $miss < [lindex [dict get $best_choice $name] 0]} {
@@ -391,7 +391,7 @@ foreach entry $::rxdfe_sram_clocks {
   set name [lindex $entry 0]
   set candidate [lindex [dict get $best_choice $name] 1]
   if {[lindex $candidate 0] eq [lindex $current($name) 0]} continue
-  rxdfe_hang [lindex $chain($name) 0] $candidate
+  rxdfe_hang [lindex $sram_chain($name) 0] $candidate
   set current($name) $candidate
 }
 estimate_parasitics -placement
@@ -409,14 +409,14 @@ foreach vt {SL L R} {
 set trim [dict create]
 foreach master $ladder {
   foreach entry $::rxdfe_sram_clocks {
-    lassign $chain([lindex $entry 0]) driver repeater gate
+    lassign $sram_chain([lindex $entry 0]) driver repeater gate
     $repeater swapMaster $master
   }
   estimate_parasitics -placement
   set flop_middle [rxdfe_flop_middle]
   foreach entry $::rxdfe_sram_clocks {
     set name [lindex $entry 0]
-    lassign $chain($name) driver repeater gate
+    lassign $sram_chain($name) driver repeater gate
     set error [expr {[get_property [get_pins $name/clk] arrival_max_rise] - $flop_middle}]
     set slew [get_property [get_pins [$gate getName]/CLK] slew_max]
     if {$slew > 40.0} continue
@@ -427,7 +427,7 @@ foreach master $ladder {
 }
 foreach entry $::rxdfe_sram_clocks {
   set name [lindex $entry 0]
-  lassign $chain($name) driver repeater gate
+  lassign $sram_chain($name) driver repeater gate
   $repeater swapMaster [lindex [dict get $trim $name] 1]
 }
 estimate_parasitics -placement
@@ -436,7 +436,7 @@ set flop_middle [rxdfe_flop_middle]
 set worst 0.0
 foreach entry $::rxdfe_sram_clocks {
   lassign $entry name net_name
-  lassign $chain($name) driver repeater gate
+  lassign $sram_chain($name) driver repeater gate
   set distance [expr {[get_property [get_pins $name/clk] arrival_max_rise] - $flop_middle}]
   puts [format "cts: %s clocked %+.1f ps from the flops' middle, from %s through %s, edge %.1f ps at the gate" \
     $name $distance [[lindex $current($name) 0] getName] [[$repeater getMaster] getName] [get_property [get_pins [$gate getName]/CLK] slew_max]]

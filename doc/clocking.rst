@@ -127,12 +127,16 @@ most 11 one enable net (8 before), with no slew, capacitance or fanout
 violation on either. The stage's hold repair inserted 1,300 buffers
 (1,583 in run r25).
 
-Run r27 routed the tree with 830 register gate cells on 176 drivers. The
-worst gated flop clock edge is 42.4 ps at SS, 31.5 ps at TT and 26.6 ps at
-FF (68.6 ps at TT in run r25), core_clk insertion is 299.9 ps at SS, and skew
-is 47.6 ps at SS and 39.9 ps at FF. Gated sinks arrive at 252.2 to 299.9 ps
-and the others at 254.0 to 297.9 ps at SS, so the gates no longer make their
-flops later than the rest.
+Run r30 routed the tree with 821 register gate cells on 174 drivers. The
+worst gated flop clock edge is 43.1 ps at SS, 32.6 ps at TT and 27.8 ps at
+FF, core_clk insertion is 304.6 ps at SS, and skew is 43.6 ps at SS and
+35.7 ps at FF. Gated sinks arrive at 262.5 to 300.9 ps and the others at
+261.0 to 304.6 ps at SS, so the gates make their flops no later than the
+rest. The clock tree stage put every SRAM within 1.1 ps of the flops' middle.
+With sign-off's parasitics of the routed block the SRAM clock pins lie
+-13.8 to +19.0 ps from it at SS and -17.6 to +5.7 ps at FF, since the
+drivers' wires are routed on other layers and paths than the stage
+estimates.
 
 Both lanes and all four ports are counted together in the table. Each group
 lies in one unit, and a group wider than 24 flops is split by bit ranges over

@@ -67,46 +67,47 @@ run and put here by ``make outline-doc OUTLINE_RUN=NAME``.
 
 .. begin generated outline
 
-Written by ``flow/outline.py`` for run r24.
+Written by ``flow/outline.py`` for run r30.
 
 ==========================================  ====================  ========================================================
 item                                        value                 rule or source
 ==========================================  ====================  ========================================================
-standard cells at synthesis                 11,286 um2            synthesis report
-scan swap, 11,932 flops                     870 um2               SDFHx1 over DFFHQNx1, 0.0729 um2 each
+standard cells at synthesis                 11,300 um2            synthesis report
+scan swap, 11,933 flops                     870 um2               SDFHx1 over DFFHQNx1, 0.0729 um2 each
 changes at the floorplan                    -8 um2                first floorplan less the above
-cells the floorplan holds, 35 of them ties  12,147 um2            first floorplan
+cells the floorplan holds, 35 of them ties  12,162 um2            first floorplan
 16 fakeram_256x64 (16.72 x 42.0 um)         11,236 um2            LEF outline
-core area                                   44,119 um2            cells and SRAMs at 53%
-core height                                 224.640 um            sqrt(core area x 1.125) = 222.79 um, up to 2.16 um steps
-core width                                  196.452 um            core area over height, up to 0.054 um sites
-die                                         199.044 x 228.960 um  core and 1.296 um west and east, 2.16 um south and north
-die area                                    45,573 um2
+core area                                   44,146 um2            cells and SRAMs at 53%
+core height                                 224.640 um            sqrt(core area x 1.125) = 222.86 um, up to 2.16 um steps
+core width                                  196.560 um            core area over height, up to 0.054 um sites
+die                                         199.152 x 228.960 um  core and 1.296 um west and east, 2.16 um south and north
+die area                                    45,598 um2
 aspect ratio                                1.143                 at most 1.3
-starting utilization                        52.986%               at most 53%, at most 0.015 points below
+starting utilization                        52.989%               at most 53%, at most 0.015 points below
 band between the banks                      52.608 um             at least 20.0 um
-north bank's west edge with halo            101.788 um            east of the north pins (78.6 um)
+north bank's west edge with halo            101.896 um            east of the north pins (78.6 um)
 ==========================================  ====================  ========================================================
 
 .. end generated outline
 
 The height is set first. The planned aspect ratio of 1.125 gives
-sqrt(44,119 x 1.125) = 222.79 um, which is rounded up to a multiple of 2.16 um
+sqrt(44,146 x 1.125) = 222.86 um, which is rounded up to a multiple of 2.16 um
 (eight rows and 45 M4 tracks) so that the SRAMs of the north bank, flush with
 the north edge, keep their M4 pins on track. This gives 224.640 um. The two
 banks and a 20 um output band would need only 2 x 86.016 + 20 = 192.0 um, so
 the cell area sets the height. The width is the area over the height, rounded
-up to the 0.054 um site, which gives 196.452 um (3,638 sites). The die adds 24
+up to the 0.054 um site, which gives 196.560 um (3,640 sites). The die adds 24
 sites (1.296 um) on the west and east sides and 2.16 um on the south and north
-sides: 199.044 x 228.960 um, 45,573 um2, under the specification's 56,500 um2.
+sides: 199.152 x 228.960 um, 45,598 um2 (run r30), under the specification's
+56,500 um2.
 Release 1.2 and 1.3 (run r11's outline) had a core of 220.104 x 248.400 um
 and a die of 222.696 x 252.720 um (56,280 um2), sized for 17,737 um2 of cells.
 
 Rounding. Because the width is derived from the area at the rounded height,
 height rounding does not move the utilization; only the width's rounding to
 the next site does. It adds less than one site column, 0.054 um x 224.640 um =
-12.1 um2, to the 44,119 um2 core, so the utilization lies at most at 53% and
-below it by at most 53% x 0.054 / 196.452 = 0.015 points. The own check
+12.1 um2, to the 44,146 um2 core, so the utilization lies at most at 53% and
+below it by at most 53% x 0.054 / 196.560 = 0.015 points. The own check
 (``scripts/vt_share.tcl``) holds the floorplan's figure to that band, and
 fails on a floorplan with the tie cells of an outline sized without them
 (``make vt-share-bad``). Before this sizing the ties came after the outline,
@@ -115,22 +116,22 @@ and run r10 started at 53.54%.
 =================================  ==============================  ==================
 figure                             value                           source
 =================================  ==============================  ==================
-core                               1.296, 2.160 to 197.748,        run r24
-                                   226.800 (196.452 x 224.640)
-die                                0, 0 to 199.044, 228.960        run r24
-aspect ratio                       1.143 (at most 1.3)             run r24
-utilization at the start           52.986% (53%, at most 0.015     run r24
+core                               1.296, 2.160 to 197.856,        run r30
+                                   226.800 (196.560 x 224.640)
+die                                0, 0 to 199.152, 228.960        run r30
+aspect ratio                       1.143 (at most 1.3)             run r30
+utilization at the start           52.989% (53%, at most 0.015     run r30
                                    points below)
-free area for cells                32,895 um2                      core less SRAMs
-cell area at sign-off              12,446 um2                      run r25 sign-off
-SLVT share of final cells          1.9% (at most 35%)              run r25
+free area for cells                32,919 um2                      core less SRAMs
+cell area at sign-off              12,541 um2                      run r30 sign-off
+SLVT share of final cells          2.4% (at most 35%)              run r30
 =================================  ==============================  ==================
 
-At the start the synthesized cells and the scan growth (12,156 um2) take 37.0%
+At the start the synthesized cells and the scan growth (12,170 um2) take 37.0%
 of the free area. The sign-off tool's ASAP7 notes report cell area growing by
-8 to 24% from the scan netlist to routing. Release 2.0 grew by 2.4%, from
-12,156 um2 after the scan swap to 12,446 um2 at sign-off (run r25), because
-it met timing at placement with 60.9 ps to spare and needed few repairs.
+8 to 24% from the scan netlist to routing. Release 2.1 grew by 3.0%, from
+12,170 um2 after the scan swap to 12,541 um2 at sign-off (run r30), because
+it met timing at placement and needed few repairs.
 
 Macro banks
 -----------

@@ -943,8 +943,10 @@ Run r29 ran ``signoff run signoff/rxdfe.toml --only
 bench,coverage,mutants -j 4`` and the ``--seed 2`` and ``--seed 3`` mutant
 draws on the RTL and testbench of commit 5b57005, with the figures given under
 Parts added in release 2.0 and Surviving mutants, release 2.0. Gate-level
-simulation was not run there. The last netlists, run r27's, predate the
-register port's hold of its first access after a core reset.
+simulation was not run there. Run r30, the clean ``make signoff`` of release
+2.1 on commit 1542151, ran the bench with the same runs on the new RTL and
+gate-level simulation on its netlists (24 of 24), and its default mutant draw
+had the survivors of run r29 (``runs/r30_release_2_1_signoff.rst``).
 
 On the testbench of commit c70a2c6, whose ``boundaries`` run ends with the
 part at RF index 0, ``signoff run signoff/rxdfe.toml --only bench,coverage -j 3``

@@ -1,19 +1,19 @@
 name,figure,value
 rxdfe,bench_agc_latency_cycles,16
 rxdfe,bench_throughput_msps,983.032
-rxdfe,cell_area_um2,12519.8
-rxdfe,core_area_um2,44131
-rxdfe,die_area_um2,45573.1
-rxdfe,excepted_endpoints,3762
+rxdfe,cell_area_um2,12541.4
+rxdfe,core_area_um2,44155.2
+rxdfe,die_area_um2,45597.8
+rxdfe,excepted_endpoints,3754
 rxdfe,exceptions,27
-rxdfe,hold_slack_ns,0.005397
+rxdfe,hold_slack_ns,0.003564
 rxdfe,max_delays_ns,1
 rxdfe,period_ns,1
-rxdfe,power_mw,67.8932
-rxdfe,setup_slack_ns,0.035235
-rxdfe,synth_cells,86995
-rxdfe,timed_endpoints,52415
-rxdfe,wire_length_um,439838
+rxdfe,power_mw,68.3061
+rxdfe,setup_slack_ns,0.017885
+rxdfe,synth_cells,87067
+rxdfe,timed_endpoints,52400
+rxdfe,wire_length_um,440611
 rxdfe-eco_counters,bench_agc_latency_cycles,16
 rxdfe-eco_counters,bench_throughput_msps,983.032
 rxdfe-eco_counters,cell_area_um2,17444.2

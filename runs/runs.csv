@@ -35,3 +35,5 @@ r26,2026-12-26,a24b2b2,release 2.0 candidate clean make signoff (gates copied pe
 r27,2026-12-26,c2e6af6,release 2.0 clean make signoff: flow to GDS in 4687 s (ECO repaired hold to 5 ps and rerouted); SIGNOFF PASS 28 passed; every own check passes; gated flop clock slew 31.5 ps at TT,0.035235,0,0.005397,0,0,12520,86995
 r28,2026-12-25,84982ea,testbench runs for the reachable mutant survivors: default draw 27/30 and 20/20; seed 2 29/30 and 20/20; seed 3 28/30 and 20/20 (bench and mutants only),,,,,,,
 r29,2026-12-26,5b57005,testbench and mutant draws on the register port that holds its first access after a core reset: default draw 27/30 and 20/20 (survivors 9 26 29); seed 2 29/30 and 20/20 (24); seed 3 28/30 and 20/20 (4 16); coverage 1061/1061 lines and 578/581 branches (bench coverage and mutants only),,,,,,,
+r30t,2026-12-26,b9875ff with 0e65d06's cts_post.tcl,trials of the clock tree stage's SRAM lead alone on run r27's placement rebuilt: release 2.0 method 14.5 ps; own driver and repeater 54.1 ps; arrivals read each pass 50.3 ps; repeater trim on fresh parasitics 17.8 ps; lead of 2 to 24 ps before the trim 2.5 ps (worst SRAM from the flops' middle),,,,,,,
+r30,2026-12-26,ceffeb6 then 1542151,release 2.1 clean build (make place then make signoff): flow to GDS in 114 min (ECO repaired hold to 4.5 ps and rerouted); SIGNOFF PASS 28 passed; every own check passes; SRAMs within 1.1 ps of the flops' middle at the clock tree stage; handoff 24/24,0.017885,0,0.003564,0,0,12541,87067

@@ -9,61 +9,70 @@ as 512-sample block-floating-point blocks on a 64-bit AXI4-Stream. The block
 is one flat level, `rxdfe`, in ASAP7 with OpenROAD-flow-scripts, with two
 correction lanes and sixteen `fakeram_256x64` macros.
 
-![routed block of release 2.0, run r27: M2 blue, M3 red, M4 green](doc/layout.png)
+![routed block of release 2.1, run r30: M2 blue, M3 red, M4 green](doc/layout.png)
 
 The specification is in `doc/` (start at `doc/index.rst`), the RTL in `rtl/`,
 the reference model in `model/`, the testbench in `tb/`, constraints by mode
 in `constraints/`, the flow in `flow/` and the `Makefile`, sign-off
 configuration in `signoff/`, and run records in `runs/`.
 
-## Status: release 2.0 (run r27), signed off
+## Status: release 2.1 (run r30), signed off
 
-Release 2.0 is built from RTL again to recover area and power, with the
-function, ports, registers, clocks, modes, budgets and locked limits of
-release 1.3 (the specification's Release 2.0 section). The multipliers take
-radix-4 Booth rows and folded squares, 397 register clock gates replace the
-enable muxes of 7,552 flops, constants propagate through the flattened
-multiplier hierarchy, lane 0's `entry[40]` is held in two kept flops, the
-hold repair margin is 12 ps, the pins lie on their tracks inside the die and
-the outline is derived from the new cell area. The clock tree stage copies
-each register gate per group of its flops, so that every gated flop sits one
-cell below a gate near it (`doc/clocking.rst`, Register clock gates). The
-testbench is release 1.3's with runs added for the reachable mutant
-survivors (`doc/verification.rst`, Surviving mutants, release 2.0).
+Release 2.1 is release 2.0 with two repairs in one new layout, and the same
+function, ports, registers, clocks, modes, budgets, goals and locked limits.
+The register port performs no access until one core edge after its own
+release from the core reset, so that every unit it writes is out of reset:
+an `OVERFLOW[s]` write requested as the core reset ended was acknowledged and
+lost before (`doc/design_review.rst`, row R1). The clock tree stage again fails
+when an SRAM clock pin lies more than 10 ps from the flops' middle, and meets
+that bound with a driver and a repeater of its own for each SRAM clock gate
+(`doc/clocking.rst`, The core_clk tree; row R2).
 
-Run r27 (`runs/r27_release_2_0_signoff.rst`) is one `make signoff
-NUM_CORES=14` from an empty build on commit c2e6af6, with no stage run again
-after it; later commits change only documents and run records. Its sign-off gave **SIGNOFF PASS, 28 passed**, every own check passed (`7 passed, 0 failed`), `make handoff` passed 24 of 24 steps, and `signoff run signoff/rxdfe.toml --release -j 8` on the same build gave **SIGNOFF PASS, 29 passed**, with the record compared. Every goal of the release is met. Run r26, the same flow without the ECO's hold trigger, missed one scan_in hold endpoint at FF by 0.035 ps.
+Release 2.0, on which it rests, was built from RTL again to recover area and
+power: radix-4 Booth multipliers and folded squares, 397 register clock gates
+in place of the enable muxes of 7,552 flops, copied per group of their flops
+in the clock tree stage (`doc/clocking.rst`, Register clock gates), pins
+inside the die and an outline derived from the cell area.
 
-| figure | release 1.2 (run r16) | release 1.3 (run r22) | release 2.0, first build (run r25) | release 2.0 (run r27) | goal or limit |
-|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (58 gated flop clock slews over 60 ps at TT) | SIGNOFF PASS (28 passed) | SIGNOFF PASS |
-| worst flop clock slew at TT, gated and ungated | not read | not read | 68.6, 20.1 ps | 31.5, 21.9 ps | at most 60 ps |
-| cell area at sign-off | 17,282 um2 | 17,444 um2 | 12,446 um2 | 12,520 um2 | at most 15,350 um2 (goal) |
-| power on the workload | 76.75 mW | 76.87 mW | 66.32 mW | 67.89 mW | at most 69.2 mW (goal) |
-| hold buffers | 4,833 | 4,833 | 2,327 | 1,789 | at most 2,400 (own check) |
-| synthesized cells | 129,150 | 130,056 | 86,995 | 86,995 | reported |
-| die area | 56,280 um2 | 56,280 um2 | 45,573 um2 | 45,573 um2 (199.044 x 228.960 um) | at most 56,500 um2 |
-| core_clk setup at SS | +21.8 ps | +5.8 ps | +20.7 ps | +35.2 ps | at least 0 |
-| hold at FF | +10.4 ps | +8.2 ps | +5.9 ps | +5.4 ps | at least 0 |
-| SLVT share | 0.9% | 0.9% | 1.9% | 2.4% (2,074 cells) | at most 35% |
-| core_clk insertion at SS | 286.7 ps | 290.3 ps | 313.2 ps | 299.9 ps | at most 350 ps |
-| core_clk skew at SS, FF | 36.1, 37.8 ps | 36.2, 37.8 ps | 61.9, 52.0 ps | 47.6, 39.9 ps | at most 80 ps |
-| capture band, 52 lanes | 0.3 ps | 0.3 ps | at most 0.4 ps | at most 0.4 ps | within 50 ps |
-| static IR drop, VDD and VSS | 1.89%, 1.31% | 1.89%, 1.31% | 1.42%, 1.08% | 1.47%, 1.74% | at most 3% a rail |
-| routed wire | 494,603 um | 542,000 um | 435,659 um | 439,838 um | reported |
-| starting utilization | 52.992% | 52.992% | 52.986% | 52.986% | 53% |
-| throughput, gain latency | 983.03 Msps, 16 cycles | 983.03 Msps, 16 cycles | 983.03 Msps, 16 cycles | 983.03 Msps, 16 cycles | at least 983.0 Msps, at most 20 cycles |
-| mutants caught, default draw and seed 2 | 29/30, 28/30 | 29/30 | 25/30, 28/30 | 27/30, 29/30 (seed 3: 28/30) | at least 26 of 30 |
+Run r30 (`runs/r30_release_2_1_signoff.rst`) is one build from an empty
+`build/`: `make place NUM_CORES=8` on commit ceffeb6 and then `make signoff
+NUM_CORES=10` on commit 1542151, which has the same synthesis, floorplan and
+placement inputs, so no stage ran twice. Its sign-off gave **SIGNOFF PASS, 28
+passed**, every own check passed (`7 passed, 0 failed`), `make handoff` passed
+24 of 24 steps, and `signoff run signoff/rxdfe.toml --release` on the same
+build gave **SIGNOFF PASS, 29 passed**, with the record compared. Every goal of the release is met, and
+the clock tree stage put every SRAM within 1.1 ps of the flops' middle. Later
+commits change only documents and run records.
+
+| figure | release 1.2 (run r16) | release 2.0 (run r27) | release 2.1 (run r30) | goal or limit |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (28 passed) | SIGNOFF PASS |
+| SRAM clock pins from the flops' middle at the clock tree stage | not read | within 14.5 ps | within 1.1 ps | at most 10 ps (flow's own check) |
+| worst flop clock slew at TT, gated and ungated | not read | 31.5, 21.9 ps | 32.6, 19.2 ps | at most 60 ps |
+| cell area at sign-off | 17,282 um2 | 12,520 um2 | 12,541 um2 | at most 15,350 um2 (goal) |
+| power on the workload | 76.75 mW | 67.89 mW | 68.31 mW | at most 69.2 mW (goal) |
+| hold buffers | 4,833 | 1,789 | 1,817 | at most 2,400 (own check) |
+| synthesized cells | 129,150 | 86,995 | 87,067 | reported |
+| die area | 56,280 um2 | 45,573 um2 (199.044 x 228.960 um) | 45,598 um2 (199.152 x 228.960 um) | at most 56,500 um2 |
+| core_clk setup at SS | +21.8 ps | +35.2 ps | +17.9 ps | at least 0 |
+| hold at FF | +10.4 ps | +5.4 ps | +3.6 ps | at least 0 |
+| SLVT share | 0.9% | 2.4% (2,074 cells) | 2.4% (2,082 cells) | at most 35% |
+| core_clk insertion at SS | 286.7 ps | 299.9 ps | 304.6 ps | at most 350 ps |
+| core_clk skew at SS, FF | 36.1, 37.8 ps | 47.6, 39.9 ps | 43.6, 35.7 ps | at most 80 ps |
+| capture band, 52 lanes | 0.3 ps | at most 0.4 ps | at most 0.6 ps | within 50 ps |
+| static IR drop, VDD and VSS | 1.89%, 1.31% | 1.47%, 1.74% | 1.26%, 1.23% | at most 3% a rail |
+| routed wire | 494,603 um | 439,838 um | 440,610 um | reported |
+| starting utilization | 52.992% | 52.986% | 52.989% | 53% |
+| throughput, gain latency | 983.03 Msps, 16 cycles | 983.03 Msps, 16 cycles | 983.03 Msps, 16 cycles | at least 983.0 Msps, at most 20 cycles |
+| mutants caught, default draw, seeds 2 and 3 | 29/30, 28/30, not run | 27/30, 29/30, 28/30 (run r28) | 27/30 (run r30), 29/30, 28/30 (run r29) | at least 26 of 30 |
 
 Power on the workload by group (sign-off's figures; the SRAMs' share is an
-estimate from their typical-only views), release 1.3 to run r25 to run r27:
-clock network 12.70, 11.15 and 12.79 mW, registers 15.47, 8.26 and
-8.24 mW, combinational logic 12.21, 10.43 and 10.38 mW, SRAMs 36.48,
-36.49 and 36.49 mW. The register gate copies and their drivers cost about
-1.6 mW of clock power over run r25, inside the goal. The setup margin at
-SS (+35.2 ps) and the SLVT share (2.4%) stand beside release 1.2's (+21.8 ps,
-0.9%), so the area was not bought with timing margin.
+estimate from their typical-only views), run r27 to run r30: clock network
+12.79 and 13.19 mW, registers 8.24 and 8.26 mW, combinational logic 10.38 and
+10.36 mW, SRAMs 36.49 and 36.49 mW. The SRAM gates' drivers and repeaters
+cost about 0.4 mW of clock power. Setup at SS fell from +35.2 to +17.9 ps
+with the new placement; the worst paths lie in the IQ correction and the
+derotation, away from the register port.
 
 ## Releases
 
@@ -79,7 +88,8 @@ the routed database at 10 and 14 threads).
 | 1.1 | 9fc146e | run r15, equal to run r16's clean build | `git checkout 9fc146e && make signoff NUM_CORES=12` |
 | 1.2 | c70a2c6 | run r16's database with the extended testbench | `git checkout c70a2c6 && make signoff NUM_CORES=12` |
 | 1.3 | 24e238c | release 1.2 with ECO 1 (run r22) | `git checkout 24e238c && make signoff NUM_CORES=12`, which builds release 1.2 and then the ECO (`make signoff-eco`) |
-| 2.0 | c2e6af6 (flow), main | rebuilt from RTL, run r27 (first build e9c3d79, run r25, not signed off) | `git checkout c2e6af6 && make signoff NUM_CORES=14`, or on main |
+| 2.0 | c2e6af6 | rebuilt from RTL, run r27 (first build e9c3d79, run r25, not signed off) | `git checkout c2e6af6 && make signoff NUM_CORES=14` |
+| 2.1 | 1542151 (flow), main | release 2.0 with the register port and SRAM clock repairs, run r30 | `git checkout 1542151 && make signoff NUM_CORES=10`, or on main |
 
 ## Tools
 
@@ -114,32 +124,35 @@ rebuilds everything from the committed files. The feed points in
 floorplan database, whose grid the later stages keep. The hand-off views are
 built, never committed.
 
-## Open items of release 2.0
+## Open items of release 2.1
 
 Nothing stands in a pending list. What is not done or rests on estimates:
 
-- Hold at FF is +5.9 ps after the ECO. The worst hold endpoints are the
-  scan_in links to each chain's first flop, whose input budget follows the
-  built tree; run r26 missed one by 0.035 ps at sign-off with +1.1 ps on the
-  flow's extraction, and the ECO now repairs the fast corner to 5 ps.
-- The register gate copies and their drivers add about 1.6 mW of clock
-  power over run r25. Their scan_en load reached 56 gates on one net on run
-  r25's placement, with no slew or capacitance violation; the scan_en tree is
-  not rebuilt for them.
+- Hold at FF is +3.6 ps at sign-off, on the scan_in[7] link to its chain's
+  first flop, whose input budget follows the built tree. The ECO repairs the
+  fast corner to 5 ps on the flow's extraction, stopped at +4.5 ps in run
+  r30, and sign-off's extraction reads less than the flow's.
+- Setup at SS is +17.9 ps (+35.2 ps in run r27); the worst paths lie in the
+  IQ correction and the derotation and were not worked on.
+- The SRAM clock guard reads the clock tree stage's placement parasitics. On
+  run r30's final database with sign-off's parasitics the SRAM clock pins lie
+  up to 19.0 ps from the flops' middle at SS and 17.6 ps at FF; no check
+  bounds that offset after routing, and sign-off's clock, skew and hold
+  checks pass with it.
+- The register gate copies and their drivers add about 1.6 mW of clock power
+  over release 2.0's first build, and the SRAM gates' drivers and repeaters
+  about 0.4 mW. The copies' scan_en load reaches 56 gates on one net; the
+  scan_en tree is not rebuilt for them.
 - Gated clock nets are routed mostly on M2 and M3, since nothing keeps clock
   leaf nets on M4 and above. The copies keep those nets short instead.
-- The gain queue's second entry is never filled by a legal input (mutants 25
-  and 28 of the default draw sit there); it stays in this release and is
-  listed for the next RTL change (`doc/verification.rst`).
-- The added testbench runs ran in RTL simulation and, through sign-off's
-  gate-level simulation, on run r27's netlists; the exact first sample after
-  a core reset is accepted within 0.5 ps of an rxclk edge.
+- The gain queue's second entry is never filled by a legal input (mutants 26
+  and 29 of the default draw sit there) and stays (`doc/verification.rst`).
+- The exact first sample after a core reset is accepted within 0.5 ps of an
+  rxclk edge in the testbench.
 - The multiplier check proves bit-exactness by enumerating every operand;
   the carry-save tree's sum rule for the two-product configurations and the
   unit wiring rest on a SAT proof of the 3:2 group and on simulation
   (`doc/verification.rst`, Multipliers against release 1.3).
-- Gate-level simulation takes each clock gate cell's function from its
-  Liberty view; no Verilog model beside the testbench's was needed.
 - SRAM paths and power rest on typical-only views and are estimates.
 
 ## Open items of releases 1.2 and 1.3

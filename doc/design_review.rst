@@ -26,9 +26,8 @@ testbench run, sign-off check or project script that covers it, as listed in
        estimation block then used the old or the new coefficient depending on
        rxclk phase.
      - serious
-     - A new coefficient applies from the fourth sample of the stream after the
-       block's last sample (:doc:`specification`, IQ correction and
-       estimation).
+     - A new coefficient applies from the fourth sample of the stream's next
+       block (:doc:`specification`, IQ correction and estimation).
      - ``iq_phase``
    * - R2
      - With ``m_axis_tready`` at 0, 1, 1 under a valid beat, a slice that sees

@@ -229,7 +229,9 @@ reset          what it clears                                                   
                edge after ``rst_n`` rises or later.
 ``rxP_rst_n``  port P's capture domain (deframer, index), both sides of its FIFO,   32 core_clk cycles and 4 rxclkP cycles
                and its two streams' state in every core unit. The other ports
-               and all registers continue.
+               continue. Of the registers, only its streams' ``OVERFLOW``,
+               ``IQ_COEF`` and ``FREQ_INT`` and the antenna's ``GAIN_APPLIED``
+               field return to their reset values.
 =============  ===================================================================  ============================================
 
 The core side takes the port reset, as released in rxclkP, through a two-flop

@@ -212,14 +212,15 @@ After the block's last sample has been added, with ``m = clamp(IQ_MU, 8, 31)``:
    wi = sat16(wi - (si >>> m))
    sr = si = 0
 
-The new coefficient is used from the fourth sample of that stream after the
-block's last sample. The first three samples after it still use the old one.
+The new coefficient is used from the fourth sample of the stream's next block,
+so the first three samples after the block's last sample still use the old one.
 The update loop takes up to eight cycles, and a stream's samples arrive at
 least four cycles apart, so this rule gives the same result whatever the
 arrival times. While ``CTRL.iq_en`` is 0 the statistic is not accumulated, no
 update happens at a block end and ``w`` holds, but the block count goes on.
 A new ``IQ_LOG2`` ends the stream's blocks at the multiples of the new N,
-counted from its first live sample.
+counted from its first live sample, and the next block is then the next one of
+the new N.
 
 NCO derotation
 --------------
